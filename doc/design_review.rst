@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, in two
+rounds. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. A row stays until its test
+or run passes; the state column says where it stands.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - O1
+     - A bin needs 52 complex products, not 44. With two lanes the MMSE phase
+       took 13,300 cycles and the block about 36,300.
+     - serious
+     - The solver has its own multiplier for the 16 factor and substitution
+       products. The lanes do the 36 accumulation products, 18 cycles a bin.
+     - ``model/schedule.py`` per-phase count; bench figure ``block_cycles``
+       in ``+test=workload``
+     - open
+   * - O2
+     - The phase loop cannot run inside the IFFT's last pass, which yields
+       samples 128 or 256 apart.
+     - serious
+     - Slicing is a pass of its own in time order, 1,600 cycles.
+     - ``+test=doppler`` against the model
+     - open
+   * - O3
+     - Legal blocks at exactly 36,000 cycles were rejected after alignment.
+     - serious
+     - Spacing is measured from acceptance with a threshold of 35,999;
+       processing ends within 35,990.
+     - ``+test=spacing`` at several ``smp_clk`` phases
+     - open
+   * - O4
+     - The first word left 40,004 to 40,009 cycles after the last sample.
+     - serious
+     - Latency is defined at the pins. Release at acceptance + 40,000 - K,
+       with ``sym_clk`` re-phased in the idle gap.
+     - Bench latency check on every frame of every run; goals on
+       ``bench_max_latency_cycles`` and ``bench_min_latency_cycles``
+     - open
+   * - O5
+     - Three requesters met on ``u_sram_wk1`` with no order.
+     - serious
+     - Fixed order in ``fde_seq``: phase engine, then formatter, which
+       prefetches one word.
+     - ``+test=workload`` with U = 3 at 36,000 spacing; assertion in
+       ``fde_seq`` that no memory grants two requests in one cycle
+     - open
+   * - L1
+     - The framer could not see idle cycles or FIFO overflow.
+     - serious
+     - The FIFO carries start-of-packet, overflow and end-of-packet marks.
+     - ``+test=framing``, ``+test=reset``
+     - open
+   * - L2
+     - Early and truncated blocks overran the timers and banks.
+     - serious
+     - A block under the minimum spacing is discarded; two timers suffice.
+     - ``+test=backtoback``
+     - open
+   * - L3
+     - A marked block corrupted the channel estimates.
+     - serious
+     - A marked block is processed from zeros, makes no update and sends an
+       all-zero frame with ``sym_err``.
+     - ``+test=framing``: the good blocks after it match the model
+     - open
+   * - L4
+     - One copy of the configuration served three switch points.
+     - serious
+     - CP latched at the tag; the other fields at the event, held with the
+       block to its frame.
+     - ``+test=ucp``
+     - open
+   * - L5
+     - Zero and near-zero pivots.
+     - serious
+     - Noise variance floored at 1, U x U system only, saturating
+       reciprocal.
+     - ``+test=pivots``; model against the floating reference
+     - open
+   * - B1
+     - Lanes could not do the transform's additions.
+     - serious
+     - Butterfly mode in each lane.
+     - ``model/schedule.py``; synthesis cell count
+     - open
+   * - B2
+     - The symbol-port multicycle was unstated and its default breaks the port.
+     - serious
+     - ``-setup 2 -start`` and ``-hold 1 -start`` from ``core_clk`` to
+       ``sym_clk``; output registers beside the divider flop.
+     - Sign-off timing of ``sym_*`` in ``func``; bench assertion that the
+       outputs change only at the ``sym_clk`` fall
+     - open
+   * - B3
+     - The pivot-reciprocal chain was longer than the bin interval.
+     - serious
+     - Three bins in flight and the solver's own multiplier.
+     - Model solver schedule; placed timing of ``fde_recip``
+     - open
+   * - B4
+     - The IR reference power left out most SRAM power.
+     - serious
+     - The signed window is the MMSE phase of the sustained workload; the
+       drop in ``bist`` mode is reported beside it.
+     - Sign-off ``ir``; own IR run in ``bist`` mode
+     - open
+   * - B5
+     - The setup-margin budget contradicted itself; the read path was short.
+     - serious
+     - Placed gate -0.43 ns; routed +0.15 ns before late steps; macro clock
+       advance of at least 0.5 ns.
+     - Placed and routed timing at the slow corner; read-path slack
+     - open
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - One user, H = 1, carrier turning 180 degrees a block. Decisions written
+       back unrotated make the LMS update average the estimate towards zero:
+       (7/8)^16 = 0.12 after 16 blocks.
+     - serious
+     - The slicer writes back each decision and training symbol multiplied by
+       the phasor that sliced it. The frame keeps the plain decisions.
+     - ``+test=doppler``; model quality figure with Doppler against the
+       floating reference
+     - open
+   * - R2
+     - A truncated block's end was seen only at the next packet's tag, which
+       moved its frame or discarded a good block after it.
+     - serious
+     - The FIFO carries an end-of-packet entry. Release and spacing count from
+       the last received byte.
+     - ``+test=backtoback`` (truncated packet followed by a good block)
+     - open
+   * - R3
+     - A register in front of the FIFO made K vary by one cycle with the clock
+       phase.
+     - serious
+     - The pins are written straight into the FIFO entry, and the pointer
+       advances at the same edge.
+     - ``+test=spacing`` at several ``smp_clk`` phases, latency exactly
+       40,000
+     - open
+   * - R4
+     - It was unclear which frame reports a discarded block, and whether its
+       data is valid.
+     - moderate
+     - The discard mark goes to the next processed block, whose data and
+       updates are normal.
+     - ``+test=discard``
+     - open

@@ -1,0 +1,79 @@
+Specification
+=============
+
+``fde_chip`` is the multiuser single-carrier frequency-domain equalizer of a
+seabed acoustic gateway. It takes four hydrophone streams on its sample port,
+separates up to three cyclic-prefixed QPSK users in each 512-symbol block, and
+sends each user's decisions on its symbol port a constant 40,000 core cycles
+after the block's last sample. The chip is built in IHP SG13G2 with 57 pads,
+12 single-port SRAMs of 512 x 64 bits and about 31,000 standard cells, at a
+core clock of 115 MHz.
+
+This chapter gives the function of a block. The pins and their timing are in
+the interface chapter, the units and their interfaces in the architecture
+chapter, the exact arithmetic in the numerics chapter, and the die, pads,
+macros, power grid and clock trees in the floorplan chapter.
+
+Function
+--------
+
+A block passes through these steps, in this order:
+
+1. The framer receives the sample packet, strips the cyclic prefix and writes
+   the 512 time samples of the four hydrophones into the filling receive bank.
+   The block's event is the acceptance of its last byte.
+2. The transform unit computes the 512-point FFT of each hydrophone in place.
+3. The MMSE solver forms, for each bin k, the U x U matrix
+   R = H^H H + sigma^2 I from the channel estimates H (hydrophones by users)
+   and the matched filter z = H^H y, factors R as L D L^H, and solves for the
+   users' spectra x = R^-1 z.
+4. The transform unit computes the IFFT of each user's spectrum.
+5. The slicing pass rotates each time sample by its user's phase-loop phasor,
+   takes the QPSK decision, updates the user's second-order phase loop, and
+   writes back the decision rotated by the same phasor. The plain decisions go
+   to the frame buffer.
+6. The transform unit computes the FFT of the rotated decisions.
+7. The channel update corrects every estimate by LMS, per bin:
+   H_uh += 2^-MU e_h conj(D_u), with e_h = Y_h - sum_u H_uh D_u.
+8. At the release point the formatter sends the frame.
+
+Training blocks use each user's known sequence in place of its decisions in
+steps 5 to 7. Marked blocks skip step 7 and freeze the phase loops.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pins held
+     - Clock
+     - Function
+   * - ``func``
+     - ``scan_mode`` = 0, ``bist_mode`` = 0
+     - ``core_clk`` 115 MHz, ``smp_clk`` 50 MHz
+     - Equalization
+   * - ``shift``
+     - ``scan_mode`` = 1
+     - ``core_clk`` 25 MHz, on both domains
+     - Scan shift and capture; ``scan_en`` free
+   * - ``bist``
+     - ``scan_mode`` = 0, ``bist_mode`` = 1
+     - ``core_clk`` 115 MHz
+     - March C- on all 12 memories
+
+Schedule
+--------
+
+One block runs its phases back to back from its acceptance. The budget is
+35,990 cycles, since the next block can be accepted 35,999 cycles later. The
+figures of each phase at two and three lanes are computed by
+``model/schedule.py`` and given, with the run that made them, in the model
+chapter.
+
+Quality
+-------
+
+The fixed-point model is held against a floating-point reference of the same
+receiver. The figure and the run that measured it are in the model chapter.

@@ -1,0 +1,53 @@
+include = "signoff/fde_chip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# pads: the IO library of each corner, at the core supply of that corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_chip.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_chip.sdc"]
+[[mode]]
+name = "bist"
+sdc = ["constraints/fde_chip.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["smp_valid", "smp_data", "u_core.u_smp_rx.*"]
+reason = "sample port: asynchronous FIFO with Gray pointers, each synchronized by two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "reset asserts asynchronously and deasserts through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "static test mode pin: set before the clocks start and held for the whole test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "static BIST mode pin, synchronized into core_clk so that its rising edge starts the test"
