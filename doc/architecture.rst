@@ -289,6 +289,16 @@ Test
 
 ``fde_mbist`` drives the 12 slices' BIST inputs in parallel. Each slice
 compares its own read data against the expected pattern and keeps a sticky
-fail flag. ``bist_fail`` is the OR of the 12 flags. The RTL has the scan ports;
-``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are read only after
-scan insertion.
+fail flag. ``bist_fail`` is the OR of the 12 flags.
+
+The test is March C- with one operation a cycle: 10 operations a word, 5,120
+cycles in all. Its data background is ``01`` repeated over the word, so that
+neighbouring bit lines always hold opposite values, and its complement. A read
+is compared in the slice ``MEM_LATENCY`` cycles after its request, and its
+fail flag is set at the end of that cycle. ``bist_done`` therefore rises 6
+cycles after the last read's request, and in simulation 5,129 cycles after
+``bist_mode`` rises at its pad. A second rising edge of ``bist_mode`` without
+``rst_n`` restarts the test, but the fail flags keep their earlier state.
+
+The RTL has the scan ports. ``scan_out`` is tied low, and ``scan_in`` and
+``scan_en`` are read only after scan insertion.

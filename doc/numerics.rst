@@ -276,7 +276,7 @@ number. With ``n = max(sig(SI), sig(SQ))`` and ``k = n - 16``::
 If S is zero, the result is zero with ``e = -512``. A nonzero result has at
 least one component outside [-16384, 16383].
 
-``msub(a, b, c)`` forms ``a - b * c``, where b may be conjugated. The product
+``msub(a, b, c)`` forms ``a - b * c``, where b or c may be conjugated. The product
 ``P = b.m * c.m`` is exact, with ``eP = b.e + c.e``. Both terms are aligned to
 the LSB exponent ``L = max(a.e - 24, eP - 7)``::
 
@@ -290,8 +290,8 @@ result is a pivot, its ``Q`` component is set to zero before ``norm``.
 ``A' - P'`` needs 41 bits per component. Two-term sums are two ``msub`` steps
 in the order given below, each normalized.
 
-Inputs to the solver are ``R_ij = norm(R_ij, 0)`` and
-``z_i = norm(z_i, 0)``.
+The solver's inputs are ``norm(R_ij, 0)``, taken after ``noise_var`` is added
+to the diagonal, and ``norm(z_i, 0)``.
 
 Reciprocal
 ~~~~~~~~~~
@@ -394,10 +394,10 @@ where ``qQ < 0``, even in a training block. ``exp_time`` is not needed.
 
 The error is normalized by the time-domain peak, so the loop gain does not
 depend on the signal level or on the convergence of the channel estimates.
-``eps`` is about ``2^14`` times the phase error in radians (1.6 phase-accumulator
-LSB per LSB at the nominal level). With the reset gains (KP = 4, KI = 9) the
-loop has a natural frequency of about 0.055 rad per symbol and a damping of
-about 0.9.
+Per accumulator LSB of phase error, ``eps`` is between about 1.2 and 2.4
+LSB, depending on where the peak lies within its octave. With the reset gains
+(KP = 4, KI = 9) the loop then has a natural frequency of 0.05 to 0.07 rad per
+symbol and a damping of 0.8 to 1.1.
 
 Loops across blocks
 ~~~~~~~~~~~~~~~~~~~
@@ -466,6 +466,6 @@ Precision
 The figures of the quality run are in the model chapter. A transform keeps
 about 60 dB of signal-to-rounding ratio for inputs above 1,000 LSB RMS. The
 fixed first shift costs weak inputs: at 60 LSB RMS the forward transform keeps
-35 dB. The solver's
-numbers keep 15 bits of relative precision in every bin. The phasor table
+35 dB. The solver's outputs agree with a floating-point solve to a median
+relative error of 2e-4. The phasor table
 has 512 entries, so the derotation error is at most 0.35 degrees.

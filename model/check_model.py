@@ -1,0 +1,169 @@
+import filecmp
+import math
+import os
+import sys
+import tempfile
+
+import numpy as np
+
+import fde_model
+import gen_cases
+import reference
+import schedule
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+failures = []
+
+
+def expect(condition, message):
+    print("%s  %s" % ("pass" if condition else "FAIL", message))
+    if not condition:
+        failures.append(message)
+
+
+def transform_against_numpy():
+    rng = np.random.default_rng(7)
+    for inverse in (False, True):
+        data_i = rng.integers(-3000, 3001, size=(4, 512))
+        data_q = rng.integers(-3000, 3001, size=(4, 512))
+        out_i, out_q, exponent, _, _ = fde_model.transform(data_i, data_q, inverse)
+        result = np.zeros((4, 512), dtype=complex)
+        if inverse:
+            spectrum = np.zeros((4, 512), dtype=complex)
+            spectrum[:, fde_model.BRV9] = data_i + 1j * data_q
+            wanted = np.fft.ifft(spectrum, axis=1) * 512
+            result = (out_i + 1j * out_q) * 2.0 ** exponent
+        else:
+            wanted = np.fft.fft(data_i + 1j * data_q, axis=1)
+            result[:, fde_model.BRV9] = (out_i + 1j * out_q) * 2.0 ** exponent
+        snr = 10 * math.log10(np.sum(np.abs(wanted) ** 2) / np.sum(np.abs(result - wanted) ** 2))
+        expect(snr > 55, "%s transform against numpy: %.1f dB" % ("inverse" if inverse else "forward", snr))
+
+
+def transform_never_saturates():
+    fde_model.saturations[0] = 0
+    worst = 0
+    rng = np.random.default_rng(8)
+    inputs = [np.full((4, 512), 32767), np.full((4, 512), -32768),
+              np.tile(np.array([32767, -32768]), (4, 256))]
+    for _ in range(20):
+        inputs.append(rng.choice([-32768, 32767], size=(4, 512)))
+    pairs = [(data, quadrature) for data in inputs for quadrature in (data, -data - 1, np.zeros_like(data))]
+
+    # tones grow coherently in every stage, the worst case for the shift thresholds
+    for k in (0, 1, 37, 128, 200, 255, 256, 511):
+        for level in (32767, 8000, 4095):
+            tone = level * np.sqrt(2.0) * np.exp(2j * np.pi * (k * np.arange(512) / 512.0 + 0.125))
+            tone_i = np.clip(np.round(tone.real), -32768, 32767).astype(np.int64)
+            tone_q = np.clip(np.round(tone.imag), -32768, 32767).astype(np.int64)
+            pairs.append((np.tile(tone_i, (4, 1)), np.tile(tone_q, (4, 1))))
+            pairs.append((np.tile(tone_i, (4, 1)), np.tile(-tone_q, (4, 1))))
+    for data, quadrature in pairs:
+        for inverse in (False, True):
+            _, _, _, peak, _ = fde_model.transform(data, quadrature, inverse)
+            worst = max(worst, peak)
+    expect(fde_model.saturations[0] == 0,
+           "transforms of full-scale inputs: %d saturated outputs, output peak %d" % (fde_model.saturations[0], worst))
+
+
+def reciprocal_accuracy():
+    worst = 0.0
+    for mantissa in range(16384, 32768):
+        value = fde_model.recip((mantissa, 0, -14))
+        exact = 2.0 ** 29 / mantissa
+        worst = max(worst, abs(min(exact, 32767) - value[0]))
+    expect(worst <= 4, "reciprocal mantissa error: %.2f LSB" % worst)
+
+
+def solver_against_float():
+    rng = np.random.default_rng(9)
+    errors = []
+    for _ in range(600):
+        users = int(rng.integers(1, 4))
+        scale = 2.0 ** rng.uniform(8, 13)
+        h_float = (rng.normal(size=(users, 4)) + 1j * rng.normal(size=(users, 4))) * scale
+        h_i = np.round(h_float.real).astype(int)
+        h_q = np.round(h_float.imag).astype(int)
+        y = rng.integers(-3000, 3001, size=(4, 2))
+        noise_var = int(rng.integers(0, 500))
+        exp_rx = int(rng.integers(2, 10))
+        h = [[(int(h_i[u, m]), int(h_q[u, m])) for m in range(4)] for u in range(users)]
+        got = fde_model.solve_bin(h, [(int(a), int(b)) for a, b in y], noise_var, exp_rx)
+        matrix = ((h_i + 1j * h_q) / 4096.0).T
+        covariance = matrix.conj().T @ matrix + max(1, noise_var) * 2.0 ** -24 * np.eye(users)
+        wanted = np.linalg.solve(covariance, matrix.conj().T @ ((y[:, 0] + 1j * y[:, 1]) * 2.0 ** exp_rx)) / 32
+        if np.abs(wanted).max() > 30000 or np.abs(wanted).max() < 200:
+            continue
+        result = np.array([a + 1j * b for a, b in got])
+        errors.append(np.abs(result - wanted).max() / np.abs(wanted).max())
+    expect(np.median(errors) < 1e-3 and max(errors) < 2e-2,
+           "solver against float: median %.1e, worst %.1e over %d bins" % (np.median(errors), max(errors), len(errors)))
+
+
+def training_sequences():
+    state = fde_model.LFSR_SEEDS[0]
+    offsets = {}
+    for step in range(32767):
+        offsets.setdefault(state, step)
+        state, _ = fde_model.lfsr_step(state)
+    found = [offsets.get(seed) for seed in fde_model.LFSR_SEEDS]
+    spread = None not in found and min(abs(a - b) for a in found for b in found if a != b) > 4 * 1024
+    expect(state == fde_model.LFSR_SEEDS[0] and len(offsets) == 32767 and spread,
+           "lfsr period 32,767, seeds at steps %s" % found)
+
+
+def fixed_against_float():
+    figures = reference.run_channel(2, 20.0, [1.0e-4, -1.0e-4], seed=5, blocks=16, train=10, measured=4)
+    expect(figures["disagree"] == 0 and figures["mse_between_db"] < -30
+           and abs(figures["mse_fixed_db"] - figures["mse_float_db"]) < 1.0,
+           "fixed against float, U=2, 20 dB: %d differing decisions, MSE %.1f and %.1f dB, %.1f dB apart" % (
+               figures["disagree"], figures["mse_fixed_db"], figures["mse_float_db"], figures["mse_between_db"]))
+
+
+def faded_bin():
+    figures = reference.run_channel(2, 45.0, None, seed=6, blocks=30, train=12, measured=10, fade_bin=(0, 37),
+                                    noise_var=0)
+    expect(figures["disagree"] == 0 and abs(figures["mse_fixed_db"] - figures["mse_float_db"]) < 1.0,
+           "fixed against float, U=2, noise_var 0, user 0 faded in bin 37: %d differing, MSE %.1f and %.1f dB" % (
+               figures["disagree"], figures["mse_fixed_db"], figures["mse_float_db"]))
+
+
+def cases_current():
+    folder = tempfile.mkdtemp()
+    saved = sys.stdout
+    sys.stdout = open(os.devnull, "w")
+    try:
+        gen_cases.main(["gen_cases.py", folder])
+    finally:
+        sys.stdout.close()
+        sys.stdout = saved
+    stale = []
+    for name in gen_cases.CASES:
+        for suffix in (".stim.memh", ".exp.memh"):
+            committed = os.path.join(ROOT, "tests", "cases", name + suffix)
+            if not os.path.exists(committed) or not filecmp.cmp(committed, os.path.join(folder, name + suffix), False):
+                stale.append(name + suffix)
+    expect(not stale, "tests/cases match the generator%s" % (": stale " + " ".join(stale) if stale else ""))
+
+
+def schedule_inside_limit():
+    totals = [sum(cycles for _, cycles in schedule.phases(lanes)) for lanes in (2, 3)]
+    expect(max(totals) <= schedule.HARD_LIMIT, "schedule totals %s against %d" % (totals, schedule.HARD_LIMIT))
+
+
+def main():
+    transform_against_numpy()
+    transform_never_saturates()
+    reciprocal_accuracy()
+    solver_against_float()
+    training_sequences()
+    fixed_against_float()
+    faded_bin()
+    cases_current()
+    schedule_inside_limit()
+    print("%d checks failed" % len(failures) if failures else "all model checks pass")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

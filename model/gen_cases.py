@@ -1,0 +1,223 @@
+import os
+import sys
+
+import channel
+import fde_model
+
+# one block spacing at the pins, in smp_clk cycles: 15,651 cycles of 20 ns are
+# exactly 36,000 cycles of 8.695 ns
+EXACT_SPACING = 15651
+SPACING = 15700
+START = 400
+
+
+def configure(stream, users=None, noise_var=None, loop_gains=None, update_shift=None, cp_len=None,
+              train_blocks=None):
+    fields = [(0, users), (1, noise_var), (2, loop_gains), (3, update_shift), (4, cp_len), (5, train_blocks)]
+    for field, value in fields:
+        if value is not None:
+            stream.config(field, value)
+            stream.idle(4)
+
+
+def new_stream():
+    stream = channel.Stream()
+    stream.idle(START)
+    return stream
+
+
+def case_workload():
+    users = channel.Users(3, seed=11, snr_db=28, doppler=[1.2e-4, -0.8e-4, 0.5e-4])
+    stream = new_stream()
+    configure(stream, users=3, noise_var=users.noise_var(), update_shift=2, cp_len=255, train_blocks=4)
+    end = None
+    for b in range(3):
+        samples = users.block(users.symbols(True), 255)
+        end = stream.sample_packet(samples, end_cycle=None if end is None else end + EXACT_SPACING)[1]
+    return stream, {"frames": [(0, 0), (1, 0), (2, 0)]}
+
+
+def case_ucp():
+    plan = [(1, 16), (2, 40), (3, 8), (2, 0)]
+    stream = new_stream()
+    configure(stream, noise_var=40, update_shift=2, train_blocks=4)
+    end = None
+    for index, (count, cp) in enumerate(plan):
+        users = channel.Users(count, seed=20 + index, snr_db=30)
+        configure(stream, users=count, cp_len=cp)
+        samples = users.block(users.symbols(True), cp)
+        end = stream.sample_packet(samples, end_cycle=None if end is None else end + SPACING)[1]
+    return stream, {"frames": [(0, 0), (1, 0), (2, 0), (3, 0)], "users": [1, 2, 3, 2]}
+
+
+def case_cp_edges():
+    users = channel.Users(2, seed=31, snr_db=30, taps=3)
+    stream = new_stream()
+    configure(stream, users=2, noise_var=users.noise_var(), update_shift=2, train_blocks=4)
+    end = None
+    for cp in (0, 255, 0):
+        configure(stream, cp_len=cp)
+        samples = users.block(users.symbols(True), cp)
+        end = stream.sample_packet(samples, end_cycle=None if end is None else end + SPACING)[1]
+    return stream, {"frames": [(0, 0), (1, 0), (2, 0)]}
+
+
+def case_spacing():
+    users = channel.Users(2, seed=41, snr_db=30, taps=1)
+    stream = new_stream()
+    configure(stream, users=2, noise_var=users.noise_var(), update_shift=2, train_blocks=4)
+    end = None
+    for b in range(4):
+        samples = users.block(users.symbols(True), 0)
+        end = stream.sample_packet(samples, end_cycle=None if end is None else end + EXACT_SPACING)[1]
+    return stream, {"frames": [(0, 0), (1, 0), (2, 0), (3, 0)]}
+
+
+def case_framing():
+    users = channel.Users(2, seed=51, snr_db=30, taps=1)
+    stream = new_stream()
+    configure(stream, users=2, noise_var=users.noise_var(), update_shift=2, train_blocks=1)
+    end = stream.sample_packet(users.block(users.symbols(True), 0))[1]
+
+    # short packet at legal spacing: marked
+    short = users.block(users.symbols(False), 0)
+    end = stream.sample_packet(short, keep=3000, end_cycle=end + SPACING)[1]
+
+    # unknown tag and a configuration packet five bytes long
+    stream.idle(200)
+    stream.packet([0x77, 1, 2, 3, 4, 5])
+    stream.idle(50)
+    stream.config(1, 300, length=5)
+
+    # overflow: core_clk stops for 2 us in the middle of the payload
+    overflow = users.block(users.symbols(False), 0)
+    data = [fde_model.SAMPLE_TAG] + list(overflow.astype("<i2").tobytes())
+    # the pause takes 230 core cycles out of the spacing, so c comes 150 smp_clk cycles later
+    gap = end + SPACING + 150 - (stream.cycle + len(data) - 1)
+    stream.idle(gap)
+    stream.bytes_until(data, 4000)
+    stream.pause(2000)
+    for value in data[4000:]:
+        stream.byte(value)
+    stream.idle(1)
+    end = stream.cycle - 2
+
+    samples = users.block(users.symbols(False), 0)
+    stream.sample_packet(samples, end_cycle=end + SPACING)
+    return stream, {"frames": [(0, 0), (1, 1), (2, 1), (3, 0)], "zero": [1, 2]}
+
+
+def case_backtoback():
+    users = channel.Users(2, seed=61, snr_db=30, taps=1)
+    stream = new_stream()
+    configure(stream, users=2, noise_var=users.noise_var(), update_shift=2, train_blocks=2)
+
+    # three packets with one idle cycle between them: the second ends 18,847 cycles after the first
+    stream.sample_packet(users.block(users.symbols(True), 0))
+    stream.sample_packet(users.block(users.symbols(True), 0))
+    end = stream.sample_packet(users.block(users.symbols(True), 0))[1]
+    stream.sample_packet(users.block(users.symbols(False), 0), keep=5001, end_cycle=end + SPACING)
+    return stream, {"frames": [(0, 0), (2, 1), (3, 1)], "zero": [3]}
+
+
+def case_reset():
+    users = channel.Users(2, seed=71, snr_db=30, taps=1)
+    stream = new_stream()
+    settings = dict(users=2, noise_var=users.noise_var(), update_shift=2, train_blocks=4)
+    configure(stream, **settings)
+    end = stream.sample_packet(users.block(users.symbols(True), 0))[1]
+    end = stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=end + SPACING)[1]
+
+    # block 2 is in processing while packet 3 arrives; the reset cuts both
+    stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=end + SPACING)
+    block = users.block(users.symbols(True), 0)
+    data = [fde_model.SAMPLE_TAG] + list(block.astype("<i2").tobytes())
+    stream.idle(2000)
+    stream.bytes_until(data, 3000)
+    stream.reset(200)
+    for value in data[3000:]:
+        stream.byte(value)
+    stream.idle(100)
+
+    users.restart_training()
+    configure(stream, **settings)
+    stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=stream.cycle + 9000)
+    return stream, {"frames": [(0, 0), (1, 0), (4, 0)]}
+
+
+def case_pivots():
+    stream = new_stream()
+    configure(stream, users=1, noise_var=0, update_shift=2, train_blocks=4)
+    single = channel.Users(1, seed=81, snr_db=45, taps=2)
+    end = stream.sample_packet(single.block(single.symbols(True), 0))[1]
+    end = stream.sample_packet(single.block(single.symbols(True), 0), end_cycle=end + SPACING)[1]
+    configure(stream, users=2, cp_len=4)
+    pair = channel.Users(2, seed=82, snr_db=45, taps=3, fade_bin=(0, 37))
+    end = stream.sample_packet(pair.block(pair.symbols(True), 4), end_cycle=end + SPACING)[1]
+    stream.sample_packet(pair.block(pair.symbols(True), 4), end_cycle=end + SPACING)
+    return stream, {"frames": [(0, 0), (1, 0), (2, 0), (3, 0)], "users": [1, 1, 2, 2]}
+
+
+def case_doppler():
+    users = channel.Users(3, seed=91, snr_db=30, taps=2, doppler=[2.0e-4, -1.5e-4, 1.0e-4])
+    stream = new_stream()
+    configure(stream, users=3, noise_var=users.noise_var(), update_shift=2, cp_len=8, train_blocks=4,
+              loop_gains=(8 << 8) | 3)
+    end = None
+    for b in range(4):
+        samples = users.block(users.symbols(True), 8)
+        end = stream.sample_packet(samples, end_cycle=None if end is None else end + SPACING)[1]
+    return stream, {"frames": [(0, 0), (1, 0), (2, 0), (3, 0)]}
+
+
+def case_discard():
+    users = channel.Users(2, seed=101, snr_db=30, taps=1)
+    stream = new_stream()
+    configure(stream, users=2, noise_var=users.noise_var(), update_shift=2, train_blocks=4)
+    end = stream.sample_packet(users.block(users.symbols(True), 0))[1]
+    late = stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=end + 12000)[1]
+    stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=late + 8300)
+    return stream, {"frames": [(0, 0), (2, 1)]}
+
+
+CASES = {
+    "workload": case_workload,
+    "ucp": case_ucp,
+    "cp_edges": case_cp_edges,
+    "spacing": case_spacing,
+    "framing": case_framing,
+    "backtoback": case_backtoback,
+    "reset": case_reset,
+    "pivots": case_pivots,
+    "doppler": case_doppler,
+    "discard": case_discard,
+}
+
+
+def check(name, frames, intent):
+    got = [(frame["packet"], frame["err"]) for frame in frames]
+    assert got == intent["frames"], "%s: frames %s, intended %s" % (name, got, intent["frames"])
+    if "users" in intent:
+        assert [frame["users"] for frame in frames] == intent["users"], name
+    for frame in frames:
+        if frame["packet"] in intent.get("zero", []):
+            assert not any(frame["words"]), "%s: frame %d is not zero" % (name, frame["packet"])
+
+
+def main(argv):
+    folder = argv[1] if len(argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
+    names = argv[2:] if len(argv) > 2 else list(CASES)
+    for name in names:
+        stream, intent = CASES[name]()
+        words = stream.end()
+        frames = fde_model.run_stream(words)
+        check(name, frames, intent)
+        channel.write_memh(os.path.join(folder, name + ".stim.memh"), words)
+        channel.write_memh(os.path.join(folder, name + ".exp.memh"), fde_model.expected_words(frames))
+        print("%-10s %8d smp cycles  frames %s" % (
+            name, stream.cycle, " ".join("%d:%s" % (f["packet"], "E" if f["err"] else "ok") for f in frames)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

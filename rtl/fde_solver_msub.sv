@@ -1,0 +1,285 @@
+module fde_solver_msub (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic        in_valid,
+  input  logic [41:0] in_a,
+  input  logic [41:0] in_b,
+  input  logic [41:0] in_c,
+  input  logic        in_conj,
+  input  logic        in_subtract,
+  input  logic        in_pivot,
+  output logic [41:0] out_value
+);
+
+  // stage valids
+  logic valid_1;
+  logic valid_2;
+  logic valid_3;
+  logic valid_4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+    end else begin
+      valid_1 <= in_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+    end
+  end
+
+  logic clk_1;
+  logic clk_2;
+  logic clk_3;
+  logic clk_4;
+
+  fde_clock_gate u_gate_1 (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_mode (scan_mode),
+    .gated_clk (clk_1)
+  );
+
+  fde_clock_gate u_gate_2 (
+    .clk       (clk),
+    .enable    (valid_1),
+    .scan_mode (scan_mode),
+    .gated_clk (clk_2)
+  );
+
+  fde_clock_gate u_gate_3 (
+    .clk       (clk),
+    .enable    (valid_2),
+    .scan_mode (scan_mode),
+    .gated_clk (clk_3)
+  );
+
+  fde_clock_gate u_gate_4 (
+    .clk       (clk),
+    .enable    (valid_3),
+    .scan_mode (scan_mode),
+    .gated_clk (clk_4)
+  );
+
+  // stage 1: operands
+  logic [41:0] a_1;
+  logic [41:0] b_1;
+  logic [41:0] c_1;
+  logic conj_1;
+  logic subtract_1;
+  logic pivot_1;
+
+  always_ff @(posedge clk_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      a_1 <= '0;
+      b_1 <= '0;
+      c_1 <= '0;
+      conj_1 <= 1'b0;
+      subtract_1 <= 1'b0;
+      pivot_1 <= 1'b0;
+    end else begin
+      a_1 <= in_a;
+      b_1 <= in_b;
+      c_1 <= in_c;
+      conj_1 <= in_conj;
+      subtract_1 <= in_subtract;
+      pivot_1 <= in_pivot;
+    end
+  end
+
+  // stage 2: b * c split at bit 8 of c, conj(b) flips the sign of the b_im terms
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+  logic signed [8:0]  c_re_low;
+  logic signed [8:0]  c_im_low;
+  logic signed [7:0]  c_re_high;
+  logic signed [7:0]  c_im_high;
+  logic signed [23:0] rr_low;
+  logic signed [23:0] ii_low;
+  logic signed [23:0] ri_low;
+  logic signed [23:0] ir_low;
+  logic signed [23:0] rr_high;
+  logic signed [23:0] ii_high;
+  logic signed [23:0] ri_high;
+  logic signed [23:0] ir_high;
+
+  assign b_re = b_1[15:0];
+  assign b_im = b_1[31:16];
+  assign c_re_low = {1'b0, c_1[7:0]};
+  assign c_im_low = {1'b0, c_1[23:16]};
+  assign c_re_high = c_1[15:8];
+  assign c_im_high = c_1[31:24];
+
+  assign rr_low = 24'(b_re * c_re_low);
+  assign ii_low = 24'(b_im * c_im_low);
+  assign ri_low = 24'(b_re * c_im_low);
+  assign ir_low = 24'(b_im * c_re_low);
+  assign rr_high = 24'(b_re * c_re_high);
+  assign ii_high = 24'(b_im * c_im_high);
+  assign ri_high = 24'(b_re * c_im_high);
+  assign ir_high = 24'(b_im * c_re_high);
+
+  logic signed [24:0] re_low_2;
+  logic signed [24:0] re_high_2;
+  logic signed [24:0] im_low_2;
+  logic signed [24:0] im_high_2;
+  logic [41:0] a_2;
+  logic [10:0] product_exponent_2;
+  logic a_zero_2;
+  logic product_zero_2;
+  logic subtract_2;
+  logic pivot_2;
+
+  always_ff @(posedge clk_2 or negedge rst_n) begin
+    if (!rst_n) begin
+      re_low_2 <= '0;
+      re_high_2 <= '0;
+      im_low_2 <= '0;
+      im_high_2 <= '0;
+      a_2 <= '0;
+      product_exponent_2 <= '0;
+      a_zero_2 <= 1'b0;
+      product_zero_2 <= 1'b0;
+      subtract_2 <= 1'b0;
+      pivot_2 <= 1'b0;
+    end else begin
+      if (conj_1) begin
+        re_low_2 <= 25'(rr_low) + 25'(ii_low);
+        re_high_2 <= 25'(rr_high) + 25'(ii_high);
+        im_low_2 <= 25'(ri_low) - 25'(ir_low);
+        im_high_2 <= 25'(ri_high) - 25'(ir_high);
+      end else begin
+        re_low_2 <= 25'(rr_low) - 25'(ii_low);
+        re_high_2 <= 25'(rr_high) - 25'(ii_high);
+        im_low_2 <= 25'(ri_low) + 25'(ir_low);
+        im_high_2 <= 25'(ri_high) + 25'(ir_high);
+      end
+      a_2 <= a_1;
+      product_exponent_2 <= 11'($signed(b_1[41:32])) + 11'($signed(c_1[41:32]));
+      a_zero_2 <= (a_1[31:0] == 32'd0);
+      product_zero_2 <= (b_1[31:0] == 32'd0) || (c_1[31:0] == 32'd0);
+      subtract_2 <= subtract_1;
+      pivot_2 <= pivot_1;
+    end
+  end
+
+  // stage 3: product, and the alignment to the lsb exponent L = max(a.e - 24, eP - 7)
+  // a zero operand picks the other term's alignment, which keeps the zero rules exact
+  logic signed [11:0] distance;
+  logic a_reference;
+  logic [5:0] shift_a;
+  logic [5:0] shift_p;
+  logic [11:0] lsb_exponent;
+
+  assign distance = 12'($signed(a_2[41:32])) - 12'($signed(product_exponent_2)) - 12'sd17;
+  assign a_reference = product_zero_2 || (!a_zero_2 && (distance >= 12'sd0));
+  assign lsb_exponent = a_reference ? (12'($signed(a_2[41:32])) - 12'sd24) : (12'($signed(product_exponent_2)) - 12'sd7);
+
+  always_comb begin
+    shift_a = 6'd0;
+    shift_p = 6'd0;
+    if (a_reference) begin
+      shift_p = (distance > 12'sd63) ? 6'd63 : 6'(distance);
+    end else begin
+      shift_a = (distance < -12'sd63) ? 6'd63 : 6'(-distance);
+    end
+  end
+
+  logic signed [32:0] product_re_3;
+  logic signed [32:0] product_im_3;
+  logic [31:0] a_mantissa_3;
+  logic [5:0] shift_a_3;
+  logic [5:0] shift_p_3;
+  logic [11:0] lsb_exponent_3;
+  logic subtract_3;
+  logic pivot_3;
+
+  always_ff @(posedge clk_3 or negedge rst_n) begin
+    if (!rst_n) begin
+      product_re_3 <= '0;
+      product_im_3 <= '0;
+      a_mantissa_3 <= '0;
+      shift_a_3 <= '0;
+      shift_p_3 <= '0;
+      lsb_exponent_3 <= '0;
+      subtract_3 <= 1'b0;
+      pivot_3 <= 1'b0;
+    end else begin
+      product_re_3 <= (33'(re_high_2) <<< 8) + 33'(re_low_2);
+      product_im_3 <= (33'(im_high_2) <<< 8) + 33'(im_low_2);
+      a_mantissa_3 <= a_2[31:0];
+      shift_a_3 <= shift_a;
+      shift_p_3 <= shift_p;
+      lsb_exponent_3 <= lsb_exponent;
+      subtract_3 <= subtract_2;
+      pivot_3 <= pivot_2;
+    end
+  end
+
+  // stage 4: align and subtract
+  logic signed [39:0] a_re_wide;
+  logic signed [39:0] a_im_wide;
+  logic signed [39:0] p_re_wide;
+  logic signed [39:0] p_im_wide;
+  logic signed [39:0] a_re_aligned;
+  logic signed [39:0] a_im_aligned;
+  logic signed [39:0] p_re_aligned;
+  logic signed [39:0] p_im_aligned;
+  logic signed [40:0] sum_re;
+  logic signed [40:0] sum_im;
+
+  assign a_re_wide = {a_mantissa_3[15:0], 24'd0};
+  assign a_im_wide = {a_mantissa_3[31:16], 24'd0};
+  assign p_re_wide = {product_re_3, 7'd0};
+  assign p_im_wide = {product_im_3, 7'd0};
+  assign a_re_aligned = a_re_wide >>> shift_a_3;
+  assign a_im_aligned = a_im_wide >>> shift_a_3;
+  assign p_re_aligned = p_re_wide >>> shift_p_3;
+  assign p_im_aligned = p_im_wide >>> shift_p_3;
+
+  always_comb begin
+    if (subtract_3) begin
+      sum_re = 41'(a_re_aligned) - 41'(p_re_aligned);
+      sum_im = 41'(a_im_aligned) - 41'(p_im_aligned);
+    end else begin
+      sum_re = 41'(a_re_aligned) + 41'(p_re_aligned);
+      sum_im = 41'(a_im_aligned) + 41'(p_im_aligned);
+    end
+    if (pivot_3) begin
+      sum_im = '0;
+    end
+  end
+
+  logic signed [40:0] sum_re_4;
+  logic signed [40:0] sum_im_4;
+  logic [11:0] lsb_exponent_4;
+
+  always_ff @(posedge clk_4 or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_re_4 <= '0;
+      sum_im_4 <= '0;
+      lsb_exponent_4 <= '0;
+    end else begin
+      sum_re_4 <= sum_re;
+      sum_im_4 <= sum_im;
+      lsb_exponent_4 <= lsb_exponent_3;
+    end
+  end
+
+  // stage 5 and result
+  fde_solver_norm #(.WIDTH(41)) u_norm (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
+    .in_valid    (valid_4),
+    .in_re       (sum_re_4),
+    .in_im       (sum_im_4),
+    .in_exponent (lsb_exponent_4),
+    .out_value   (out_value)
+  );
+
+endmodule

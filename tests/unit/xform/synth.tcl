@@ -1,0 +1,39 @@
+yosys -import
+
+# trial synthesis of one module: generic synthesis, latch check, mapping to
+# the slow corner, netlist for a quick timing check
+set repo $::env(REPO)
+source $repo/flow/settings.tcl
+set out $::env(SYNTH_OUT)
+set top $::env(SYNTH_TOP)
+set stdcell_lib [lindex $slow_libs 0]
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+
+# read
+read_liberty -lib $stdcell_lib
+set parameters {}
+if {$top eq "fde_xform"} {
+  set parameters {-G LANES=2}
+}
+read_slang --top $top {*}$parameters \
+  $repo/rtl/fde_pkg.sv $repo/rtl/fde_clock_gate.sv $repo/rtl/fde_lane.sv \
+  $repo/rtl/fde_phasor_rom.sv $repo/rtl/fde_xform.sv
+hierarchy -check -top $top
+
+# generic synthesis
+synth -top $top -flatten
+select -assert-none {t:$dlatch t:$adlatch t:$_DLATCH_* t:$_DLATCHSR_* t:$sr t:$_SR_*}
+tee -o $out/${top}_generic.txt stat
+
+# mapping, with ABC held to the 6.5 ns logic budget of a cycle, since with
+# the whole period as its target it trades every path's slack for area
+dfflibmap -liberty $stdcell_lib {*}$dont_use_args
+abc -liberty $stdcell_lib {*}$dont_use_args -D 6500
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+check -assert -mapped
+tee -o $out/${top}_mapped.txt stat -liberty $stdcell_lib
+write_verilog -noattr -noexpr $out/${top}.v
