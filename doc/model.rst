@@ -194,16 +194,18 @@ channel clear is all zero, because the channel estimates are zero.
    * - ``framing``
      - good block; short packet (3,000 bytes); unknown tag; configuration
        packet of 5 bytes; block with ``core_clk`` stopped for 2 us mid-payload;
-       good block
-     - 0: no mark; 1, 2: zero frame with mark; 3: no mark
+       configuration packet for field 6; good block
+     - 0: no mark; 1, 2: zero frame with mark; 3: mark, valid data
    * - ``backtoback``
      - three packets at CP 0 with one idle cycle between them (the second is
        discarded), then a packet truncated to 5,001 bytes
      - 0: no mark; 2: mark, valid data; 3: zero frame with mark
    * - ``reset``
      - blocks 0 and 1; block 2 in processing while packet 3 arrives;
-       ``rst_n`` low 200 ns after 3,000 bytes of packet 3; the configuration
-       again; block 4
+       ``rst_n`` low 200 ns after 3,000 bytes of packet 3, whose bytes go on
+       to one cycle after the reset; the configuration again, its first byte
+       on the first cycle that can be accepted (3 ``smp_clk`` cycles after
+       the reset); block 4
      - 0, 1, 4: no mark
    * - ``pivots``
      - noise variance 0, U = 1 for two blocks, then U = 2 with user 0 faded on
@@ -360,7 +362,9 @@ At two lanes the block takes 33,132 cycles against 33,300 planned and the
 34,500 at which the plan moves to radix-2 cubed. At three lanes the MMSE phase
 is bound by the solver's multiplier (16 cycles a bin), and the transforms use
 two lanes, so the block takes 30,060 cycles rather than the 24,000 of the
-requirements.
+requirements. The bench's ``workload`` run on the RTL at two lanes reports
+``block_cycles`` 32,620, the count above without the clear, and an MMSE phase
+of 9,274 cycles.
 
 Checks
 ------

@@ -96,7 +96,7 @@ Plusargs
    * - ``+test=NAME``
      - --
      - The run and its case pair ``NAME.stim.memh`` and ``NAME.exp.memh``.
-       ``bist`` makes its own stream and needs no case pair.
+       ``bist`` and ``scan`` make their own streams and need no case pair.
    * - ``+period_ns=P``
      - 8.695
      - ``core_clk`` period. The sign-off tool adds it last.
@@ -262,9 +262,9 @@ Runs
      - L2, contract item 4
    * - ``reset``
      - A 200 ns reset in the middle of a packet while the block before it is
-       processed. Both are lost, and the blocks after the reset match the
-       model. The run also needs an access 3 ``smp_clk`` cycles after a
-       200 ns reset.
+       processed. Both are lost. A configuration packet that sets U = 2 comes
+       3 ``smp_clk`` cycles after reset ends, the first byte that can be
+       accepted, and the block after it matches the model.
      - L1, reset rules of the interface chapter
    * - ``pivots``
      - Noise variance 0 with U = 1, then U = 2 with one user faded in bin 37.
@@ -282,6 +282,12 @@ Runs
      - Made by the bench: ``bist_mode`` high after reset, and a sample packet
        sent during BIST, which must give no frame.
      - memory BIST rules of the interface chapter
+   * - ``scan``
+     - Made by the bench: ``scan_mode`` high and ``scan_en`` low from time 0,
+       the power-on reset and one 200 ns reset. With the synchronizers
+       bypassed, every output must be low while ``rst_n`` is low, and
+       ``sym_clk`` must start within 4 cycles after each reset.
+     - reset bypass of the interface chapter, Scan
 
 The latency, output-phase and ``sym_clk`` checks of every run cover O4 and
 B2. B1, B3 and B5 are budgets of the schedule, the synthesis and the layout,
@@ -291,90 +297,89 @@ Results on the RTL
 ------------------
 
 Sign-off tool, bench check, on the RTL with ``LANES`` = 2. Times are the
-processor time of each run as Verilator reports it.
+processor time of each run as Verilator reports it. The ``scan`` run is not
+yet in the bench list of ``design.json``, and its row comes from the same
+check with that entry added.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 10 16 14 12
+   :widths: 16 10 16 16 12
 
    * - Run
-     - Result
      - Frames
      - ``block_cycles``
      - Core cycles
      - Time (s)
    * - ``workload``
-     - pass
      - 3
-     - 33,133
+     - 32,621
      - 144,824
-     - 0.93
+     - 1.05
    * - ``ucp``
-     - pass
      - 4
      - 33,133
      - 171,855
-     - 1.22
+     - 1.23
    * - ``cp_edges``
-     - pass
      - 3
      - 32,621
      - 135,153
-     - 0.87
+     - 0.97
    * - ``spacing``
-     - pass
      - 4
      - 32,621
      - 170,907
-     - 1.11
+     - 1.32
    * - ``framing``
-     - pass
      - 4
      - 32,621
      - 171,360
-     - 1.11
+     - 1.22
    * - ``backtoback``
-     - pass
      - 3
      - 32,621
      - 136,715
-     - 0.87
+     - 0.98
    * - ``reset``
-     - fail
-     - --
-     - --
-     - --
-     - 0.01
-   * - ``pivots``
-     - pass
-     - 4
+     - 3
      - 32,621
-     - 171,245
-     - 1.10
-   * - ``doppler``
-     - pass
+     - 167,452
+     - 1.29
+   * - ``pivots``
      - 4
      - 33,133
+     - 171,245
+     - 1.24
+   * - ``doppler``
+     - 4
+     - 32,621
      - 172,093
-     - 1.19
+     - 1.26
    * - ``discard``
-     - pass
      - 2
      - 32,621
      - 109,600
-     - 0.70
+     - 0.79
    * - ``bist``
-     - pass
      - 0
      - --
      - 59,017
-     - 0.37
+     - 0.41
+   * - ``scan``
+     - 0
+     - --
+     - 2,000
+     - 0.02
 
-Every frame of every passing run had a latency of exactly 40,000 cycles.
-``bist_cycles`` is 5,129. The workload's power window is 299,965 ns to
-380,612 ns. The ``reset`` run fails its access check, because its case has
-no packet 3 ``smp_clk`` cycles after a reset. Its frames match the model and
-its latencies are 40,000. The runs take 9.5 s together.
+Every run passed, and every frame had a latency of exactly 40,000 cycles.
+The runs take 11.8 s together. ``bist_cycles`` is 5,129. The blocks with a
+clear of the channel estimates take 512 cycles more (33,133). The workload's
+power window is 299,957 ns to 380,603 ns. Sample bytes arrive in 6,714 of
+its 9,275 cycles, since at the minimum spacing no packet is long enough to
+cover the whole MMSE phase.
+
+The spacing run placed its four packets' last bytes 5.0, 0.3, 4.3 and
+8.3 ns before their T_last edges.
 
 Bench self-check
 ----------------
@@ -385,10 +390,34 @@ a late frame, a missing or doubled ``sym_start``, a gap, a wrong ``sym_err``
 level, a short frame, an output change at a ``sym_clk`` rise, short and long
 ``sym_clk`` phases, a late ``sym_clk`` start, an output high in reset, a
 missing and an extra frame, a late or missing ``bist_done`` rise, ``bist_fail``
-outside ``bist_done``, a failing, slow or unstable BIST, an unknown output
-(Icarus), and broken case files. The capacity limits and the sweep's own check
+outside ``bist_done``, a failing, slow or unstable BIST, a reset that the
+scan bypass inverts, an unknown output (Icarus), and broken case files. The capacity limits and the sweep's own check
 were seen to fail in a copy of the bench with small limits and a misplaced
 sweep.
+
+Mutants
+-------
+
+The sign-off mutant check, run on the eleven runs, caught 23 of 30 mutants over all modules (the bar is 26)
+and 16 of 20 in control logic (the bar is 14). The survivors fall in three
+groups:
+
+- Configuration timing. The latch of ``update_shift`` in ``fde_seq`` and the
+  length check of a configuration packet in ``fde_framer`` survive because no
+  case changes ``update_shift`` or the loop gains while a block is in flight,
+  and because the too-long configuration packet in ``framing`` is not the only
+  mark on the next block and sets a field whose effect does not reach the
+  decisions.
+- Logic that no pin shows. The clear of a short packet's receive bank in
+  ``fde_framer`` leaves no trace at the pins, because a marked block's frame
+  is all zero and it makes no update. The clock gate's test enable shows only
+  in scan shift.
+- Single bits of memory requests and issue flags in ``fde_chan_update``,
+  ``fde_decide`` and ``fde_xform``, and the drain step of ``fde_mbist``, which
+  the runs do not distinguish.
+
+The reset bypass of ``fde_reset_sync`` was a survivor too. The ``scan`` run
+catches it.
 
 What the bench does not check
 -----------------------------
@@ -403,7 +432,8 @@ What the bench does not check
   T_last, since the interface chapter leaves one register stage open.
 - ``block_cycles`` against the 35,990-cycle budget is a goal of the sign-off
   tool and does not fail a run.
-- Scan is not exercised. ``scan_mode``, ``scan_en`` and ``scan_in`` are held
-  low, and ``scan_out`` is checked only for reset values and unknowns.
+- Scan shift is not exercised. Only the ``scan`` run raises ``scan_mode``,
+  always with ``scan_en`` low, and ``scan_out`` is checked only for reset
+  values and unknowns.
 - A reset in each cycle of a byte's transfer between the clocks is not yet a
   run.

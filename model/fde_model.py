@@ -631,7 +631,7 @@ def run_stream(words, smp_start_ps=10000, core_start_ps=1001, verbose=False):
         if kind == "byte":
             if previous_idle or current is None:
                 current = {"bytes": [], "cycles": [], "lost": 0, "reset_cut": False, "bist": False,
-                           "first": at_cycle}
+                           "first": at_cycle, "stream_tag": value}
                 packets.append(current)
             previous_idle = False
             time = smp_edge(at_cycle)
@@ -647,16 +647,11 @@ def run_stream(words, smp_start_ps=10000, core_start_ps=1001, verbose=False):
             current["cycles"].append(at_cycle)
         elif kind == "idle":
             previous_idle = True
-    # stream packet index counts every packet whose first driven byte is the sample tag
-    first_bytes = {}
-    for kind, at_cycle, value in items:
-        if kind == "byte":
-            first_bytes.setdefault(at_cycle, value)
+
+    # the packet index counts every packet whose first driven byte is the sample tag
     sample_index = 0
     for packet in packets:
-        tag = first_bytes[packet["first"]]
-        packet["stream_tag"] = tag
-        if tag == SAMPLE_TAG:
+        if packet["stream_tag"] == SAMPLE_TAG:
             packet["index"] = sample_index
             sample_index += 1
 

@@ -102,9 +102,12 @@ def case_framing():
     stream.idle(1)
     end = stream.cycle - 2
 
+    # a configuration packet for field 6 marks the next block, which keeps valid data
+    stream.idle(100)
+    stream.config(6, 1)
     samples = users.block(users.symbols(False), 0)
     stream.sample_packet(samples, end_cycle=end + SPACING)
-    return stream, {"frames": [(0, 0), (1, 1), (2, 1), (3, 0)], "zero": [1, 2]}
+    return stream, {"frames": [(0, 0), (1, 1), (2, 1), (3, 1)], "zero": [1, 2]}
 
 
 def case_backtoback():
@@ -128,16 +131,19 @@ def case_reset():
     end = stream.sample_packet(users.block(users.symbols(True), 0))[1]
     end = stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=end + SPACING)[1]
 
-    # block 2 is in processing while packet 3 arrives; the reset cuts both
+    # block 2 is in processing while packet 3 arrives; the reset cuts both. the host
+    # stops packet 3 one cycle after the reset ends, and a configuration packet comes
+    # at the first byte that can be accepted, 3 smp_clk cycles after the reset
     stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=end + SPACING)
     block = users.block(users.symbols(True), 0)
     data = [fde_model.SAMPLE_TAG] + list(block.astype("<i2").tobytes())
     stream.idle(2000)
     stream.bytes_until(data, 3000)
+    reset_cycle = stream.cycle
     stream.reset(200)
-    for value in data[3000:]:
-        stream.byte(value)
-    stream.idle(100)
+    stream.bytes_until(data[3000:], 12)
+    stream.idle(1)
+    assert stream.cycle == reset_cycle + 200 // 20 + 3
 
     users.restart_training()
     configure(stream, **settings)

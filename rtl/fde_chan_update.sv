@@ -195,10 +195,6 @@ module fde_chan_update #(
     return select ? word[63:32] : word[31:0];
   endfunction
 
-  function automatic logic [31:0] estimate(input mem_data_t [NUM_MEMS-1:0] rdata, input logic [1:0] user, input logic [1:0] hydrophone);
-    return element(rdata[MEM_CH0 + 2 * user + hydrophone[1]], hydrophone[0]);
-  endfunction
-
   function automatic logic [31:0] decision(input mem_data_t [NUM_MEMS-1:0] rdata, input logic [1:0] user);
     if (user == 2'd2) begin
       return rdata[MEM_WK1][31:0];
@@ -222,32 +218,43 @@ module fde_chan_update #(
   logic [31:0] error_q [4];
   lane_in_t [LANES-1:0] lane_in_next;
 
+  // each lane decodes only the products that it carries
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      int product;
-      logic [1:0] user;
-      logic [1:0] hydrophone;
       op_tag_t tag;
-      product = int'(op_cycle) * LANES + lane;
-      user = 2'(product / 4);
-      hydrophone = 2'(product % 4);
+      logic    carries;
+      logic [31:0] estimate_operand;
+      logic [31:0] decision_operand;
+      logic [31:0] error_operand;
+      tag = '0;
+      carries = 1'b0;
+      estimate_operand = '0;
+      decision_operand = '0;
+      error_operand = '0;
+      for (int product = lane; product < PRODUCTS; product += LANES) begin
+        if (op_cycle == 4'(product / LANES)) begin
+          carries = (2'(product / 4) < users);
+          tag.user = 2'(product / 4);
+          tag.hydrophone = 2'(product % 4);
+          estimate_operand = element(mem_rdata[MEM_CH0 + 2 * (product / 4) + (product % 4) / 2], 1'((product % 4) % 2));
+          decision_operand = decision(mem_rdata, 2'(product / 4));
+          error_operand = error_q[product % 4];
+        end
+      end
       tag.update = op_update;
-      tag.user = user;
-      tag.hydrophone = hydrophone;
       tag.bin = op_bin[8:0];
       lane_in_next[lane] = '0;
-      lane_in_next[lane].valid = op_active && (product < PRODUCTS) && (user < users);
+      lane_in_next[lane].valid = op_active && carries;
       lane_in_next[lane].mode = LANE_MAC;
       lane_in_next[lane].clear = 1'b1;
       lane_in_next[lane].tag = LANE_TAG_BITS'(tag);
+      lane_in_next[lane].conj_a = op_update;
       if (op_update) begin
-        lane_in_next[lane].a = decision(mem_rdata, user);
-        lane_in_next[lane].b = error_q[hydrophone];
-        lane_in_next[lane].conj_a = 1'b1;
+        lane_in_next[lane].a = decision_operand;
+        lane_in_next[lane].b = error_operand;
       end else begin
-        lane_in_next[lane].a = estimate(mem_rdata, user, hydrophone);
-        lane_in_next[lane].b = decision(mem_rdata, user);
-        lane_in_next[lane].conj_a = 1'b0;
+        lane_in_next[lane].a = estimate_operand;
+        lane_in_next[lane].b = decision_operand;
       end
     end
   end
@@ -416,10 +423,11 @@ module fde_chan_update #(
   end
 
   // update pipeline: shift, hold, round and add
-  function automatic logic signed [STEP_BITS-1:0] scale_step(input logic [ACC_BITS-1:0] product, input logic [5:0] shift);
-    logic signed [ACC_BITS+6:0] widened;
-    logic signed [ACC_BITS+6:0] shifted;
-    widened = (ACC_BITS+7)'($signed(product)) <<< 7;
+  // an update product conj(D) e needs 33 bits
+  function automatic logic signed [STEP_BITS-1:0] scale_step(input logic [32:0] product, input logic [5:0] shift);
+    logic signed [39:0] widened;
+    logic signed [39:0] shifted;
+    widened = 40'($signed(product)) <<< 7;
     shifted = widened >>> shift;
     if (shifted > (2 ** (STEP_BITS - 1)) - 1) begin
       return STEP_BITS'((2 ** (STEP_BITS - 1)) - 1);
@@ -465,8 +473,8 @@ module fde_chan_update #(
       for (int lane = 0; lane < LANES; lane++) begin
         step_valid[lane][0] <= lane_out[lane].valid && out_tag[lane].update;
         step_tag[lane][0] <= out_tag[lane];
-        step_re[lane][0] <= scale_step(lane_out[lane].acc_re, step_shift);
-        step_im[lane][0] <= scale_step(lane_out[lane].acc_im, step_shift);
+        step_re[lane][0] <= scale_step(lane_out[lane].acc_re[32:0], step_shift);
+        step_im[lane][0] <= scale_step(lane_out[lane].acc_im[32:0], step_shift);
         for (int stage = 1; stage < HOLD; stage++) begin
           step_valid[lane][stage] <= step_valid[lane][stage - 1];
           step_tag[lane][stage] <= step_tag[lane][stage - 1];
@@ -477,12 +485,18 @@ module fde_chan_update #(
     end
   end
 
+  // the old estimate, chosen among the products that this lane can carry
   logic [31:0] updated [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [31:0] old_value;
-      old_value = estimate(mem_rdata, step_tag[lane][HOLD - 1].user, step_tag[lane][HOLD - 1].hydrophone);
+      old_value = '0;
+      for (int product = lane; product < PRODUCTS; product += LANES) begin
+        if ((step_tag[lane][HOLD - 1].user == 2'(product / 4)) && (step_tag[lane][HOLD - 1].hydrophone == 2'(product % 4))) begin
+          old_value = element(mem_rdata[MEM_CH0 + 2 * (product / 4) + (product % 4) / 2], 1'((product % 4) % 2));
+        end
+      end
       updated[lane][15:0] = add_step(old_value[15:0], step_re[lane][HOLD - 1], step_round);
       updated[lane][31:16] = add_step(old_value[31:16], step_im[lane][HOLD - 1], step_round);
     end

@@ -66,12 +66,22 @@ module fde_lane (
   logic clk_1;
   logic clk_2;
   logic clk_3;
+  logic clk_addend_1;
+  logic clk_addend_2;
+  logic clk_addend_3;
+  logic enable_addend_1;
+  logic enable_addend_2;
+  logic enable_addend_3;
   logic clk_tag_4;
   logic clk_acc_4;
   logic clk_bfly_4;
   logic enable_acc_4;
   logic enable_bfly_4;
 
+  // the butterfly addend a rides in its own registers, idle in mac mode
+  assign enable_addend_1 = lane_in.valid && (lane_in.mode == fde_pkg::LANE_BFLY);
+  assign enable_addend_2 = valid_1 && (mode_1 == fde_pkg::LANE_BFLY);
+  assign enable_addend_3 = valid_2 && (mode_2 == fde_pkg::LANE_BFLY);
   assign enable_acc_4 = valid_3 && (mode_3 == fde_pkg::LANE_MAC);
   assign enable_bfly_4 = valid_3 && (mode_3 == fde_pkg::LANE_BFLY);
 
@@ -94,6 +104,27 @@ module fde_lane (
     .enable    (valid_2),
     .scan_mode (scan_mode),
     .gated_clk (clk_3)
+  );
+
+  fde_clock_gate u_gate_addend_1 (
+    .clk       (clk),
+    .enable    (enable_addend_1),
+    .scan_mode (scan_mode),
+    .gated_clk (clk_addend_1)
+  );
+
+  fde_clock_gate u_gate_addend_2 (
+    .clk       (clk),
+    .enable    (enable_addend_2),
+    .scan_mode (scan_mode),
+    .gated_clk (clk_addend_2)
+  );
+
+  fde_clock_gate u_gate_addend_3 (
+    .clk       (clk),
+    .enable    (enable_addend_3),
+    .scan_mode (scan_mode),
+    .gated_clk (clk_addend_3)
   );
 
   fde_clock_gate u_gate_tag_4 (
@@ -148,8 +179,6 @@ module fde_lane (
       x_im_1 <= '0;
       b_re_1 <= '0;
       b_im_1 <= '0;
-      a_re_1 <= '0;
-      a_im_1 <= '0;
     end else begin
       mode_1 <= lane_in.mode;
       conj_1 <= lane_in.conj_a && !butterfly_in;
@@ -160,6 +189,14 @@ module fde_lane (
       x_im_1 <= butterfly_in ? lane_in.w[31:16] : lane_in.a[31:16];
       b_re_1 <= lane_in.b[15:0];
       b_im_1 <= lane_in.b[31:16];
+    end
+  end
+
+  always_ff @(posedge clk_addend_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      a_re_1 <= '0;
+      a_im_1 <= '0;
+    end else begin
       a_re_1 <= lane_in.a[15:0];
       a_im_1 <= lane_in.a[31:16];
     end
@@ -183,8 +220,6 @@ module fde_lane (
       clear_2 <= 1'b0;
       shift_2 <= '0;
       tag_2 <= '0;
-      a_re_2 <= '0;
-      a_im_2 <= '0;
       rr_low_2 <= '0;
       ii_low_2 <= '0;
       ri_low_2 <= '0;
@@ -199,8 +234,6 @@ module fde_lane (
       clear_2 <= clear_1;
       shift_2 <= shift_1;
       tag_2 <= tag_1;
-      a_re_2 <= a_re_1;
-      a_im_2 <= a_im_1;
       rr_low_2 <= 24'(x_re_1 * b_re_low);
       ii_low_2 <= 24'(x_im_1 * b_im_low);
       ri_low_2 <= 24'(x_re_1 * b_im_low);
@@ -209,6 +242,16 @@ module fde_lane (
       ii_high_2 <= 24'(x_im_1 * b_im_high);
       ri_high_2 <= 24'(x_re_1 * b_im_high);
       ir_high_2 <= 24'(x_im_1 * b_re_high);
+    end
+  end
+
+  always_ff @(posedge clk_addend_2 or negedge rst_n) begin
+    if (!rst_n) begin
+      a_re_2 <= '0;
+      a_im_2 <= '0;
+    end else begin
+      a_re_2 <= a_re_1;
+      a_im_2 <= a_im_1;
     end
   end
 
@@ -243,8 +286,6 @@ module fde_lane (
       tag_3 <= '0;
       product_re_3 <= '0;
       product_im_3 <= '0;
-      addend_re_3 <= '0;
-      addend_im_3 <= '0;
     end else begin
       mode_3 <= mode_2;
       clear_3 <= clear_2;
@@ -257,6 +298,14 @@ module fde_lane (
         product_re_3 <= rr - ii + round_product;
         product_im_3 <= ri + ir + round_product;
       end
+    end
+  end
+
+  always_ff @(posedge clk_addend_3 or negedge rst_n) begin
+    if (!rst_n) begin
+      addend_re_3 <= '0;
+      addend_im_3 <= '0;
+    end else begin
       addend_re_3 <= 17'(a_re_2) + round_addend;
       addend_im_3 <= 17'(a_im_2) + round_addend;
     end

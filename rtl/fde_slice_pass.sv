@@ -61,17 +61,26 @@ module fde_slice_pass (
     end
   end
 
-  // error normalization: eps = sat16(rnd(err, bitlen(peak_time) - 14))
-  logic [4:0] peak_bits;
+  // error normalization
+  // eps = sat16(rnd(err << 14, bitlen(peak_time))) is a plain left shift by
+  // 14 - bitlen for peaks below 2^14, and a rounded right shift by 1 or 2
+  // above. Both are set up once at start, off the per-symbol path.
+  logic [3:0] error_left;
+  logic       error_right;
+  logic       error_right_two;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak_bits <= '0;
+      error_left <= '0;
+      error_right <= 1'b0;
+      error_right_two <= 1'b0;
     end else if (start) begin
-      peak_bits <= '0;
-      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      error_right <= peak_time[15] || peak_time[14];
+      error_right_two <= peak_time[15];
+      error_left <= 4'd14;
+      for (int bit_index = 0; bit_index < 14; bit_index++) begin
         if (peak_time[bit_index]) begin
-          peak_bits <= 5'(bit_index + 1);
+          error_left <= 4'(13 - bit_index);
         end
       end
     end
@@ -307,20 +316,22 @@ module fde_slice_pass (
   logic        live_5;
   logic [1:0]  user_5;
 
-  function automatic logic [15:0] normalize(input logic signed [18:0] value, input logic [4:0] bits);
-    logic signed [34:0] scaled;
-    if (bits >= 5'd15) begin
-      scaled = (35'(value) + (35'sd1 <<< (bits - 5'd15))) >>> (bits - 5'd14);
+  function automatic logic [15:0] normalize(input logic signed [18:0] value, input logic [3:0] left, input logic right, input logic right_two);
+    logic signed [32:0] shifted;
+    logic signed [19:0] rounded;
+    logic               overflow;
+    if (right) begin
+      rounded = right_two ? (20'(value) + 20'sd2) >>> 2 : (20'(value) + 20'sd1) >>> 1;
+      overflow = (rounded[19:15] != {5{rounded[15]}});
+      shifted = 33'(rounded);
     end else begin
-      scaled = 35'(value) <<< (5'd14 - bits);
+      shifted = 33'(value) <<< left;
+      overflow = (shifted[32:15] != {18{shifted[15]}});
     end
-    if (scaled > 35'sd32767) begin
-      return 16'h7fff;
+    if (overflow) begin
+      return value[18] ? 16'h8000 : 16'h7fff;
     end
-    if (scaled < -35'sd32768) begin
-      return 16'h8000;
-    end
-    return scaled[15:0];
+    return shifted[15:0];
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -336,7 +347,7 @@ module fde_slice_pass (
       eps_5 <= '0;
       user_5 <= '0;
     end else begin
-      eps_5 <= normalize(phase_error_4, peak_bits);
+      eps_5 <= normalize(phase_error_4, error_left, error_right, error_right_two);
       user_5 <= user_4;
     end
   end

@@ -62,7 +62,7 @@ module fde_solver #(
   logic [9:0] period;
   logic finish;
 
-  assign finish = running && (period == 10'(LAST_PERIOD)) && slot_hot[15];
+  assign finish = running && (period == 10'(LAST_PERIOD)) && slot_hot[16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,8 +119,8 @@ module fde_solver #(
   logic [31:0] received [4];
 
   for (genvar h = 0; h < 4; h++) begin : g_hydrophone
-    for (genvar u = 0; u < 3; u++) begin : g_user
-      assign channel[u][h] = mem_rdata[MEM_CH0 + 2 * u + h / 2][32 * (h % 2) +: 32];
+    for (genvar user = 0; user < 3; user++) begin : g_user
+      assign channel[user][h] = mem_rdata[MEM_CH0 + 2 * user + h / 2][32 * (h % 2) +: 32];
     end
     assign received[h] = bank_q ? mem_rdata[MEM_RX2 + h / 2][32 * (h % 2) +: 32] : mem_rdata[MEM_RX0 + h / 2][32 * (h % 2) +: 32];
   end
@@ -347,8 +347,8 @@ module fde_solver #(
   logic [41:0] w0 [2];
   logic [41:0] c21 [1];
   logic [41:0] v1 [1];
-  logic [41:0] u [1];
-  logic [25:0] t [1];
+  logic [41:0] v2_partial [1];
+  logic [25:0] d2_partial [1];
   logic [41:0] l21 [1];
   logic [41:0] w1 [1];
   logic [41:0] v2 [1];
@@ -463,22 +463,22 @@ module fde_solver #(
     .held      (v1)
   );
 
-  fde_solver_hold #(.WIDTH(42), .DEPTH(1)) u_hold_u (
+  fde_solver_hold #(.WIDTH(42), .DEPTH(1)) u_hold_v2_partial (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .load      (running && slot_hot[11]),
     .value     (msub_value),
-    .held      (u)
+    .held      (v2_partial)
   );
 
-  fde_solver_hold #(.WIDTH(26), .DEPTH(1)) u_hold_t (
+  fde_solver_hold #(.WIDTH(26), .DEPTH(1)) u_hold_d2_partial (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .load      (running && slot_hot[12]),
     .value     ({msub_value[41:32], msub_value[15:0]}),
-    .held      (t)
+    .held      (d2_partial)
   );
 
   fde_solver_hold #(.WIDTH(42), .DEPTH(1)) u_hold_l21 (
@@ -550,8 +550,8 @@ module fde_solver #(
     operand_pivot = 1'b0;
     unique case (1'b1)
       slot_hot[0]: begin
-        // v2 = msub(u, L21, v1)
-        operand_a = u[0];
+        // v2 = msub(msub(z2, L20, z0), L21, v1)
+        operand_a = v2_partial[0];
         operand_b = l21[0];
         operand_c = v1[0];
       end
@@ -570,7 +570,7 @@ module fde_solver #(
         operand_pivot = 1'b1;
       end
       slot_hot[3]: begin
-        // s = msub(w0, ~L20, x2)
+        // first step of x0: msub(w0, ~L20, x2)
         operand_a = w0[1];
         operand_b = l20[1];
         operand_c = w2[0];
@@ -590,13 +590,13 @@ module fde_solver #(
         operand_c = z0[0];
       end
       slot_hot[6]: begin
-        // u = msub(z2, L20, z0)
+        // first step of v2: msub(z2, L20, z0)
         operand_a = input_value;
         operand_b = l20[0];
         operand_c = z0[0];
       end
       slot_hot[7]: begin
-        // t = Re msub(R22, ~R20, L20)
+        // first step of d2: Re msub(R22, ~R20, L20)
         operand_a = widen(r22[0]);
         operand_b = r20[0];
         operand_c = l20[0];
@@ -604,7 +604,7 @@ module fde_solver #(
         operand_pivot = 1'b1;
       end
       slot_hot[8]: begin
-        // x0 = msub(s, ~L10, x1)
+        // x0 = msub(msub(w0, ~L20, x2), ~L10, x1)
         operand_a = msub_value;
         operand_b = l10[2];
         operand_c = result[0];
@@ -648,8 +648,8 @@ module fde_solver #(
         operand_subtract = 1'b0;
       end
       slot_hot[17]: begin
-        // d2 = Re msub(t, ~c21, L21)
-        operand_a = widen(t[0]);
+        // d2 = Re msub(Re msub(R22, ~R20, L20), ~c21, L21)
+        operand_a = widen(d2_partial[0]);
         operand_b = c21[0];
         operand_c = msub_value;
         operand_conj = 1'b1;
@@ -694,19 +694,45 @@ module fde_solver #(
     .out_exponent (recip_exponent)
   );
 
-  // output at the fixed exponent: k = e + 7 + exp_rx
+  // output at the fixed exponent: k = e + 7 + exp_rx, the shift taken a cycle ahead
   logic [41:0] solution;
   logic signed [11:0] out_shift;
-  logic [31:0] converted;
+  logic load_conversion;
+  logic clk_conversion;
+  logic [31:0] conversion_mantissa;
+  logic conversion_left;
+  logic [4:0] conversion_amount;
 
   assign solution = slot_hot[15] ? w2[0] : result[0];
   assign out_shift = 12'($signed(solution[41:32])) + 12'sd7 + 12'(exp_rx_q);
+  assign load_conversion = running && (slot_hot[15] || slot_hot[2] || slot_hot[14]);
 
-  function automatic logic [15:0] scale(input logic signed [15:0] mantissa, input logic signed [11:0] shift);
+  fde_clock_gate u_gate_conversion (
+    .clk       (clk),
+    .enable    (load_conversion),
+    .scan_mode (scan_mode),
+    .gated_clk (clk_conversion)
+  );
+
+  always_ff @(posedge clk_conversion or negedge rst_n) begin
+    if (!rst_n) begin
+      conversion_mantissa <= '0;
+      conversion_left <= 1'b0;
+      conversion_amount <= '0;
+    end else begin
+      conversion_mantissa <= solution[31:0];
+      conversion_left <= (out_shift >= 12'sd0);
+      if (out_shift >= 12'sd0) begin
+        conversion_amount <= (out_shift > 12'sd17) ? 5'd17 : 5'(out_shift);
+      end else begin
+        conversion_amount <= (out_shift < -12'sd17) ? 5'd17 : 5'(-out_shift);
+      end
+    end
+  end
+
+  function automatic logic [15:0] scale(input logic signed [15:0] mantissa, input logic left, input logic [4:0] amount);
     logic signed [33:0] wide;
-    logic [4:0] amount;
-    if (shift >= 12'sd0) begin
-      amount = (shift > 12'sd17) ? 5'd17 : 5'(shift);
+    if (left) begin
       wide = 34'(mantissa) <<< amount;
       if (wide > 34'sd32767) begin
         scale = 16'h7fff;
@@ -716,15 +742,17 @@ module fde_solver #(
         scale = wide[15:0];
       end
     end else begin
-      amount = (shift < -12'sd17) ? 5'd17 : 5'(-shift);
       wide = (34'(mantissa) + (34'sd1 <<< (amount - 5'd1))) >>> amount;
       scale = wide[15:0];
     end
   endfunction
 
-  assign converted = {scale(solution[31:16], out_shift), scale(solution[15:0], out_shift)};
+  logic [31:0] converted;
 
-  // writes: x0 and x1 of bin p - 4 to wk0 in slot 15, x2 of bin p - 3 to wk1 in slot 16
+  assign converted[15:0] = scale(conversion_mantissa[15:0], conversion_left, conversion_amount);
+  assign converted[31:16] = scale(conversion_mantissa[31:16], conversion_left, conversion_amount);
+
+  // writes: x0 and x1 of bin p - 4 to wk0 in slot 16, x2 of bin p - 3 to wk1 in slot 17
   logic write_wk1;
   logic write_wk0;
   logic [8:0] write_addr;
@@ -737,9 +765,9 @@ module fde_solver #(
   logic load_wk1;
   logic load_element_1;
 
-  assign load_wk0 = write_bin && slot_hot[14];
-  assign load_wk1 = running && (period >= 10'd3) && (period < 10'(LAST_PERIOD)) && slot_hot[15];
-  assign load_element_1 = write_bin && slot_hot[2];
+  assign load_wk0 = write_bin && slot_hot[15];
+  assign load_wk1 = running && (period >= 10'd3) && (period < 10'(LAST_PERIOD)) && slot_hot[16];
+  assign load_element_1 = write_bin && slot_hot[3];
 
   fde_clock_gate u_gate_element_0 (
     .clk       (clk),

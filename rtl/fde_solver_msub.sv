@@ -167,7 +167,7 @@ module fde_solver_msub (
     end
   end
 
-  // stage 3: product, and the alignment to the lsb exponent L = max(a.e - 24, eP - 7)
+  // stage 3: product, and its alignment to the lsb exponent L = max(a.e - 24, eP - 7)
   // a zero operand picks the other term's alignment, which keeps the zero rules exact
   logic signed [11:0] distance;
   logic a_reference;
@@ -189,65 +189,60 @@ module fde_solver_msub (
     end
   end
 
-  logic signed [32:0] product_re_3;
-  logic signed [32:0] product_im_3;
-  logic [31:0] a_mantissa_3;
-  logic [5:0] shift_a_3;
-  logic [5:0] shift_p_3;
+  // the product's add and its alignment shift share this stage, so stage 4 is a bare add
+  logic signed [32:0] product_re;
+  logic signed [32:0] product_im;
+  logic signed [39:0] a_re_wide;
+  logic signed [39:0] a_im_wide;
+  logic signed [39:0] p_re_wide;
+  logic signed [39:0] p_im_wide;
+
+  assign product_re = (33'(re_high_2) <<< 8) + 33'(re_low_2);
+  assign product_im = (33'(im_high_2) <<< 8) + 33'(im_low_2);
+  assign a_re_wide = {a_2[15:0], 24'd0};
+  assign a_im_wide = {a_2[31:16], 24'd0};
+  assign p_re_wide = {product_re, 7'd0};
+  assign p_im_wide = {product_im, 7'd0};
+
+  logic signed [39:0] a_re_3;
+  logic signed [39:0] a_im_3;
+  logic signed [39:0] p_re_3;
+  logic signed [39:0] p_im_3;
   logic [11:0] lsb_exponent_3;
   logic subtract_3;
   logic pivot_3;
 
   always_ff @(posedge clk_3 or negedge rst_n) begin
     if (!rst_n) begin
-      product_re_3 <= '0;
-      product_im_3 <= '0;
-      a_mantissa_3 <= '0;
-      shift_a_3 <= '0;
-      shift_p_3 <= '0;
+      a_re_3 <= '0;
+      a_im_3 <= '0;
+      p_re_3 <= '0;
+      p_im_3 <= '0;
       lsb_exponent_3 <= '0;
       subtract_3 <= 1'b0;
       pivot_3 <= 1'b0;
     end else begin
-      product_re_3 <= (33'(re_high_2) <<< 8) + 33'(re_low_2);
-      product_im_3 <= (33'(im_high_2) <<< 8) + 33'(im_low_2);
-      a_mantissa_3 <= a_2[31:0];
-      shift_a_3 <= shift_a;
-      shift_p_3 <= shift_p;
+      a_re_3 <= a_re_wide >>> shift_a;
+      a_im_3 <= a_im_wide >>> shift_a;
+      p_re_3 <= p_re_wide >>> shift_p;
+      p_im_3 <= p_im_wide >>> shift_p;
       lsb_exponent_3 <= lsb_exponent;
       subtract_3 <= subtract_2;
       pivot_3 <= pivot_2;
     end
   end
 
-  // stage 4: align and subtract
-  logic signed [39:0] a_re_wide;
-  logic signed [39:0] a_im_wide;
-  logic signed [39:0] p_re_wide;
-  logic signed [39:0] p_im_wide;
-  logic signed [39:0] a_re_aligned;
-  logic signed [39:0] a_im_aligned;
-  logic signed [39:0] p_re_aligned;
-  logic signed [39:0] p_im_aligned;
+  // stage 4: subtract
   logic signed [40:0] sum_re;
   logic signed [40:0] sum_im;
 
-  assign a_re_wide = {a_mantissa_3[15:0], 24'd0};
-  assign a_im_wide = {a_mantissa_3[31:16], 24'd0};
-  assign p_re_wide = {product_re_3, 7'd0};
-  assign p_im_wide = {product_im_3, 7'd0};
-  assign a_re_aligned = a_re_wide >>> shift_a_3;
-  assign a_im_aligned = a_im_wide >>> shift_a_3;
-  assign p_re_aligned = p_re_wide >>> shift_p_3;
-  assign p_im_aligned = p_im_wide >>> shift_p_3;
-
   always_comb begin
     if (subtract_3) begin
-      sum_re = 41'(a_re_aligned) - 41'(p_re_aligned);
-      sum_im = 41'(a_im_aligned) - 41'(p_im_aligned);
+      sum_re = 41'(a_re_3) - 41'(p_re_3);
+      sum_im = 41'(a_im_3) - 41'(p_im_3);
     end else begin
-      sum_re = 41'(a_re_aligned) + 41'(p_re_aligned);
-      sum_im = 41'(a_im_aligned) + 41'(p_im_aligned);
+      sum_re = 41'(a_re_3) + 41'(p_re_3);
+      sum_im = 41'(a_im_3) + 41'(p_im_3);
     end
     if (pivot_3) begin
       sum_im = '0;

@@ -622,7 +622,7 @@ module fde_xform #(
     end
 
     always_comb begin
-      request[m].en = slot.read || slot.write;
+      request[m].en = (slot.read || slot.write) && (active != 2'b00);
       request[m].we = slot.write;
       request[m].addr = addr;
       request[m].wdata = slot.write_from_z ? hold_z : lane_x0;

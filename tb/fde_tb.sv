@@ -260,6 +260,11 @@ module fde_tb;
       exp_words[0] = EXP_END;
       return;
     end
+    if (test_name == "scan") begin
+      build_scan_stream();
+      exp_words[0] = EXP_END;
+      return;
+    end
     stim_name = {case_folder, "/", test_name, ".stim.memh"};
     exp_name = {case_folder, "/", test_name, ".exp.memh"};
     if (test_name == "" || !file_exists(stim_name) || !file_exists(exp_name)) begin
@@ -287,6 +292,14 @@ module fde_tb;
     stim_words[at] = {OP_IDLE, 24'd16};
     at++;
     stim_words[at] = {OP_END, 24'h000000};
+  endtask
+
+  // the scan run holds scan_mode high with scan_en low, so rst_n acts without its synchronizers
+  task automatic build_scan_stream();
+    stim_words[0] = {OP_IDLE, 24'd400};
+    stim_words[1] = {OP_RESET, 24'(RESET_MIN_NS)};
+    stim_words[2] = {OP_IDLE, 24'd400};
+    stim_words[3] = {OP_END, 24'h000000};
   endtask
 
   task automatic parse_stimulus();
@@ -450,7 +463,7 @@ module fde_tb;
     end
   end
 
-  // resets and pauses from the stream
+  // resets from the stream
   initial begin : reset_driver
     forever begin
       @(reset_request);
@@ -954,6 +967,7 @@ module fde_tb;
     configured = 1'b1;
 
     // power-on reset, then the stream starts 3 smp_clk cycles after reset ends
+    scan_mode = (test_name == "scan");
     #(RESET_ASSERT_PS / 1000.0);
     rst_n = 1'b0;
     monitor_on = 1'b1;
@@ -965,7 +979,8 @@ module fde_tb;
 
     // wait for every expected frame, and long enough that a discarded block's frame would show
     wait (next_frame >= frame_count && !in_frame);
-    while (core_edges < last_frame_end_edge + END_CYCLES || core_edges < max_tlast + LATENCY_CYCLES + 100)
+    while (core_edges < last_frame_end_edge + END_CYCLES
+           || (sample_packets > 0 && core_edges < max_tlast + LATENCY_CYCLES + 100))
       @(negedge core_clk);
     finish_run();
   end

@@ -38,4 +38,7 @@ flatten
 opt_clean -purge
 check -assert -mapped
 tee -o $out/${top}_${lanes}_mapped.txt stat -liberty $stdcell_lib
+
+# readable instance names for the timing report
+autoname
 write_verilog -noattr -noexpr $out/${top}_${lanes}.v

@@ -18,7 +18,10 @@ MEM_RX = [0, 1, 2, 3]
 MEM_WK0 = 10
 MEM_WK1 = 11
 
-# name, inverse, pair, bank, elements, lanes, stimulus
+# name, inverse, pair, bank, elements, lanes, stimulus; a name ending in
+# _reset has a reset in mid-transform before the transform that is checked,
+# and one ending in _chain a second transform in the other direction that
+# starts in the cycle after the first one's done
 CASES = [
     ("forward_rx0_full", 0, 0, 0, 4, 2, "full"),
     ("forward_rx1_small", 0, 0, 1, 4, 2, "small"),
@@ -34,6 +37,10 @@ CASES = [
     ("inverse_rx1_impulse", 1, 0, 1, 4, 2, "impulse"),
     ("forward_rx0_lanes3", 0, 0, 0, 4, 3, "full"),
     ("inverse_wk_3_lanes3", 1, 1, 0, 3, 3, "spectrum"),
+    ("forward_rx0_reset", 0, 0, 0, 4, 2, "full"),
+    ("inverse_wk_2_reset", 1, 1, 0, 2, 2, "spectrum"),
+    ("forward_wk_3_chain", 0, 1, 0, 3, 2, "decisions"),
+    ("inverse_rx1_chain", 1, 0, 1, 4, 3, "spectrum"),
 ]
 
 
@@ -110,6 +117,8 @@ def generate(root):
                 for word in memory[mem]:
                     handle.write("%016x\n" % word)
         result, exponent, peak = transform(streams, bool(inverse))
+        if name.endswith("_chain"):
+            result, exponent, peak = transform(result, not inverse)
         expected = [list(words) for words in memory]
         for (mem, element), stream in zip(stream_locations(pair, bank, elements), result):
             for address in range(WORDS):
@@ -171,8 +180,13 @@ def check(root, name, output):
     if wrong:
         failures.append("%d words differ" % wrong)
     streams = [[tuple(v) for v in stream] for stream in expected["input"]]
-    result, exponent, _ = transform(streams, bool(expected["inverse"]))
-    quality = float_error(streams, result, exponent, expected["inverse"])
+    inverse = bool(expected["inverse"])
+    result, exponent, _ = transform(streams, inverse)
+    if name.endswith("_chain"):
+        streams = result
+        inverse = not inverse
+        result, exponent, _ = transform(streams, inverse)
+    quality = float_error(streams, result, exponent, inverse)
     return failures, measured, quality
 
 

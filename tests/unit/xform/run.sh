@@ -62,8 +62,13 @@ python3 "$here/cases.py" list --root "$work/cases" > "$work/case_list.txt"
 while read -r name inverse pair bank elements lanes; do
   output=$work/results/$name
   mkdir -p "$output"
+  extra=""
+  case $name in
+    *_reset) extra="+reset_at=2600" ;;
+    *_chain) extra="+chain" ;;
+  esac
   "$work/obj_tb_xform_$lanes/Vtb_xform" +case="$work/cases/$name" +out="$output" \
-    +inverse="$inverse" +pair="$pair" +bank="$bank" +elements="$elements" > "$output/sim.log" || {
+    +inverse="$inverse" +pair="$pair" +bank="$bank" +elements="$elements" $extra > "$output/sim.log" || {
     echo "$name: simulation failed" >&2
     failed=1
     continue

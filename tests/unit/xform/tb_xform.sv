@@ -99,6 +99,10 @@ module tb_xform;
           $display("ERROR: cycle %0d request on memory %0d outside the pair", cycle, i);
           errors <= errors + 1;
         end
+        if (allowed_mask[(i == used_memory[0]) ? 0 : 1] == 2'b00) begin
+          $display("ERROR: cycle %0d request on memory %0d without an active element", cycle, i);
+          errors <= errors + 1;
+        end
         if (mem_req[i].we && ((mem_req[i].wmask & ~allowed_mask[(i == used_memory[0]) ? 0 : 1]) != 2'b00)) begin
           $display("ERROR: cycle %0d memory %0d write mask %b", cycle, i, mem_req[i].wmask);
           errors <= errors + 1;
@@ -119,6 +123,8 @@ module tb_xform;
   int    element_count;
   int    result_file;
   int    busy_after_done;
+  int    reset_at;
+  int    runs;
   logic [63:0] image [MEM_WORDS];
 
   initial begin
@@ -154,18 +160,52 @@ module tb_xform;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
-    start = 1'b1;
-    start_cycle = cycle;
-    @(negedge clk);
-    start = 1'b0;
-    inverse = !inverse;
-    pair = !pair;
-    elements = 3'd0;
-    while (!done) begin
+
+    // a reset in mid-transform, then the memories as they were and a new start
+    if ($value$plusargs("reset_at=%d", reset_at)) begin
+      start = 1'b1;
       @(negedge clk);
-      if (cycle - start_cycle > 20000) begin
-        $fatal(1, "no done");
+      start = 1'b0;
+      repeat (reset_at) @(negedge clk);
+      rst_n = 1'b0;
+      @(negedge clk);
+      for (int i = 0; i < NUM_MEMS; i++) begin
+        if (mem_req[i].en || done) begin
+          $display("ERROR: request or done in reset");
+          errors = errors + 1;
+        end
       end
+      repeat (2) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (3) @(negedge clk);
+      for (int i = 0; i < NUM_MEMS; i++) begin
+        $readmemh($sformatf("%s/memory_%0d.memh", case_path, i), image);
+        for (int address = 0; address < MEM_WORDS; address++) begin
+          memory[i][address] = image[address];
+        end
+      end
+    end
+
+    // a chained case starts the second transform, in the other direction, in
+    // the cycle after the first one's done
+    runs = $test$plusargs("chain") ? 2 : 1;
+    for (int run = 0; run < runs; run++) begin
+      start = 1'b1;
+      start_cycle = cycle;
+      @(negedge clk);
+      start = 1'b0;
+      inverse = !inverse;
+      pair = !pair;
+      elements = 3'd0;
+      while (!done) begin
+        @(negedge clk);
+        if (cycle - start_cycle > 20000) begin
+          $fatal(1, "no done");
+        end
+      end
+      inverse = !direction[0];
+      pair = pair_value[0];
+      elements = element_count[2:0];
     end
     done_cycle = cycle;
     // done is one cycle; every request must have ended by then
