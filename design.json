@@ -68,7 +68,8 @@
       "+test=pivots",
       "+test=doppler",
       "+test=discard",
-      "+test=bist"
+      "+test=bist",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -398,9 +398,9 @@ sweep.
 Mutants
 -------
 
-The sign-off mutant check, run on the eleven runs, caught 23 of 30 mutants over all modules (the bar is 26)
-and 16 of 20 in control logic (the bar is 14). The survivors fall in three
-groups:
+The sign-off mutant check, run on the eleven runs and the ``scan`` run,
+caught 23 of 30 mutants over all modules (the bar is 26) and 15 of 20 in
+control logic (the bar is 14). The survivors fall in four groups:
 
 - Configuration timing. The latch of ``update_shift`` in ``fde_seq`` and the
   length check of a configuration packet in ``fde_framer`` survive because no
@@ -409,15 +409,17 @@ groups:
   mark on the next block and sets a field whose effect does not reach the
   decisions.
 - Logic that no pin shows. The clear of a short packet's receive bank in
-  ``fde_framer`` leaves no trace at the pins, because a marked block's frame
-  is all zero and it makes no update. The clock gate's test enable shows only
-  in scan shift.
+  ``fde_framer`` (four survivors) leaves no trace at the pins, because a
+  marked block's frame is all zero and it makes no update.
+- Scan paths. The reset bypass of the ``smp_clk`` domain and a clock gate's
+  test enable act only in ``scan_mode``, where no sample is sent and no shift
+  is done.
 - Single bits of memory requests and issue flags in ``fde_chan_update``,
   ``fde_decide`` and ``fde_xform``, and the drain step of ``fde_mbist``, which
   the runs do not distinguish.
 
-The reset bypass of ``fde_reset_sync`` was a survivor too. The ``scan`` run
-catches it.
+The ``scan`` run fails when the reset bypass of the ``core_clk`` domain is
+inverted.
 
 What the bench does not check
 -----------------------------

@@ -29,7 +29,7 @@ module fde_chan_update #(
   localparam int PERIOD = 2 * HALF;
   localparam int BINS = BLOCK_LEN;
   localparam int SUM_BITS = 34;
-  localparam int STEP_BITS = 20;
+  localparam int STEP_BITS = 18;
 
   function automatic int wrap_slot(input int offset);
     return ((offset % PERIOD) + PERIOD) % PERIOD;
@@ -48,46 +48,54 @@ module fde_chan_update #(
   endfunction
 
   // The capture register of a channel memory holds H for the error products
-  // and then, from a second read, H for the update add. The add lags the lane
-  // output by HOLD cycles, the first HOLD that keeps each read's landing out
-  // of the other read's use and no two accesses of one memory in one slot.
-  function automatic int pick_hold();
-    for (int hold = 1; hold < PERIOD - 5; hold++) begin
-      logic fits;
-      fits = 1'b1;
-      for (int memory = 0; memory < 6; memory++) begin
-        int span;
-        int land_a;
-        int land_b;
-        int read_a;
-        int read_b;
-        int write_0;
-        int write_1;
-        span = last_cycle(memory) - first_cycle(memory);
-        land_a = wrap_slot(first_cycle(memory) - 1);
-        land_b = wrap_slot(HALF + first_cycle(memory) + 4 + hold);
-        read_a = wrap_slot(first_cycle(memory) - 4);
-        read_b = wrap_slot(HALF + first_cycle(memory) + 1 + hold);
-        write_0 = wrap_slot(HALF + first_cycle(memory) + 5 + hold);
-        write_1 = wrap_slot(HALF + last_cycle(memory) + 5 + hold);
-        if (wrap_slot(land_b - land_a) <= span || wrap_slot(land_a - land_b) <= span) begin
-          fits = 1'b0;
+  // and then, from a second read, H for the update, which is taken into a
+  // register one cycle before the add. The add lags the lane output by HOLD
+  // cycles (at least MIN_HOLD, the step's two pipeline stages), and the
+  // first read may come EARLY cycles ahead of need. The first fitting pair
+  // keeps each read's landing out of the other read's use and no two
+  // accesses of one memory in one slot.
+  localparam int MIN_HOLD = 2;
+
+  function automatic int pick_schedule();
+    for (int hold = MIN_HOLD; hold < PERIOD - 5; hold++) begin
+      for (int early = 0; early < 4; early++) begin
+        logic fits;
+        fits = 1'b1;
+        for (int memory = 0; memory < 6; memory++) begin
+          int span;
+          int land_a;
+          int land_b;
+          int read_a;
+          int read_b;
+          int write_0;
+          int write_1;
+          span = last_cycle(memory) - first_cycle(memory);
+          land_a = wrap_slot(first_cycle(memory) - 1 - early);
+          land_b = wrap_slot(HALF + first_cycle(memory) + 3 + hold);
+          read_a = wrap_slot(first_cycle(memory) - 4 - early);
+          read_b = wrap_slot(HALF + first_cycle(memory) + hold);
+          write_0 = wrap_slot(HALF + first_cycle(memory) + 5 + hold);
+          write_1 = wrap_slot(HALF + last_cycle(memory) + 5 + hold);
+          if (wrap_slot(land_b - land_a) <= span + early || wrap_slot(land_a - land_b) <= span + 1) begin
+            fits = 1'b0;
+          end
+          if (read_a == read_b || read_a == write_0 || read_a == write_1) begin
+            fits = 1'b0;
+          end
+          if (read_b == write_0 || read_b == write_1) begin
+            fits = 1'b0;
+          end
         end
-        if (read_a == read_b || read_a == write_0 || read_a == write_1) begin
-          fits = 1'b0;
+        if (fits) begin
+          return 4 * hold + early;
         end
-        if (read_b == write_0 || read_b == write_1) begin
-          fits = 1'b0;
-        end
-      end
-      if (fits) begin
-        return hold;
       end
     end
     return 0;
   endfunction
 
-  localparam int HOLD = pick_hold();
+  localparam int HOLD = pick_schedule() / 4;
+  localparam int EARLY = pick_schedule() % 4;
 
   // event offsets in cycles from the first error product of a bin
   localparam int WK1_FIRST = 8 / LANES;
@@ -221,8 +229,9 @@ module fde_chan_update #(
   // each lane decodes only the products that it carries
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      op_tag_t tag;
-      logic    carries;
+      op_tag_t  tag;
+      lane_in_t operation;
+      logic     carries;
       logic [31:0] estimate_operand;
       logic [31:0] decision_operand;
       logic [31:0] error_operand;
@@ -243,19 +252,20 @@ module fde_chan_update #(
       end
       tag.update = op_update;
       tag.bin = op_bin[8:0];
-      lane_in_next[lane] = '0;
-      lane_in_next[lane].valid = op_active && carries;
-      lane_in_next[lane].mode = LANE_MAC;
-      lane_in_next[lane].clear = 1'b1;
-      lane_in_next[lane].tag = LANE_TAG_BITS'(tag);
-      lane_in_next[lane].conj_a = op_update;
+      operation = '0;
+      operation.valid = op_active && carries;
+      operation.mode = LANE_MAC;
+      operation.clear = 1'b1;
+      operation.tag = LANE_TAG_BITS'(tag);
+      operation.conj_a = op_update;
       if (op_update) begin
-        lane_in_next[lane].a = decision_operand;
-        lane_in_next[lane].b = error_operand;
+        operation.a = decision_operand;
+        operation.b = error_operand;
       end else begin
-        lane_in_next[lane].a = estimate_operand;
-        lane_in_next[lane].b = decision_operand;
+        operation.a = estimate_operand;
+        operation.b = decision_operand;
       end
+      lane_in_next[lane] = operation;
     end
   end
 
@@ -281,11 +291,9 @@ module fde_chan_update #(
     end
   end
 
-  always_comb begin
-    lane_in = lane_held;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_in[lane].valid = lane_valid[lane];
-    end
+  // valid is the first field of a lane operation
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_in
+    assign lane_in[lane] = {lane_valid[lane], lane_held[lane][$bits(lane_in_t)-2:0]};
   end
 
   // lane results
@@ -422,29 +430,33 @@ module fde_chan_update #(
     end
   end
 
-  // update pipeline: shift, hold, round and add
-  // an update product conj(D) e needs 33 bits
-  function automatic logic signed [STEP_BITS-1:0] scale_step(input logic [32:0] product, input logic [5:0] shift);
-    logic signed [39:0] widened;
+  // update pipeline
+  // The step rnd(conj(D) e, g) takes a shift, then its rounding half step,
+  // then waits to be added to the old estimate HOLD cycles after the lane
+  // result. It is clamped to 20 bits, beyond which the new estimate
+  // saturates either way. An update product needs 33 bits.
+  function automatic logic signed [STEP_BITS:0] shift_step(input logic [32:0] product, input logic [5:0] shift);
     logic signed [39:0] shifted;
-    widened = 40'($signed(product)) <<< 7;
-    shifted = widened >>> shift;
-    if (shifted > (2 ** (STEP_BITS - 1)) - 1) begin
-      return STEP_BITS'((2 ** (STEP_BITS - 1)) - 1);
+    shifted = (40'($signed(product)) <<< 7) >>> shift;
+    if (shifted[39:STEP_BITS] != {(40 - STEP_BITS){shifted[STEP_BITS]}}) begin
+      return shifted[39] ? (STEP_BITS+1)'(-(2 ** STEP_BITS)) : (STEP_BITS+1)'((2 ** STEP_BITS) - 1);
     end
-    if (shifted < -(2 ** (STEP_BITS - 1))) begin
-      return STEP_BITS'(-(2 ** (STEP_BITS - 1)));
-    end
-    return shifted[STEP_BITS-1:0];
+    return shifted[STEP_BITS:0];
   endfunction
 
-  function automatic logic [15:0] add_step(input logic [15:0] old_value, input logic signed [STEP_BITS-1:0] step, input logic round);
-    logic signed [STEP_BITS+1:0] sum;
+  function automatic logic signed [STEP_BITS:0] round_step(input logic signed [STEP_BITS:0] shifted, input logic round);
     if (round) begin
-      sum = ((STEP_BITS+2)'($signed(old_value)) * 2 + (STEP_BITS+2)'(step) + 1) >>> 1;
-    end else begin
-      sum = (STEP_BITS+2)'($signed(old_value)) + (STEP_BITS+2)'(step);
+      return (STEP_BITS+1)'(((STEP_BITS+2)'(shifted) + (STEP_BITS+2)'(1)) >>> 1);
     end
+    if (shifted[STEP_BITS] != shifted[STEP_BITS-1]) begin
+      return shifted[STEP_BITS] ? (STEP_BITS+1)'(-(2 ** (STEP_BITS - 1))) : (STEP_BITS+1)'((2 ** (STEP_BITS - 1)) - 1);
+    end
+    return shifted;
+  endfunction
+
+  function automatic logic [15:0] add_step(input logic [15:0] old_value, input logic signed [STEP_BITS:0] step);
+    logic signed [STEP_BITS+1:0] sum;
+    sum = (STEP_BITS+2)'($signed(old_value)) + (STEP_BITS+2)'(step);
     if (sum > 32767) begin
       return 16'h7fff;
     end
@@ -454,10 +466,10 @@ module fde_chan_update #(
     return sum[15:0];
   endfunction
 
-  logic                        step_valid [LANES][HOLD];
-  op_tag_t                     step_tag [LANES][HOLD];
-  logic signed [STEP_BITS-1:0] step_re [LANES][HOLD];
-  logic signed [STEP_BITS-1:0] step_im [LANES][HOLD];
+  logic                      step_valid [LANES][HOLD];
+  op_tag_t                   step_tag [LANES][HOLD];
+  logic signed [STEP_BITS:0] step_re [LANES][HOLD];
+  logic signed [STEP_BITS:0] step_im [LANES][HOLD];
 
   always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
@@ -473,9 +485,13 @@ module fde_chan_update #(
       for (int lane = 0; lane < LANES; lane++) begin
         step_valid[lane][0] <= lane_out[lane].valid && out_tag[lane].update;
         step_tag[lane][0] <= out_tag[lane];
-        step_re[lane][0] <= scale_step(lane_out[lane].acc_re[32:0], step_shift);
-        step_im[lane][0] <= scale_step(lane_out[lane].acc_im[32:0], step_shift);
-        for (int stage = 1; stage < HOLD; stage++) begin
+        step_re[lane][0] <= shift_step(lane_out[lane].acc_re[32:0], step_shift);
+        step_im[lane][0] <= shift_step(lane_out[lane].acc_im[32:0], step_shift);
+        step_valid[lane][1] <= step_valid[lane][0];
+        step_tag[lane][1] <= step_tag[lane][0];
+        step_re[lane][1] <= round_step(step_re[lane][0], step_round);
+        step_im[lane][1] <= round_step(step_im[lane][0], step_round);
+        for (int stage = 2; stage < HOLD; stage++) begin
           step_valid[lane][stage] <= step_valid[lane][stage - 1];
           step_tag[lane][stage] <= step_tag[lane][stage - 1];
           step_re[lane][stage] <= step_re[lane][stage - 1];
@@ -486,19 +502,30 @@ module fde_chan_update #(
   end
 
   // the old estimate, chosen among the products that this lane can carry
+  // and held for the add
+  logic [31:0] old_estimate [LANES];
   logic [31:0] updated [LANES];
+
+  always_ff @(posedge clk_data or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        old_estimate[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int product = lane; product < PRODUCTS; product += LANES) begin
+          if ((step_tag[lane][HOLD - 2].user == 2'(product / 4)) && (step_tag[lane][HOLD - 2].hydrophone == 2'(product % 4))) begin
+            old_estimate[lane] <= element(mem_rdata[MEM_CH0 + 2 * (product / 4) + (product % 4) / 2], 1'((product % 4) % 2));
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [31:0] old_value;
-      old_value = '0;
-      for (int product = lane; product < PRODUCTS; product += LANES) begin
-        if ((step_tag[lane][HOLD - 1].user == 2'(product / 4)) && (step_tag[lane][HOLD - 1].hydrophone == 2'(product % 4))) begin
-          old_value = element(mem_rdata[MEM_CH0 + 2 * (product / 4) + (product % 4) / 2], 1'((product % 4) % 2));
-        end
-      end
-      updated[lane][15:0] = add_step(old_value[15:0], step_re[lane][HOLD - 1], step_round);
-      updated[lane][31:16] = add_step(old_value[31:16], step_im[lane][HOLD - 1], step_round);
+      updated[lane][15:0] = add_step(old_estimate[lane][15:0], step_re[lane][HOLD - 1]);
+      updated[lane][31:16] = add_step(old_estimate[lane][31:16], step_im[lane][HOLD - 1]);
     end
   end
 
@@ -542,8 +569,8 @@ module fde_chan_update #(
     for (int memory = 0; memory < 6; memory++) begin
       int read_a;
       int read_b;
-      read_a = first_cycle(memory) - 4;
-      read_b = PERIOD + HALF + first_cycle(memory) + 1 + HOLD;
+      read_a = first_cycle(memory) - 4 - EARLY;
+      read_b = PERIOD + HALF + first_cycle(memory) + HOLD;
       if ((memory / 2 < int'(users)) && event_hit(running, period, slot, read_a)) begin
         channel_read[memory] = 1'b1;
         request_next[MEM_CH0 + memory].en = 1'b1;
@@ -595,11 +622,9 @@ module fde_chan_update #(
     end
   end
 
-  always_comb begin
-    mem_req = request_held;
-    for (int memory = 0; memory < NUM_MEMS; memory++) begin
-      mem_req[memory].en = request_enable[memory];
-    end
+  // en is the first field of a request
+  for (genvar memory = 0; memory < NUM_MEMS; memory++) begin : g_request
+    assign mem_req[memory] = {request_enable[memory], request_held[memory][$bits(mem_req_t)-2:0]};
   end
 
   // the schedule never puts a read and a write on one channel memory

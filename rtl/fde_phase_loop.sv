@@ -20,39 +20,60 @@ module fde_phase_loop (
   // the table index needs only the ten upper bits of theta
   assign phase = theta_q[read_user][15:6];
 
-  // loop filter of the updated user
+  // gain terms, one cycle ahead of the state
+  // rnd(x, k) = ((x >>> (k - 1)) + 1) >>> 1, so each term is shifted here
+  // with one extra low bit, which enters the state adders as a carry. A
+  // shift of 0 becomes a left shift by one with that bit zero.
+  logic               term_valid;
+  logic [1:0]         term_user;
+  logic signed [16:0] proportional;
+  logic signed [24:0] integral;
+  logic               clk_term;
+
+  fde_clock_gate u_gate_term (
+    .clk       (clk),
+    .enable    (update),
+    .scan_mode (scan_mode),
+    .gated_clk (clk_term)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= update && !clear;
+    end
+  end
+
+  always_ff @(posedge clk_term or negedge rst_n) begin
+    if (!rst_n) begin
+      term_user <= '0;
+      proportional <= '0;
+      integral <= '0;
+    end else begin
+      term_user <= update_user;
+      proportional <= (17'($signed(eps)) <<< 1) >>> kp_shift;
+      integral <= (25'($signed(eps)) <<< 9) >>> ki_shift;
+    end
+  end
+
+  // state update of one user
   logic [15:0]        theta_next;
   logic signed [23:0] nu_next;
 
   always_comb begin
-    logic signed [15:0] error;
-    logic [15:0]        proportional;
-    logic [15:0]        frequency;
-    logic signed [24:0] integral;
-    logic signed [24:0] nu_sum;
     logic [15:0]        theta_old;
     logic signed [23:0] nu_old;
+    logic signed [24:0] nu_sum;
 
-    error = $signed(eps);
-    theta_old = theta_q[update_user];
-    nu_old = nu_q[update_user];
+    theta_old = theta_q[term_user];
+    nu_old = nu_q[term_user];
 
-    if (kp_shift == 4'd0) begin
-      proportional = error;
-    end else begin
-      proportional = 16'((17'(error) + (17'sd1 <<< (kp_shift - 4'd1))) >>> kp_shift);
-    end
+    // theta' = theta + rnd(nu, 8) + rnd(eps, KP), with the old nu
+    theta_next = theta_old + 16'(nu_old >>> 8) + 16'(proportional >>> 1) + 16'(nu_old[7]) + 16'(proportional[0]);
 
-    if (ki_shift == 4'd0) begin
-      integral = 25'(error) <<< 8;
-    end else begin
-      integral = ((25'(error) <<< 8) + (25'sd1 <<< (ki_shift - 4'd1))) >>> ki_shift;
-    end
-
-    frequency = 16'((25'(nu_old) + 25'sd128) >>> 8);
-    theta_next = theta_old + frequency + proportional;
-
-    nu_sum = 25'(nu_old) + integral;
+    // nu' = sat24(nu + rnd(eps << 8, KI))
+    nu_sum = 25'(nu_old) + 25'(integral >>> 1) + 25'(integral[0]);
     if (nu_sum > 25'sd8388607) begin
       nu_next = 24'sh7fffff;
     end else if (nu_sum < -25'sd8388608) begin
@@ -64,10 +85,12 @@ module fde_phase_loop (
 
   // one gated register group per user
   for (genvar user = 0; user < USERS; user++) begin : g_user
-    logic clk_user;
-    logic load;
+    logic               clk_user;
+    logic               load;
+    logic [15:0]        theta_reg;
+    logic signed [23:0] nu_reg;
 
-    assign load = update && (update_user == 2'(user));
+    assign load = term_valid && (term_user == 2'(user));
 
     fde_clock_gate u_gate (
       .clk       (clk),
@@ -75,9 +98,6 @@ module fde_phase_loop (
       .scan_mode (scan_mode),
       .gated_clk (clk_user)
     );
-
-    logic [15:0]        theta_reg;
-    logic signed [23:0] nu_reg;
 
     always_ff @(posedge clk_user or negedge rst_n) begin
       if (!rst_n) begin

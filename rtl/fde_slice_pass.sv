@@ -311,10 +311,8 @@ module fde_slice_pass (
     end
   end
 
-  // stage 5: normalized error, then the loop update
-  logic [15:0] eps_5;
-  logic        live_5;
-  logic [1:0]  user_5;
+  // stage 4 logic: normalized error, into the loop's gain terms
+  logic [15:0] eps;
 
   function automatic logic [15:0] normalize(input logic signed [18:0] value, input logic [3:0] left, input logic right, input logic right_two);
     logic signed [32:0] shifted;
@@ -334,23 +332,7 @@ module fde_slice_pass (
     return shifted[15:0];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      live_5 <= 1'b0;
-    end else begin
-      live_5 <= live_4;
-    end
-  end
-
-  always_ff @(posedge clk_data or negedge rst_n) begin
-    if (!rst_n) begin
-      eps_5 <= '0;
-      user_5 <= '0;
-    end else begin
-      eps_5 <= normalize(phase_error_4, error_left, error_right, error_right_two);
-      user_5 <= user_4;
-    end
-  end
+  assign eps = normalize(phase_error_4, error_left, error_right, error_right_two);
 
   fde_phase_loop u_loop (
     .clk         (clk),
@@ -359,9 +341,9 @@ module fde_slice_pass (
     .clear       (clear_loops),
     .read_user   (slot),
     .phase       (phase),
-    .update      (live_5 && !loop_freeze),
-    .update_user (user_5),
-    .eps         (eps_5),
+    .update      (live_4 && !loop_freeze),
+    .update_user (user_4),
+    .eps         (eps),
     .kp_shift    (kp_shift),
     .ki_shift    (ki_shift)
   );

@@ -825,28 +825,46 @@ module fde_solver #(
   end
 
   // memory requests
+  mem_req_t read_req;
+  mem_req_t bank_0_req;
+  mem_req_t bank_1_req;
+  mem_req_t wk0_req;
+  mem_req_t wk1_req;
+
   always_comb begin
-    mem_req = '0;
-    for (int m = MEM_CH0; m <= MEM_CH5; m++) begin
-      mem_req[m].en = read_en;
-      mem_req[m].addr = read_addr;
+    read_req = '0;
+    read_req.en = read_en;
+    read_req.addr = read_addr;
+    bank_0_req = read_req;
+    bank_0_req.en = read_en && !bank_q;
+    bank_1_req = read_req;
+    bank_1_req.en = read_en && bank_q;
+    wk0_req = '0;
+    wk0_req.en = write_wk0;
+    wk0_req.we = 1'b1;
+    wk0_req.addr = write_addr;
+    wk0_req.wdata = {element_1, element_0};
+    wk0_req.wmask = 2'b11;
+    wk1_req = '0;
+    wk1_req.en = write_wk1;
+    wk1_req.we = 1'b1;
+    wk1_req.addr = write_addr;
+    wk1_req.wdata = {32'd0, element_0};
+    wk1_req.wmask = 2'b01;
+  end
+
+  for (genvar m = 0; m < NUM_MEMS; m++) begin : g_request
+    if (m == MEM_WK0) begin : g_wk0
+      assign mem_req[m] = wk0_req;
+    end else if (m == MEM_WK1) begin : g_wk1
+      assign mem_req[m] = wk1_req;
+    end else if (m >= MEM_CH0) begin : g_channel
+      assign mem_req[m] = read_req;
+    end else if (m >= MEM_RX2) begin : g_bank_1
+      assign mem_req[m] = bank_1_req;
+    end else begin : g_bank_0
+      assign mem_req[m] = bank_0_req;
     end
-    for (int m = 0; m < 2; m++) begin
-      mem_req[MEM_RX0 + m].en = read_en && !bank_q;
-      mem_req[MEM_RX0 + m].addr = read_addr;
-      mem_req[MEM_RX2 + m].en = read_en && bank_q;
-      mem_req[MEM_RX2 + m].addr = read_addr;
-    end
-    mem_req[MEM_WK0].en = write_wk0;
-    mem_req[MEM_WK0].we = 1'b1;
-    mem_req[MEM_WK0].addr = write_addr;
-    mem_req[MEM_WK0].wdata = {element_1, element_0};
-    mem_req[MEM_WK0].wmask = 2'b11;
-    mem_req[MEM_WK1].en = write_wk1;
-    mem_req[MEM_WK1].we = 1'b1;
-    mem_req[MEM_WK1].addr = write_addr;
-    mem_req[MEM_WK1].wdata = {32'd0, element_0};
-    mem_req[MEM_WK1].wmask = 2'b01;
   end
 
 endmodule

@@ -30,8 +30,8 @@ module fde_solver_norm #(
 
   always_comb begin
     above = change[WIDTH-2:0];
-    for (int span = 1; span < WIDTH - 1; span = span * 2) begin
-      above = above | (above >> span);
+    for (int level = 0; (1 << level) < WIDTH - 1; level++) begin
+      above = above | (above >> (1 << level));
     end
     top = above & ~(above >> 1);
     shift = 6'd0;

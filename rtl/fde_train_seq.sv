@@ -10,7 +10,7 @@ module fde_train_seq (
 );
 
   localparam int USERS = 3;
-  localparam logic [14:0] SEED [USERS] = '{15'h0001, 15'h7354, 15'h6F0E};
+  localparam logic [15*USERS-1:0] SEEDS = {15'h6F0E, 15'h7354, 15'h0001};
 
   logic [14:0] state [USERS];
 
@@ -34,9 +34,9 @@ module fde_train_seq (
 
     always_ff @(posedge clk_user or negedge rst_n) begin
       if (!rst_n) begin
-        register <= SEED[index];
+        register <= SEEDS[15*index +: 15];
       end else if (clear) begin
-        register <= SEED[index];
+        register <= SEEDS[15*index +: 15];
       end else begin
         register <= {register[12:0], register[14] ^ register[13], register[13] ^ register[12]};
       end

@@ -333,15 +333,15 @@ module fde_xform #(
   end
 
   // twiddle pipeline
+  // Memory 1 issues one cycle after memory 0 with the same twiddle, and
+  // twiddle_a reloads only for the next memory 0 issue, two cycles on.
   logic        clk_twiddle_1;
   logic        clk_twiddle_a;
-  logic        clk_twiddle_b;
   logic [7:0]  twiddle_index_1;
   logic [15:0] table_cosine;
   logic [15:0] table_sine;
   logic [31:0] twiddle_rom;
   logic [31:0] twiddle_a;
-  logic [31:0] twiddle_b;
 
   fde_clock_gate u_gate_twiddle_1 (
     .clk       (clk),
@@ -355,13 +355,6 @@ module fde_xform #(
     .enable    (slot_1.issue),
     .scan_mode (scan_mode),
     .gated_clk (clk_twiddle_a)
-  );
-
-  fde_clock_gate u_gate_twiddle_b (
-    .clk       (clk),
-    .enable    (slot_a.issue),
-    .scan_mode (scan_mode),
-    .gated_clk (clk_twiddle_b)
   );
 
   always_ff @(posedge clk_twiddle_1 or negedge rst_n) begin
@@ -386,14 +379,6 @@ module fde_xform #(
       twiddle_a <= '0;
     end else begin
       twiddle_a <= twiddle_rom;
-    end
-  end
-
-  always_ff @(posedge clk_twiddle_b or negedge rst_n) begin
-    if (!rst_n) begin
-      twiddle_b <= '0;
-    end else begin
-      twiddle_b <= twiddle_a;
     end
   end
 
@@ -657,6 +642,10 @@ module fde_xform #(
   // lanes: memory 0 issues in even cycles, memory 1 in odd ones
   logic from_1;
 
+  // the lanes and the twiddle register are shared on this alternation
+  assert property (@(posedge clk) disable iff (!rst_n) !(slot_a.issue && slot_b.issue));
+  assert property (@(posedge clk) disable iff (!rst_n) slot_a.issue |-> !slot_1.issue);
+
   assign from_1 = slot_b.issue;
 
   always_comb begin
@@ -668,7 +657,7 @@ module fde_xform #(
       lane_in[e].valid = operand_valid[0][e] || operand_valid[1][e];
       lane_in[e].a = from_1 ? operand_a[1][32 * e +: 32] : operand_a[0][32 * e +: 32];
       lane_in[e].b = from_1 ? operand_b[1][32 * e +: 32] : operand_b[0][32 * e +: 32];
-      lane_in[e].w = from_1 ? twiddle_b : twiddle_a;
+      lane_in[e].w = twiddle_a;
       lane_in[e].shift = from_1 ? operand_shift[1] : operand_shift[0];
     end
   end

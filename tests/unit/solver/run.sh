@@ -58,6 +58,23 @@ for lanes in 2 3; do
   fi
 done
 
+# four-state run of every case at 2 lanes: an unknown that reaches a write fails the compare
+iverilog -g2012 -gsupported-assertions -o "$out/solver_tb.vvp" -s solver_tb $sources > "$out/build_icarus.log" 2>&1 || {
+  cat "$out/build_icarus.log"
+  exit 1
+}
+while read -r name; do
+  log="$out/$name.icarus.log"
+  vvp -n "$out/solver_tb.vvp" +case="$out/cases/$name" > "$log" 2>&1 || true
+  if grep -q "^PASS" "$log"; then
+    echo "PASS icarus $name"
+  else
+    echo "FAIL icarus $name"
+    grep -m 12 -E "ERROR|FAIL" "$log" || tail -5 "$log"
+    failures=$((failures + 1))
+  fi
+done < "$out/cases/cases.txt"
+
 if [ "$failures" -ne 0 ]; then
   echo "solver bench: $failures failing runs"
   exit 1

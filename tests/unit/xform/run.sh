@@ -41,7 +41,7 @@ build() {
   top=$1
   lanes=$2
   directory=$work/obj_${top}_$lanes
-  verilator --binary --timing -Wno-fatal -j 4 --top-module "$top" -GLANES="$lanes" --Mdir "$directory" \
+  verilator --binary --timing --assert -Wno-fatal -j 4 --top-module "$top" -GLANES="$lanes" --Mdir "$directory" \
     $sources "$here/$top.sv" > "$work/build_${top}_$lanes.log" 2>&1 || {
     cat "$work/build_${top}_$lanes.log" >&2
     exit 1

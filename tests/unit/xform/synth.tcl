@@ -28,10 +28,19 @@ synth -top $top -flatten
 select -assert-none {t:$dlatch t:$adlatch t:$_DLATCH_* t:$_DLATCHSR_* t:$sr t:$_SR_*}
 tee -o $out/${top}_generic.txt stat
 
-# mapping, with ABC held to the 6.5 ns logic budget of a cycle, since with
-# the whole period as its target it trades every path's slack for area
+# mapping, delay driven with buffering and sizing. ABC aims at 5.5 ns, since
+# its delay model leaves out about 1 ns of the loads that STA sees, and the
+# budget for the logic of one cycle is 6.5 ns.
 dfflibmap -liberty $stdcell_lib {*}$dont_use_args
-abc -liberty $stdcell_lib {*}$dont_use_args -D 6500
+set script [open $out/speed.abc w]
+puts $script "strash"
+puts $script "dch"
+puts $script "map -D 5500"
+puts $script "buffer -p"
+puts $script "upsize -D 5500"
+puts $script "dnsize -D 5500"
+close $script
+abc -script $out/speed.abc -liberty $stdcell_lib {*}$dont_use_args
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 check -assert -mapped
