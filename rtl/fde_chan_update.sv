@@ -20,9 +20,9 @@ module fde_chan_update #(
   import fde_pkg::*;
 
   // schedule
-  // A bin takes PERIOD cycles: HALF cycles of error products (kind A) for
+  // a bin takes PERIOD cycles: HALF cycles of error products (kind A) for
   // bin k, then HALF cycles of update products (kind B) for bin k - 1.
-  // Product p of either kind runs on lane p % LANES in cycle p / LANES of its
+  // product p of either kind runs on lane p % LANES in cycle p / LANES of its
   // half, for hydrophone p % 4 and user p / 4.
   localparam int PRODUCTS = 12;
   localparam int HALF = (PRODUCTS + LANES - 1) / LANES;
@@ -47,11 +47,11 @@ module fde_chan_update #(
     return (4 * (memory / 2) + 2 * (memory % 2) + 1) / LANES;
   endfunction
 
-  // The capture register of a channel memory holds H for the error products
+  // the capture register of a channel memory holds H for the error products
   // and then, from a second read, H for the update, which is taken into a
-  // register one cycle before the add. The add lags the lane output by HOLD
+  // register one cycle before the add. the add lags the lane output by HOLD
   // cycles (at least MIN_HOLD, the step's two pipeline stages), and the
-  // first read may come EARLY cycles ahead of need. The first fitting pair
+  // first read may come EARLY cycles ahead of need. the first fitting pair
   // keeps each read's landing out of the other read's use and no two
   // accesses of one memory in one slot.
   localparam int MIN_HOLD = 2;
@@ -117,7 +117,7 @@ module fde_chan_update #(
   } op_tag_t;
 
   // counters
-  // The counter runs one cycle ahead: its value is the cycle in which the
+  // the counter runs one cycle ahead: its value is the cycle in which the
   // requests and lane operands decoded from it are presented.
   logic       running;
   logic [9:0] period;
@@ -162,7 +162,7 @@ module fde_chan_update #(
   endfunction
 
   // shifts of the block, from the exponents at start
-  // The update shift g = 21 + MU - exp_dec - exp_rx runs from -7 to 32. The
+  // the update shift g = 21 + MU - exp_dec - exp_rx runs from -7 to 32. the
   // product is taken 7 bits left, so one right shift by g + 7 (or g + 6 and
   // a rounding half step where g > 0) covers both signs.
   logic [4:0] error_shift;
@@ -203,12 +203,39 @@ module fde_chan_update #(
     return select ? word[63:32] : word[31:0];
   endfunction
 
-  function automatic logic [31:0] decision(input mem_data_t [NUM_MEMS-1:0] rdata, input logic [1:0] user);
+  function automatic logic [31:0] decision(input mem_data_t wk0_word, input logic [31:0] wk1_element, input logic [1:0] user);
     if (user == 2'd2) begin
-      return rdata[MEM_WK1][31:0];
+      return wk1_element;
     end
-    return element(rdata[MEM_WK0], user[0]);
+    return element(wk0_word, user[0]);
   endfunction
+
+  // lane results and memory words, unpacked once
+  logic                out_valid [LANES];
+  logic                out_update [LANES];
+  logic [1:0]          out_user [LANES];
+  logic [1:0]          out_hydrophone [LANES];
+  logic [8:0]          out_bin [LANES];
+  logic [ACC_BITS-1:0] out_re [LANES];
+  logic [ACC_BITS-1:0] out_im [LANES];
+  mem_data_t           rdata [NUM_MEMS];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_out
+    op_tag_t tag;
+
+    assign out_valid[lane] = lane_out[lane].valid;
+    assign tag = op_tag_t'(lane_out[lane].tag[$bits(op_tag_t)-1:0]);
+    assign out_update[lane] = tag.update;
+    assign out_user[lane] = tag.user;
+    assign out_hydrophone[lane] = tag.hydrophone;
+    assign out_bin[lane] = tag.bin;
+    assign out_re[lane] = lane_out[lane].acc_re;
+    assign out_im[lane] = lane_out[lane].acc_im;
+  end
+
+  for (genvar memory = 0; memory < NUM_MEMS; memory++) begin : g_rdata
+    assign rdata[memory] = mem_rdata[memory];
+  end
 
   // lane operations
   logic [3:0] op_cycle;
@@ -224,7 +251,8 @@ module fde_chan_update #(
   end
 
   logic [31:0] error_q [4];
-  lane_in_t [LANES-1:0] lane_in_next;
+  lane_in_t lane_in_next [LANES];
+  logic     lane_valid_next [LANES];
 
   // each lane decodes only the products that it carries
   always_comb begin
@@ -240,13 +268,13 @@ module fde_chan_update #(
       estimate_operand = '0;
       decision_operand = '0;
       error_operand = '0;
-      for (int product = lane; product < PRODUCTS; product += LANES) begin
-        if (op_cycle == 4'(product / LANES)) begin
+      for (int product = 0; product < PRODUCTS; product++) begin
+        if ((product % LANES == lane) && (op_cycle == 4'(product / LANES))) begin
           carries = (2'(product / 4) < users);
           tag.user = 2'(product / 4);
           tag.hydrophone = 2'(product % 4);
-          estimate_operand = element(mem_rdata[MEM_CH0 + 2 * (product / 4) + (product % 4) / 2], 1'((product % 4) % 2));
-          decision_operand = decision(mem_rdata, 2'(product / 4));
+          estimate_operand = element(rdata[MEM_CH0 + 2 * (product / 4) + (product % 4) / 2], 1'((product % 4) % 2));
+          decision_operand = decision(rdata[MEM_WK0], rdata[MEM_WK1][31:0], 2'(product / 4));
           error_operand = error_q[product % 4];
         end
       end
@@ -266,43 +294,41 @@ module fde_chan_update #(
         operation.b = decision_operand;
       end
       lane_in_next[lane] = operation;
+      lane_valid_next[lane] = operation.valid;
     end
   end
 
   // valids on the free clock, so that they fall when the pass ends
-  logic [LANES-1:0]     lane_valid;
-  lane_in_t [LANES-1:0] lane_held;
+  logic     lane_valid [LANES];
+  lane_in_t lane_held [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_valid <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_valid[lane] <= 1'b0;
+      end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_valid[lane] <= lane_in_next[lane].valid;
+        lane_valid[lane] <= lane_valid_next[lane];
       end
     end
   end
 
   always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
-      lane_held <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_held[lane] <= '0;
+      end
     end else begin
-      lane_held <= lane_in_next;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_held[lane] <= lane_in_next[lane];
+      end
     end
   end
 
   // valid is the first field of a lane operation
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_in
     assign lane_in[lane] = {lane_valid[lane], lane_held[lane][$bits(lane_in_t)-2:0]};
-  end
-
-  // lane results
-  op_tag_t out_tag [LANES];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      out_tag[lane] = op_tag_t'(lane_out[lane].tag[$bits(op_tag_t)-1:0]);
-    end
   end
 
   // error accumulation: acc_h = sum_u H_uh D_u, restarted by the user 0 product
@@ -322,11 +348,11 @@ module fde_chan_update #(
       product_re = '0;
       product_im = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_out[lane].valid && !out_tag[lane].update && (out_tag[lane].hydrophone == 2'(h))) begin
+        if (out_valid[lane] && !out_update[lane] && (out_hydrophone[lane] == 2'(h))) begin
           sum_load[h] = 1'b1;
-          restart = (out_tag[lane].user == 2'd0);
-          product_re = SUM_BITS'($signed(lane_out[lane].acc_re));
-          product_im = SUM_BITS'($signed(lane_out[lane].acc_im));
+          restart = (out_user[lane] == 2'd0);
+          product_re = SUM_BITS'($signed(out_re[lane]));
+          product_im = SUM_BITS'($signed(out_im[lane]));
         end
       end
       sum_next_re[h] = (restart ? '0 : sum_re[h]) + product_re;
@@ -351,7 +377,7 @@ module fde_chan_update #(
   end
 
   // error rounding
-  // With acc = A 2^delta + r (0 <= r < 2^delta), the numerics' error
+  // with acc = A 2^delta + r (0 <= r < 2^delta), the numerics' error
   // sat16(rnd((Y << delta) - acc, delta + 1)) equals
   // sat16((Y - A + (r == 0)) >>> 1), so Y is never shifted. A is clamped to
   // 19 bits, beyond which the result saturates either way.
@@ -400,7 +426,7 @@ module fde_chan_update #(
   always_comb begin
     for (int h = 0; h < 4; h++) begin
       logic [31:0] received;
-      received = element(mem_rdata[MEM_RX0 + 2 * bank + h / 2], 1'(h % 2));
+      received = element(rdata[MEM_RX0 + 2 * bank + h / 2], 1'(h % 2));
       error_next[h][15:0] = error_value(received[15:0], quotient_re[h], exact_re[h]);
       error_next[h][31:16] = error_value(received[31:16], quotient_im[h], exact_im[h]);
     end
@@ -431,10 +457,10 @@ module fde_chan_update #(
   end
 
   // update pipeline
-  // The step rnd(conj(D) e, g) takes a shift, then its rounding half step,
+  // the step rnd(conj(D) e, g) takes a shift, then its rounding half step,
   // then waits to be added to the old estimate HOLD cycles after the lane
-  // result. It is clamped to 20 bits, beyond which the new estimate
-  // saturates either way. An update product needs 33 bits.
+  // result. it is clamped to 18 bits, beyond which the new estimate
+  // saturates either way. an update product needs 33 bits.
   function automatic logic signed [STEP_BITS:0] shift_step(input logic [32:0] product, input logic [5:0] shift);
     logic signed [39:0] shifted;
     shifted = (40'($signed(product)) <<< 7) >>> shift;
@@ -467,7 +493,9 @@ module fde_chan_update #(
   endfunction
 
   logic                      step_valid [LANES][HOLD];
-  op_tag_t                   step_tag [LANES][HOLD];
+  logic [1:0]                step_user [LANES][HOLD];
+  logic [1:0]                step_hydrophone [LANES][HOLD];
+  logic [8:0]                step_bin [LANES][HOLD];
   logic signed [STEP_BITS:0] step_re [LANES][HOLD];
   logic signed [STEP_BITS:0] step_im [LANES][HOLD];
 
@@ -476,24 +504,32 @@ module fde_chan_update #(
       for (int lane = 0; lane < LANES; lane++) begin
         for (int stage = 0; stage < HOLD; stage++) begin
           step_valid[lane][stage] <= 1'b0;
-          step_tag[lane][stage] <= '0;
+          step_user[lane][stage] <= '0;
+          step_hydrophone[lane][stage] <= '0;
+          step_bin[lane][stage] <= '0;
           step_re[lane][stage] <= '0;
           step_im[lane][stage] <= '0;
         end
       end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        step_valid[lane][0] <= lane_out[lane].valid && out_tag[lane].update;
-        step_tag[lane][0] <= out_tag[lane];
-        step_re[lane][0] <= shift_step(lane_out[lane].acc_re[32:0], step_shift);
-        step_im[lane][0] <= shift_step(lane_out[lane].acc_im[32:0], step_shift);
+        step_valid[lane][0] <= out_valid[lane] && out_update[lane];
+        step_user[lane][0] <= out_user[lane];
+        step_hydrophone[lane][0] <= out_hydrophone[lane];
+        step_bin[lane][0] <= out_bin[lane];
+        step_re[lane][0] <= shift_step(out_re[lane][32:0], step_shift);
+        step_im[lane][0] <= shift_step(out_im[lane][32:0], step_shift);
         step_valid[lane][1] <= step_valid[lane][0];
-        step_tag[lane][1] <= step_tag[lane][0];
+        step_user[lane][1] <= step_user[lane][0];
+        step_hydrophone[lane][1] <= step_hydrophone[lane][0];
+        step_bin[lane][1] <= step_bin[lane][0];
         step_re[lane][1] <= round_step(step_re[lane][0], step_round);
         step_im[lane][1] <= round_step(step_im[lane][0], step_round);
         for (int stage = 2; stage < HOLD; stage++) begin
           step_valid[lane][stage] <= step_valid[lane][stage - 1];
-          step_tag[lane][stage] <= step_tag[lane][stage - 1];
+          step_user[lane][stage] <= step_user[lane][stage - 1];
+          step_hydrophone[lane][stage] <= step_hydrophone[lane][stage - 1];
+          step_bin[lane][stage] <= step_bin[lane][stage - 1];
           step_re[lane][stage] <= step_re[lane][stage - 1];
           step_im[lane][stage] <= step_im[lane][stage - 1];
         end
@@ -513,56 +549,92 @@ module fde_chan_update #(
       end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        for (int product = lane; product < PRODUCTS; product += LANES) begin
-          if ((step_tag[lane][HOLD - 2].user == 2'(product / 4)) && (step_tag[lane][HOLD - 2].hydrophone == 2'(product % 4))) begin
-            old_estimate[lane] <= element(mem_rdata[MEM_CH0 + 2 * (product / 4) + (product % 4) / 2], 1'((product % 4) % 2));
+        for (int product = 0; product < PRODUCTS; product++) begin
+          if ((product % LANES == lane) && (step_user[lane][HOLD - 2] == 2'(product / 4)) && (step_hydrophone[lane][HOLD - 2] == 2'(product % 4))) begin
+            old_estimate[lane] <= element(rdata[MEM_CH0 + 2 * (product / 4) + (product % 4) / 2], 1'((product % 4) % 2));
           end
         end
       end
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      updated[lane][15:0] = add_step(old_estimate[lane][15:0], step_re[lane][HOLD - 1]);
-      updated[lane][31:16] = add_step(old_estimate[lane][31:16], step_im[lane][HOLD - 1]);
+  // new estimates, registered with their place; the write requests are
+  // decoded from these registers
+  logic       written_valid [LANES];
+  logic [1:0] written_user [LANES];
+  logic [1:0] written_hydrophone [LANES];
+  logic [8:0] written_bin [LANES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        written_valid[lane] <= 1'b0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        written_valid[lane] <= step_valid[lane][HOLD - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_data or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        written_user[lane] <= '0;
+        written_hydrophone[lane] <= '0;
+        written_bin[lane] <= '0;
+        updated[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        written_user[lane] <= step_user[lane][HOLD - 1];
+        written_hydrophone[lane] <= step_hydrophone[lane][HOLD - 1];
+        written_bin[lane] <= step_bin[lane][HOLD - 1];
+        updated[lane] <= {add_step(old_estimate[lane][31:16], step_im[lane][HOLD - 1]), add_step(old_estimate[lane][15:0], step_re[lane][HOLD - 1])};
+      end
     end
   end
 
   // memory requests
-  mem_req_t [NUM_MEMS-1:0] request_next;
+  logic       read_next [NUM_MEMS];
+  logic [8:0] read_address [NUM_MEMS];
+  logic       write_next [6];
+  logic [8:0] write_address [6];
+  logic [63:0] write_data [6];
+  logic [1:0] write_mask [6];
   logic [5:0] channel_read;
   logic [5:0] channel_write;
 
   always_comb begin
-    request_next = '0;
-    channel_read = '0;
-    channel_write = '0;
+    for (int memory = 0; memory < NUM_MEMS; memory++) begin
+      read_next[memory] = 1'b0;
+      read_address[memory] = '0;
+    end
 
     // received bins
     if (event_hit(running, period, slot, READ_RX)) begin
       for (int pair_half = 0; pair_half < 2; pair_half++) begin
-        request_next[MEM_RX0 + 2 * bank + pair_half].en = 1'b1;
-        request_next[MEM_RX0 + 2 * bank + pair_half].addr = event_bin(period, READ_RX);
+        read_next[MEM_RX0 + 2 * bank + pair_half] = 1'b1;
+        read_address[MEM_RX0 + 2 * bank + pair_half] = event_bin(period, READ_RX);
       end
     end
 
     // decision spectra, once for the error products and once for the update
     if (event_hit(running, period, slot, READ_A_WK0)) begin
-      request_next[MEM_WK0].en = 1'b1;
-      request_next[MEM_WK0].addr = event_bin(period, READ_A_WK0);
+      read_next[MEM_WK0] = 1'b1;
+      read_address[MEM_WK0] = event_bin(period, READ_A_WK0);
     end
     if (event_hit(running, period, slot, READ_B_WK0)) begin
-      request_next[MEM_WK0].en = 1'b1;
-      request_next[MEM_WK0].addr = event_bin(period, READ_B_WK0);
+      read_next[MEM_WK0] = 1'b1;
+      read_address[MEM_WK0] = event_bin(period, READ_B_WK0);
     end
     if ((users == 2'd3) && event_hit(running, period, slot, READ_A_WK1)) begin
-      request_next[MEM_WK1].en = 1'b1;
-      request_next[MEM_WK1].addr = event_bin(period, READ_A_WK1);
+      read_next[MEM_WK1] = 1'b1;
+      read_address[MEM_WK1] = event_bin(period, READ_A_WK1);
     end
     if ((users == 2'd3) && event_hit(running, period, slot, READ_B_WK1)) begin
-      request_next[MEM_WK1].en = 1'b1;
-      request_next[MEM_WK1].addr = event_bin(period, READ_B_WK1);
+      read_next[MEM_WK1] = 1'b1;
+      read_address[MEM_WK1] = event_bin(period, READ_B_WK1);
     end
 
     // channel estimates: two reads of each bin
@@ -572,59 +644,80 @@ module fde_chan_update #(
       read_a = first_cycle(memory) - 4 - EARLY;
       read_b = PERIOD + HALF + first_cycle(memory) + HOLD;
       if ((memory / 2 < int'(users)) && event_hit(running, period, slot, read_a)) begin
-        channel_read[memory] = 1'b1;
-        request_next[MEM_CH0 + memory].en = 1'b1;
-        request_next[MEM_CH0 + memory].addr = event_bin(period, read_a);
+        read_next[MEM_CH0 + memory] = 1'b1;
+        read_address[MEM_CH0 + memory] = event_bin(period, read_a);
       end
       if ((memory / 2 < int'(users)) && event_hit(running, period, slot, read_b)) begin
-        channel_read[memory] = 1'b1;
-        request_next[MEM_CH0 + memory].en = 1'b1;
-        request_next[MEM_CH0 + memory].addr = event_bin(period, read_b);
+        read_next[MEM_CH0 + memory] = 1'b1;
+        read_address[MEM_CH0 + memory] = event_bin(period, read_b);
       end
     end
+  end
 
-    // channel estimates: write-back, one element per lane result
+  // channel estimates: write-back, one element per lane result
+  always_comb begin
     for (int memory = 0; memory < 6; memory++) begin
+      write_next[memory] = 1'b0;
+      write_address[memory] = '0;
+      write_data[memory] = '0;
+      write_mask[memory] = '0;
       for (int half = 0; half < 2; half++) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (step_valid[lane][HOLD - 1] && (step_tag[lane][HOLD - 1].user == 2'(memory / 2))
-              && (step_tag[lane][HOLD - 1].hydrophone == 2'(2 * (memory % 2) + half))) begin
-            channel_write[memory] = 1'b1;
-            request_next[MEM_CH0 + memory].en = 1'b1;
-            request_next[MEM_CH0 + memory].we = 1'b1;
-            request_next[MEM_CH0 + memory].addr = step_tag[lane][HOLD - 1].bin;
-            request_next[MEM_CH0 + memory].wdata[32 * half +: 32] = updated[lane];
-            request_next[MEM_CH0 + memory].wmask[half] = 1'b1;
+          if (written_valid[lane] && (written_user[lane] == 2'(memory / 2))
+              && (written_hydrophone[lane] == 2'(2 * (memory % 2) + half))) begin
+            write_next[memory] = 1'b1;
+            write_address[memory] = written_bin[lane];
+            write_data[memory][32 * half +: 32] = updated[lane];
+            write_mask[memory][half] = 1'b1;
           end
         end
       end
     end
   end
 
-  logic [NUM_MEMS-1:0]     request_enable;
-  mem_req_t [NUM_MEMS-1:0] request_held;
+
+  for (genvar memory = 0; memory < 6; memory++) begin : g_write_any
+    assign channel_write[memory] = write_next[memory];
+  end
+
+  // read enables on the free clock, so that they fall when the pass ends
+  logic       enable_q [NUM_MEMS];
+  logic [8:0] address_q [NUM_MEMS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_enable <= '0;
+      for (int memory = 0; memory < NUM_MEMS; memory++) begin
+        enable_q[memory] <= 1'b0;
+      end
     end else begin
       for (int memory = 0; memory < NUM_MEMS; memory++) begin
-        request_enable[memory] <= request_next[memory].en;
+        enable_q[memory] <= read_next[memory];
       end
     end
   end
 
   always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
-      request_held <= '0;
+      for (int memory = 0; memory < NUM_MEMS; memory++) begin
+        address_q[memory] <= '0;
+      end
     end else begin
-      request_held <= request_next;
+      for (int memory = 0; memory < NUM_MEMS; memory++) begin
+        address_q[memory] <= read_address[memory];
+      end
     end
   end
 
-  // en is the first field of a request
+  // fields in the order of mem_req_t: en, we, addr, wdata, wmask
   for (genvar memory = 0; memory < NUM_MEMS; memory++) begin : g_request
-    assign mem_req[memory] = {request_enable[memory], request_held[memory][$bits(mem_req_t)-2:0]};
+    if (memory >= MEM_CH0 && memory <= MEM_CH5) begin : g_channel
+      assign channel_read[memory - MEM_CH0] = enable_q[memory];
+      assign mem_req[memory] = {enable_q[memory] || write_next[memory - MEM_CH0], write_next[memory - MEM_CH0],
+                                write_next[memory - MEM_CH0] ? write_address[memory - MEM_CH0] : address_q[memory],
+                                write_data[memory - MEM_CH0], write_mask[memory - MEM_CH0]};
+    end else begin : g_read_only
+      assign mem_req[memory] = {enable_q[memory], 1'b0, address_q[memory], 64'd0, 2'b00};
+    end
   end
 
   // the schedule never puts a read and a write on one channel memory

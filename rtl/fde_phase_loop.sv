@@ -4,7 +4,7 @@ module fde_phase_loop (
   input  logic        scan_mode,
   input  logic        clear,
   input  logic [1:0]  read_user,
-  output logic [9:0]  phase,
+  output logic [8:0]  phase_index,
   input  logic        update,
   input  logic [1:0]  update_user,
   input  logic [15:0] eps,
@@ -17,12 +17,16 @@ module fde_phase_loop (
   logic [15:0]        theta_q [USERS];
   logic signed [23:0] nu_q [USERS];
 
-  // the table index needs only the ten upper bits of theta
-  assign phase = theta_q[read_user][15:6];
+  // each phase register holds theta + 64, so that the table index
+  // ((theta + 64) >> 7) mod 512 is a plain bit field. the offset is added
+  // once, at reset and clear, and every update keeps it.
+  localparam logic [15:0] INDEX_OFFSET = 16'd64;
+
+  assign phase_index = theta_q[read_user][15:7];
 
   // gain terms, one cycle ahead of the state
   // rnd(x, k) = ((x >>> (k - 1)) + 1) >>> 1, so each term is shifted here
-  // with one extra low bit, which enters the state adders as a carry. A
+  // with one extra low bit, which enters the state adders as a carry. a
   // shift of 0 becomes a left shift by one with that bit zero.
   logic               term_valid;
   logic [1:0]         term_user;
@@ -101,10 +105,10 @@ module fde_phase_loop (
 
     always_ff @(posedge clk_user or negedge rst_n) begin
       if (!rst_n) begin
-        theta_reg <= '0;
+        theta_reg <= INDEX_OFFSET;
         nu_reg <= '0;
       end else if (clear) begin
-        theta_reg <= '0;
+        theta_reg <= INDEX_OFFSET;
         nu_reg <= '0;
       end else begin
         theta_reg <= theta_next;

@@ -21,10 +21,10 @@ module fde_slice_pass (
   import fde_pkg::*;
 
   // schedule
-  // Symbol n of user u enters the pipeline (stage 0) when the counter is at
-  // index n + 2, slot u. The words of index n land in the capture registers
+  // symbol n of user u enters the pipeline (stage 0) when the counter is at
+  // index n + 2, slot u. the words of index n land in the capture registers
   // just in time: wk0 at stage 0 of user 0, wk1 at stage 0 of user 2.
-  // Write-backs leave from stage 3, so wk0 sees its read and its two writes
+  // write-backs leave from stage 3, so wk0 sees its read and its two writes
   // in three different slots, and wk1 its read, its write and the decision
   // copies likewise.
   localparam int LAST_INDEX = BLOCK_LEN + 5;
@@ -64,7 +64,7 @@ module fde_slice_pass (
   // error normalization
   // eps = sat16(rnd(err << 14, bitlen(peak_time))) is a plain left shift by
   // 14 - bitlen for peaks below 2^14, and a rounded right shift by 1 or 2
-  // above. Both are set up once at start, off the per-symbol path.
+  // above. both are set up once at start, off the per-symbol path.
   logic [3:0] error_left;
   logic       error_right;
   logic       error_right_two;
@@ -99,7 +99,6 @@ module fde_slice_pass (
   // stage 0: phasor and sample
   logic        live_0;
   logic [8:0]  symbol_0;
-  logic [9:0]  phase;
   logic [8:0]  phasor_index;
   logic [15:0] cosine_0;
   logic [15:0] sine_0;
@@ -110,8 +109,6 @@ module fde_slice_pass (
   assign live_0 = running && (index >= 10'd2) && (symbol_index < 10'(BLOCK_LEN)) && (slot < users);
   assign symbol_0 = symbol_index[8:0];
 
-  // p = ((theta + 64) >> 7) mod 512, from the ten upper bits of theta
-  assign phasor_index = 9'((11'(phase) + 11'd1) >> 1);
 
   fde_phasor_rom u_rom (
     .index  (phasor_index),
@@ -229,23 +226,34 @@ module fde_slice_pass (
     end
   end
 
-  // stage 3: q = rnd15(s * conj(P)), 18 bits
-  logic signed [15:0] cosine_3;
-  logic signed [15:0] sine_3;
+  // stage 3: q = rnd15(s * conj(P)), 18 bits, and the four rounded
+  // write-back components rnd(+-c +- s, 3) that the reference symbol selects
   logic signed [17:0] q_re_3;
   logic signed [17:0] q_im_3;
+  logic [15:0]        turn_difference_3;
+  logic [15:0]        turn_sum_3;
+  logic [15:0]        turn_negative_sum_3;
+  logic [15:0]        turn_negative_difference_3;
+
+  function automatic logic [15:0] round_eighth(input logic signed [17:0] value);
+    return 16'((value + 18'sd4) >>> 3);
+  endfunction
 
   always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
-      cosine_3 <= '0;
-      sine_3 <= '0;
       q_re_3 <= '0;
       q_im_3 <= '0;
+      turn_difference_3 <= '0;
+      turn_sum_3 <= '0;
+      turn_negative_sum_3 <= '0;
+      turn_negative_difference_3 <= '0;
     end else begin
-      cosine_3 <= cosine_2;
-      sine_3 <= sine_2;
       q_re_3 <= 18'(((34'(re_high_2) <<< 8) + 34'(re_low_2) + 34'sd16384) >>> 15);
       q_im_3 <= 18'(((34'(im_high_2) <<< 8) + 34'(im_low_2) + 34'sd16384) >>> 15);
+      turn_difference_3 <= round_eighth(18'(cosine_2) - 18'(sine_2));
+      turn_sum_3 <= round_eighth(18'(cosine_2) + 18'(sine_2));
+      turn_negative_sum_3 <= round_eighth(-18'(cosine_2) - 18'(sine_2));
+      turn_negative_difference_3 <= round_eighth(18'(sine_2) - 18'(cosine_2));
     end
   end
 
@@ -282,22 +290,18 @@ module fde_slice_pass (
   always_comb begin
     logic signed [18:0] q_term;
     logic signed [18:0] i_term;
-    logic signed [17:0] wb_re;
-    logic signed [17:0] wb_im;
-    logic signed [17:0] cosine_term;
-    logic signed [17:0] sine_term;
 
     q_term = reference_negative_i ? -19'(q_im_3) : 19'(q_im_3);
     i_term = reference_negative_q ? -19'(q_re_3) : 19'(q_re_3);
     phase_error = q_term - i_term;
 
-    cosine_term = 18'(cosine_3);
-    sine_term = 18'(sine_3);
-    wb_re = (reference_negative_i ? -cosine_term : cosine_term) - (reference_negative_q ? -sine_term : sine_term);
-    wb_im = (reference_negative_i ? -sine_term : sine_term) + (reference_negative_q ? -cosine_term : cosine_term);
-    wb_re = (wb_re + 18'sd4) >>> 3;
-    wb_im = (wb_im + 18'sd4) >>> 3;
-    write_back = {wb_im[15:0], wb_re[15:0]};
+    // wb = (rnd(aI c - aQ s, 3), rnd(aI s + aQ c, 3))
+    case ({reference_negative_i, reference_negative_q})
+      2'b00: write_back = {turn_sum_3, turn_difference_3};
+      2'b01: write_back = {turn_negative_difference_3, turn_sum_3};
+      2'b10: write_back = {turn_difference_3, turn_negative_sum_3};
+      default: write_back = {turn_negative_sum_3, turn_negative_difference_3};
+    endcase
   end
 
   // stage 4: error
@@ -340,7 +344,7 @@ module fde_slice_pass (
     .scan_mode   (scan_mode),
     .clear       (clear_loops),
     .read_user   (slot),
-    .phase       (phase),
+    .phase_index (phasor_index),
     .update      (live_4 && !loop_freeze),
     .update_user (user_4),
     .eps         (eps),
@@ -349,7 +353,7 @@ module fde_slice_pass (
   );
 
   // decision packing
-  // User u's copy is loaded 3 + 2u cycles after its sixteenth decision, when
+  // user u's copy is loaded 3 + 2u cycles after its sixteenth decision, when
   // u more of its decisions have arrived, so its register keeps u extra ones.
   logic [31:0] pack_0;
   logic [33:0] pack_1;

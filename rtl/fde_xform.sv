@@ -136,6 +136,12 @@ module fde_xform #(
   endfunction
 
   // schedule decode, two cycles ahead of the memory 0 events
+  // A double pass takes group g (points q0 to q3) in cycles 8g to 8g + 21.
+  // Reads of q0 to q3 at +0 to +3, stage one at +4 and +6, stage two at +10
+  // and +16, writes at +14, +15, +20 and +21. Each memory holds its operands
+  // in three registers (x, y, z), the fewest for this overlap of groups. A
+  // single pass takes a pair in cycles 4g to 4g + 13 with z alone. Memory 1
+  // runs the same schedule one cycle later, so the lanes alternate.
   slot_t      slot_next;
   logic [8:0] addr_next;
   logic [7:0] twiddle_next;
@@ -644,7 +650,7 @@ module fde_xform #(
 
   // the lanes and the twiddle register are shared on this alternation
   assert property (@(posedge clk) disable iff (!rst_n) !(slot_a.issue && slot_b.issue));
-  assert property (@(posedge clk) disable iff (!rst_n) slot_a.issue |-> !slot_1.issue);
+  assert property (@(posedge clk) disable iff (!rst_n) !(slot_a.issue && slot_1.issue));
 
   assign from_1 = slot_b.issue;
 

@@ -1,5 +1,3 @@
-"""Unit cases of fde_xform: write memory images, then check the bench's results."""
-
 import argparse
 import json
 import math

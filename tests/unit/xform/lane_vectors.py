@@ -1,5 +1,3 @@
-"""Random operations for fde_lane and their results by the numerics chapter."""
-
 import argparse
 import os
 import random

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Unit benches of fde_lane and fde_xform: build with Verilator, run every
-# case, compare bit for bit with the reference of the numerics chapter.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Trial synthesis of fde_lane and fde_xform: no latches, cell counts, and the
-# worst register-to-register path at the slow corner (no wires, ideal clocks).
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)

@@ -1,7 +1,5 @@
 yosys -import
 
-# trial synthesis of one module: generic synthesis, latch check, mapping to
-# the slow corner, netlist for a quick timing check
 set repo $::env(REPO)
 source $repo/flow/settings.tcl
 set out $::env(SYNTH_OUT)
@@ -22,6 +20,9 @@ read_slang --top $top {*}$parameters \
   $repo/rtl/fde_pkg.sv $repo/rtl/fde_clock_gate.sv $repo/rtl/fde_lane.sv \
   $repo/rtl/fde_phasor_rom.sv $repo/rtl/fde_xform.sv
 hierarchy -check -top $top
+
+# assertions are for simulation
+chformal -remove
 
 # generic synthesis
 synth -top $top -flatten

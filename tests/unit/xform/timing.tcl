@@ -1,4 +1,3 @@
-# worst register-to-register paths of one mapped module at the slow corner
 set out $::env(SYNTH_OUT)
 set top $::env(SYNTH_TOP)
 set library $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
