@@ -323,7 +323,10 @@ Scan
 selects shift. In ``scan_mode`` the ``smp_clk`` domain is clocked from
 ``core_clk``, the reset synchronizers are bypassed so that ``rst_n`` resets
 directly, every clock gate is open, and every memory is disabled with its read
-capture register loading the slice's data-in register. Four chains run from
+capture register loading the slice's data-in register. The sample port is
+then sampled at the rising edge of ``core_clk``, and the first byte that can
+be accepted after reset is the one sampled at the second rising edge of
+``core_clk`` after ``rst_n`` rises. Four chains run from
 ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, shifted at
 25 MHz. In the RTL ``scan_out`` is tied low; the chains are inserted in the
 layout flow.

@@ -83,6 +83,12 @@ spacings either are exact multiples of the core period (15,651 ``smp_clk``
 cycles are exactly 36,000 core cycles) or keep several cycles from the
 35,999-cycle threshold.
 
+The bench finds each sample packet's block length from the stimulus. It
+follows the configuration packets of exactly four bytes for field 4 and
+resets CP to 0 at every reset op, so it knows the CP in force at each tag. A
+block is 1 + 16 x (CP + 512) bytes long. Bytes after that length, before the
+packet's idle cycle, belong to no block and do not move its T_last.
+
 Plusargs
 --------
 
@@ -172,9 +178,15 @@ Each check runs in every run. The outputs are sampled at every falling edge of
      - Every expected frame starts by T_last + 40,001.
    * - Block status
      - With ``bist_mode`` low, each rise of ``bist_done`` comes 4 to 12 core
-       cycles after the T_last of one of the last two sample packets, and
-       every frame's packet had such a rise. ``bist_fail`` is high only while
-       ``bist_done`` is high.
+       cycles after the T_last of one of the last two sample packets started,
+       and every frame's packet had such a rise. ``bist_fail`` is high only
+       while ``bist_done`` is high. ``block_cycles`` counts only busy times
+       that end within the run.
+   * - Scan access
+     - In the ``scan`` run, the packet driven while ``rst_n`` is low raises
+       no ``bist_done``, and the packet whose tag is sampled at the second
+       ``core_clk`` edge after ``rst_n`` rises raises ``bist_done`` 4 to 12
+       core cycles after its last byte.
    * - Memory BIST
      - After ``bist_mode`` rises, ``bist_done`` rises within 5,304 core
        cycles and stays high. ``bist_fail`` stays low. ``sym_valid``,
@@ -239,8 +251,9 @@ Runs
      - O1, O4, O5, B4
    * - ``ucp``
      - U and CP change before every block (1 and 16, 2 and 40, 3 and 8,
-       2 and 0). Each field switches at its own point, and every U change
-       clears the channel estimates.
+       2 and 0). The first U is written as 0, which is taken as 1. Each field
+       switches at its own point, and every U change clears the channel
+       estimates.
      - L4
    * - ``cp_edges``
      - CP of 0, 255 and 0 with U = 2 on a three-tap channel.
@@ -253,7 +266,9 @@ Runs
      - A short packet at legal spacing, an unknown tag, a configuration packet
        of five bytes, and a FIFO overflow forced by a 2 us pause of
        ``core_clk``. The marked blocks give all-zero frames with ``sym_err``,
-       and the good block after them matches the model.
+       and the good block after them matches the model. That block has five
+       bytes after its complete length, which are the only mark on the block
+       after it.
      - L1, L3, contract item 2
    * - ``backtoback``
      - Three packets one idle cycle apart, then a short packet. The second
@@ -271,12 +286,18 @@ Runs
      - L5
    * - ``doppler``
      - U = 3 with residual Doppler of 2.0e-4, -1.5e-4 and 1.0e-4 and raised
-       loop gains. The slicing pass and its phase loops match the model bit
-       for bit.
-     - O2, contract item 1
+       loop gains. While block 1 is in its FFT, U, the noise variance, the
+       loop gains, the update shift and the training count change and a short
+       packet is discarded. Block 1 keeps the values of its own event, U is 3
+       again before the next block, so no clear follows, and the last two
+       blocks are decided without training. The slicing pass and its phase
+       loops match the model bit for bit.
+     - O2, L4, contract item 1
    * - ``discard``
      - A block 12,000 ``smp_clk`` cycles after the first is discarded. The
-       next one is processed with ``sym_err`` and valid data.
+       next one is processed with ``sym_err`` and valid data. A configuration
+       packet three bytes too long, whose last four bytes would set U = 1, is
+       dropped and is the only mark on the last block.
      - L2, contract item 4
    * - ``bist``
      - Made by the bench: ``bist_mode`` high after reset, and a sample packet
@@ -284,9 +305,12 @@ Runs
      - memory BIST rules of the interface chapter
    * - ``scan``
      - Made by the bench: ``scan_mode`` high and ``scan_en`` low from time 0,
-       the power-on reset and one 200 ns reset. With the synchronizers
-       bypassed, every output must be low while ``rst_n`` is low, and
-       ``sym_clk`` must start within 4 cycles after each reset.
+       the power-on reset and two resets of 200 ns or more. With the
+       synchronizers bypassed, every output must be low while ``rst_n`` is
+       low, and ``sym_clk`` must start within 4 cycles after each reset. A
+       short sample packet is driven on ``core_clk`` while ``rst_n`` is low
+       and another one from the second ``core_clk`` edge after it rises.
+       Only the second is accepted.
      - reset bypass of the interface chapter, Scan
 
 The latency, output-phase and ``sym_clk`` checks of every run cover O4 and
@@ -296,10 +320,9 @@ and the bench covers them only through ``block_cycles``.
 Results on the RTL
 ------------------
 
-Sign-off tool, bench check, on the RTL with ``LANES`` = 2. Times are the
-processor time of each run as Verilator reports it. The ``scan`` run is not
-yet in the bench list of ``design.json``, and its row comes from the same
-check with that entry added.
+Sign-off tool, bench check (``signoff run signoff/fde_chip.toml --only
+lock,design,bench,coverage``), on the RTL with ``LANES`` = 2. Times are the
+processor time of each run as Verilator reports it.
 
 .. list-table::
    :header-rows: 1
@@ -312,71 +335,73 @@ check with that entry added.
      - Time (s)
    * - ``workload``
      - 3
-     - 32,621
+     - 32,622
      - 144,824
-     - 1.05
+     - 1.22
    * - ``ucp``
      - 4
-     - 33,133
+     - 33,134
      - 171,855
-     - 1.23
+     - 1.40
    * - ``cp_edges``
      - 3
-     - 32,621
+     - 32,622
      - 135,153
-     - 0.97
+     - 1.10
    * - ``spacing``
      - 4
-     - 32,621
+     - 32,622
      - 170,907
-     - 1.32
+     - 1.41
    * - ``framing``
-     - 4
-     - 32,621
-     - 171,360
-     - 1.22
+     - 5
+     - 32,622
+     - 207,484
+     - 1.70
    * - ``backtoback``
      - 3
-     - 32,621
+     - 32,622
      - 136,715
-     - 0.98
+     - 1.28
    * - ``reset``
      - 3
-     - 32,621
+     - 32,622
      - 167,452
-     - 1.29
+     - 1.38
    * - ``pivots``
      - 4
-     - 33,133
+     - 33,134
      - 171,245
-     - 1.24
+     - 1.44
    * - ``doppler``
      - 4
-     - 32,621
+     - 32,622
      - 172,093
-     - 1.26
+     - 1.45
    * - ``discard``
-     - 2
-     - 32,621
-     - 109,600
-     - 0.79
+     - 3
+     - 32,622
+     - 145,713
+     - 1.39
    * - ``bist``
      - 0
      - --
      - 59,017
-     - 0.41
+     - 0.47
    * - ``scan``
      - 0
      - --
-     - 2,000
-     - 0.02
+     - 3,918
+     - 0.04
 
 Every run passed, and every frame had a latency of exactly 40,000 cycles.
-The runs take 11.8 s together. ``bist_cycles`` is 5,129. The blocks with a
-clear of the channel estimates take 512 cycles more (33,133). The workload's
+The runs take 15.3 s together. ``bist_cycles`` is 5,129. The blocks with a
+clear of the channel estimates take 512 cycles more (33,134). The workload's
 power window is 299,957 ns to 380,603 ns. Sample bytes arrive in 6,714 of
 its 9,275 cycles, since at the minimum spacing no packet is long enough to
-cover the whole MMSE phase.
+cover the whole MMSE phase. In the ``scan`` run ``bist_done`` rose 7 cycles
+after the last byte of the packet sent after reset. The same check measured
+99.2% of lines and 98.5% of branches covered.
 
 The spacing run placed its four packets' last bytes 5.0, 0.3, 4.3 and
 8.3 ns before their T_last edges.
@@ -393,33 +418,68 @@ missing and an extra frame, a late or missing ``bist_done`` rise, ``bist_fail``
 outside ``bist_done``, a failing, slow or unstable BIST, a reset that the
 scan bypass inverts, an unknown output (Icarus), and broken case files. The capacity limits and the sweep's own check
 were seen to fail in a copy of the bench with small limits and a misplaced
-sweep.
+sweep. The scan access check failed with a window of 4 to 6 cycles (the rise
+came at 7) and on the RTL mutant that inverts the ``smp_clk`` domain's reset
+bypass. The block length failed in ``cp_edges`` when the bench ignored CP,
+and in ``framing`` when the bytes after a complete block moved T_last.
 
 Mutants
 -------
 
-The sign-off mutant check, run on the eleven runs and the ``scan`` run,
-caught 23 of 30 mutants over all modules (the bar is 26) and 15 of 20 in
-control logic (the bar is 14). The survivors fall in four groups:
+The sign-off mutant check (``signoff run signoff/fde_chip.toml --only
+mutants``) runs all twelve runs on each mutant.
 
-- Configuration timing. The latch of ``update_shift`` in ``fde_seq`` and the
-  length check of a configuration packet in ``fde_framer`` survive because no
-  case changes ``update_shift`` or the loop gains while a block is in flight,
-  and because the too-long configuration packet in ``framing`` is not the only
-  mark on the next block and sets a field whose effect does not reach the
-  decisions.
-- Logic that no pin shows. The clear of a short packet's receive bank in
-  ``fde_framer`` (four survivors) leaves no trace at the pins, because a
-  marked block's frame is all zero and it makes no update.
-- Scan paths. The reset bypass of the ``smp_clk`` domain and a clock gate's
-  test enable act only in ``scan_mode``, where no sample is sent and no shift
-  is done.
-- Single bits of memory requests and issue flags in ``fde_chan_update``,
-  ``fde_decide`` and ``fde_xform``, and the drain step of ``fde_mbist``, which
-  the runs do not distinguish.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
 
-The ``scan`` run fails when the reset bypass of the ``core_clk`` domain is
-inverted.
+   * - Draw
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - default seed
+     - 25 of 30, one more proved equivalent
+     - 16 of 20
+   * - ``--seed 2``
+     - 24 of 30
+     - 15 of 20
+
+Four cases answer survivors of earlier draws. The ``discard`` case's
+configuration packet three bytes too long fails the mutant that misses its
+length, which then applies the packet's last four bytes and leaves the block
+unmarked. The ``doppler`` case's changes while block 1 is in flight fail the
+mutants that latch a block's fields after its event. In the model, the
+last frame differs in 376 to 384 of its 384 words when block 1 takes the new
+update shift, loop gains, noise variance or training count. The ``scan`` run fails the mutant that
+inverts the reset bypass of the ``smp_clk`` domain. The extra bytes of
+``framing`` and the U of 0 in ``ucp`` reach the framer's tail state and the
+rule that a U of 0 is taken as 1.
+
+These survivors of the default draw change no output in ``func`` mode, and
+``tb/pending`` lists those among all modules:
+
+- ``fde_mbist``: the drain flag inverted at an element change. The flag is
+  then high only while the test runs, which already blocks a restart.
+- ``fde_clock_gate``: the test enable of a phase-loop gate stuck low. It acts
+  only in ``scan_mode``, where the registers behind the gate are seen only
+  through the scan chains that the layout flow inserts.
+- ``fde_decide``: a write-data bit of the channel update's ``wk0`` read
+  request. A read ignores write data, and only ``scan_mode`` passes the
+  data-in register to the capture register.
+- ``fde_chan_update``: the condition of the write address stuck true. Both
+  lanes hold the same bin in all 9,216 write cycles of the ``workload`` run,
+  so the address never changes.
+- ``fde_xform``: lane 1 valid in the slot of the decision half of ``wk1``.
+  That result is neither written nor counted in the peak.
+- ``fde_framer`` (control, four survivors): the zero fill of a short packet's
+  receive bank. A marked block's frame is all zero and makes no update, so
+  the fill's only trace is a later start of processing, which the interface
+  chapter does not fix.
+
+The ``--seed 2`` draw also leaves survivors that a test could reach: a
+stuck-at on an exponent bit of the solver's ``w1``, which only a block with a
+tiny channel estimate and a tiny noise variance would show, a stuck low bit
+of an update error sum, and a stuck bit of the phase error's normalization
+shift. They are open.
 
 What the bench does not check
 -----------------------------
@@ -436,6 +496,13 @@ What the bench does not check
   tool and does not fail a run.
 - Scan shift is not exercised. Only the ``scan`` run raises ``scan_mode``,
   always with ``scan_en`` low, and ``scan_out`` is checked only for reset
-  values and unknowns.
+  values and unknowns. The block that the ``scan`` run's packet starts is
+  checked only for its acceptance, since the interface chapter gives no
+  function to the disabled memories' data.
+- The start and length of processing are bounded and not checked exactly.
+  The interface chapter fixes the rise of ``bist_done`` and the 35,990-cycle
+  budget, and no more, so the zero fill of a short packet's receive bank,
+  whose only trace at the pins is a later start of processing in some cases,
+  is not checked.
 - A reset in each cycle of a byte's transfer between the clocks is not yet a
   run.

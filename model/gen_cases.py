@@ -44,7 +44,8 @@ def case_ucp():
     end = None
     for index, (count, cp) in enumerate(plan):
         users = channel.Users(count, seed=20 + index, snr_db=30)
-        configure(stream, users=count, cp_len=cp)
+        # a user count of 0 is taken as 1
+        configure(stream, users=0 if index == 0 else count, cp_len=cp)
         samples = users.block(users.symbols(True), cp)
         end = stream.sample_packet(samples, end_cycle=None if end is None else end + SPACING)[1]
     return stream, {"frames": [(0, 0), (1, 0), (2, 0), (3, 0)], "users": [1, 2, 3, 2]}
@@ -106,8 +107,12 @@ def case_framing():
     stream.idle(100)
     stream.config(6, 1)
     samples = users.block(users.symbols(False), 0)
-    stream.sample_packet(samples, end_cycle=end + SPACING)
-    return stream, {"frames": [(0, 0), (1, 1), (2, 1), (3, 1)], "zero": [1, 2]}
+    end = stream.sample_packet(samples, extra=5, end_cycle=end + SPACING)[1]
+
+    # five bytes after that complete packet, before its idle cycle, are the only mark on the next block
+    samples = users.block(users.symbols(False), 0)
+    stream.sample_packet(samples, end_cycle=end + 5 + SPACING)
+    return stream, {"frames": [(0, 0), (1, 1), (2, 1), (3, 1), (4, 1)], "zero": [1, 2]}
 
 
 def case_backtoback():
@@ -170,10 +175,21 @@ def case_doppler():
     configure(stream, users=3, noise_var=users.noise_var(), update_shift=2, cp_len=8, train_blocks=4,
               loop_gains=(8 << 8) | 3)
     end = None
-    for b in range(4):
+    for b in range(2):
         samples = users.block(users.symbols(True), 8)
         end = stream.sample_packet(samples, end_cycle=None if end is None else end + SPACING)[1]
-    return stream, {"frames": [(0, 0), (1, 0), (2, 0), (3, 0)]}
+
+    # while block 1 is in its FFT, every field that a block latches at its event
+    # changes and a short packet is discarded. U is back to 3 before block 2,
+    # so no clear follows.
+    stream.idle(100)
+    configure(stream, users=2, noise_var=3000, loop_gains=(9 << 8) | 4, update_shift=3, train_blocks=1)
+    stream.sample_packet(users.block(users.symbols(True), 8), keep=17)
+    configure(stream, users=3)
+    for b in range(2):
+        samples = users.block(users.symbols(False), 8)
+        end = stream.sample_packet(samples, end_cycle=end + SPACING)[1]
+    return stream, {"frames": [(0, 0), (1, 0), (3, 1), (4, 0)]}
 
 
 def case_discard():
@@ -182,8 +198,14 @@ def case_discard():
     configure(stream, users=2, noise_var=users.noise_var(), update_shift=2, train_blocks=4)
     end = stream.sample_packet(users.block(users.symbols(True), 0))[1]
     late = stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=end + 12000)[1]
-    stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=late + 8300)
-    return stream, {"frames": [(0, 0), (2, 1)]}
+    end = stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=late + 8300)[1]
+
+    # a configuration packet three bytes too long, whose last four bytes would
+    # set U = 1, is dropped and is the only mark on the next block
+    stream.idle(100)
+    stream.packet([fde_model.CONFIG_TAG, 3, 2, 0, 0, 0, 1, 0])
+    stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=end + SPACING)
+    return stream, {"frames": [(0, 0), (2, 1), (3, 1)], "users": [2, 2, 2]}
 
 
 CASES = {

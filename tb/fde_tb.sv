@@ -18,6 +18,8 @@ module fde_tb;
   localparam logic [7:0] OP_PAUSE = 8'h04;
   localparam logic [7:0] OP_BIST = 8'h05;
   localparam logic [7:0] SAMPLE_TAG = 8'hA5;
+  localparam logic [7:0] CONFIG_TAG = 8'h3C;
+  localparam logic [7:0] FIELD_CP_LEN = 8'd4;
 
   // figures of the specification
   localparam longint LATENCY_CYCLES = 40000;
@@ -29,6 +31,7 @@ module fde_tb;
   localparam int FRAME_LEAD_CYCLES = 32;
   localparam longint BIST_CYCLES = 5300;
   localparam int BLOCK_BYTES = 16 * 512;
+  localparam int SCAN_PACKET_BYTES = 17;
 
   // bench timing; every time that the sample side sets is a multiple of 5 ps and every core_clk
   // edge is 1 ps off that grid, so that no two edges of the two clocks ever coincide
@@ -42,6 +45,9 @@ module fde_tb;
   localparam longint STATUS_RISE_MIN = 4;
   localparam longint STATUS_RISE_MAX = 12;
   localparam longint BIST_SYNC_CYCLES = 4;
+  localparam longint SCAN_RISE_MIN = 4;
+  localparam longint SCAN_RISE_MAX = 12;
+  localparam longint SCAN_WAIT_CYCLES = 2000;
   localparam longint END_CYCLES = 2000;
   localparam longint WATCHDOG_CYCLES = 50000;
   localparam int MAX_PRINTED = 10;
@@ -113,6 +119,8 @@ module fde_tb;
   longint packet_idle_before [MAX_PACKETS];
   int packet_pauses [MAX_PACKETS];
   bit packet_has_frame [MAX_PACKETS];
+  longint packet_block_bytes [MAX_PACKETS];
+  longint packet_start_cycle [MAX_PACKETS];
   longint stream_cycles = 0;
   longint stream_pause_ns = 0;
   bit reset_access_seen = 1'b0;
@@ -131,6 +139,8 @@ module fde_tb;
   // stream state, kept by the driver
   bit driving_valid = 1'b0;
   int driving_packet = -1;
+  longint driving_bytes = 0;
+  bit driving_in_block = 1'b0;
   bit receiving_sample = 1'b0;
   int sample_packets = 0;
   longint reset_length_ps = 0;
@@ -150,7 +160,6 @@ module fde_tb;
   int pending_last = -1;
   bit sampled_valid = 1'b0;
   int sampled_packet = -1;
-  int last_ended_sample = -1;
   longint max_tlast = 0;
 
   // symbol port state
@@ -188,6 +197,10 @@ module fde_tb;
   longint best_overlap = 0;
   longint best_mmse_start_ps = 0;
   longint best_mmse_end_ps = 0;
+
+  // scan run: the packet sent after a reset
+  longint scan_last_edge = -1;
+  bit scan_accepted = 1'b0;
 
   // $realtime in an expression is cut to whole nanoseconds by Verilator 5.046, so it is read into a variable first
   function automatic longint now_ps();
@@ -302,6 +315,41 @@ module fde_tb;
     stim_words[3] = {OP_END, 24'h000000};
   endtask
 
+  // In scan_mode the smp_clk domain runs on core_clk and rst_n acts directly, so a packet
+  // whose tag follows one idle cycle after a reset is accepted, and one driven while rst_n
+  // is low is not. A short packet suffices: its block is accepted and marked.
+  task automatic drive_scan_packet();
+    for (int i = 0; i < SCAN_PACKET_BYTES; i++) begin
+      smp_valid = 1'b1;
+      smp_data = (i == 0) ? SAMPLE_TAG : 8'(i * 29 + 3);
+      scan_last_edge = core_edges + 1;
+      @(negedge core_clk);
+    end
+    smp_valid = 1'b0;
+    smp_data = 8'h00;
+  endtask
+
+  task automatic scan_access();
+    longint reset_cycles;
+    reset_cycles = (RESET_MIN_NS * 1000 + core_period_ps - 1) / core_period_ps;
+    // rst_n moves 1 ns after a falling edge, away from the monitor's sampling edge
+    @(negedge core_clk);
+    #1;
+    rst_n = 1'b0;
+    drive_scan_packet();
+    scan_last_edge = -1;
+    repeat (reset_cycles - SCAN_PACKET_BYTES) @(negedge core_clk);
+    #1;
+    rst_n = 1'b1;
+    @(negedge core_clk);
+    drive_scan_packet();
+    while (core_edges < scan_last_edge + SCAN_WAIT_CYCLES)
+      @(negedge core_clk);
+    if (!scan_accepted)
+      fail($sformatf("scan_mode: bist_done did not rise %0d to %0d core cycles after a packet whose tag came at the second core_clk edge after reset",
+                     SCAN_RISE_MIN, SCAN_RISE_MAX));
+  endtask
+
   task automatic parse_stimulus();
     logic [31:0] word;
     bit valid_before;
@@ -311,7 +359,14 @@ module fde_tb;
     longint reset_ns;
     int pauses;
     bit ended;
+    logic [7:0] config_bytes [4];
+    int config_count;
+    bit in_config;
+    longint cp_len;
     valid_before = 1'b0;
+    config_count = 0;
+    in_config = 1'b0;
+    cp_len = 0;
     current = -1;
     idle_since_sample = 0;
     reset_cycle = -1;
@@ -324,6 +379,8 @@ module fde_tb;
         OP_BYTE: begin
           if (!valid_before) begin
             current = -1;
+            in_config = (word[7:0] == CONFIG_TAG);
+            config_count = 0;
             if (word[7:0] == SAMPLE_TAG) begin
               if (packet_total >= MAX_PACKETS) begin
                 fail($sformatf("stimulus holds more than %0d sample packets", MAX_PACKETS));
@@ -331,6 +388,8 @@ module fde_tb;
               end
               current = packet_total;
               packet_idle_before[current] = idle_since_sample;
+              packet_block_bytes[current] = 1 + 16 * (cp_len + 512);
+              packet_start_cycle[current] = stream_cycles;
               packet_has_frame[current] = 1'b0;
               packet_total++;
             end
@@ -338,16 +397,27 @@ module fde_tb;
               reset_access_seen = 1'b1;
           end
           if (current >= 0) begin
-            packet_last_cycle[current] = stream_cycles;
+            if (stream_cycles - packet_start_cycle[current] < packet_block_bytes[current])
+              packet_last_cycle[current] = stream_cycles;
             packet_pauses[current] = pauses;
             idle_since_sample = 0;
+          end
+          if (in_config) begin
+            if (config_count < 4)
+              config_bytes[config_count] = word[7:0];
+            config_count++;
           end
           valid_before = 1'b1;
           stream_cycles++;
         end
         OP_IDLE: begin
-          if (word[23:0] != 0)
+          // a configuration packet of exactly four bytes for field 4 sets CP from the next tag on
+          if (word[23:0] != 0 && valid_before && in_config && config_count == 4 && config_bytes[1] == FIELD_CP_LEN)
+            cp_len = config_bytes[2];
+          if (word[23:0] != 0) begin
             valid_before = 1'b0;
+            in_config = 1'b0;
+          end
           stream_cycles += word[23:0];
           idle_since_sample += word[23:0];
         end
@@ -356,6 +426,7 @@ module fde_tb;
             fail($sformatf("stimulus word %0d: a reset of %0d ns is shorter than the specified minimum", i, word[23:0]));
           reset_cycle = stream_cycles;
           reset_ns = word[23:0];
+          cp_len = 0;
         end
         OP_PAUSE: begin
           pauses++;
@@ -500,7 +571,7 @@ module fde_tb;
       fail($sformatf("core_clk and smp_clk rise together at %0d ps, so T_last is undefined", last_core_rise_ps));
     if (sampled_valid && !smp_valid && sampled_packet >= 0)
       end_packet(sampled_packet);
-    if (smp_valid && driving_packet >= 0) begin
+    if (smp_valid && driving_packet >= 0 && driving_in_block) begin
       if (pending_first < 0)
         pending_first = driving_packet;
       pending_last = driving_packet;
@@ -513,7 +584,6 @@ module fde_tb;
   // a packet that the phase sweep moved must keep its T_last
   task automatic end_packet(input int packet);
     packet_ended[packet] = 1'b1;
-    last_ended_sample = packet;
     if (phase_sweep)
       $display("bench: sample packet %0d, last byte sampled %0d ps before its T_last edge", packet,
                last_core_rise_ps + (packet_tlast[packet] - core_edges) * core_period_ps - packet_sample_ps[packet]);
@@ -536,7 +606,11 @@ module fde_tb;
               driving_packet = sample_packets;
               sample_packets++;
             end
+            driving_bytes = 0;
           end
+          // bytes after a complete block belong to no block and do not move its T_last
+          driving_bytes++;
+          driving_in_block = (driving_packet >= 0) && (driving_bytes <= packet_block_bytes[driving_packet]);
           driving_valid = 1'b1;
           smp_valid = 1'b1;
           smp_data = word[7:0];
@@ -853,7 +927,18 @@ module fde_tb;
     longint delay;
     bit matched;
     matched = 1'b0;
-    for (int p = last_ended_sample; p >= 0 && p >= last_ended_sample - 1 && !matched; p--) begin
+    if (test_name == "scan") begin
+      delay = core_edges - scan_last_edge;
+      if (scan_last_edge >= 0 && !scan_accepted && delay >= SCAN_RISE_MIN && delay <= SCAN_RISE_MAX) begin
+        scan_accepted = 1'b1;
+        $display("bench: scan_mode packet accepted, bist_done rose %0d core cycles after its last byte", delay);
+      end else
+        fail($sformatf("scan_mode: bist_done rose %0d core cycles after the last byte of the packet sent after reset, not %0d to %0d",
+                       delay, SCAN_RISE_MIN, SCAN_RISE_MAX));
+      return;
+    end
+    // a packet with bytes after its complete block has not ended yet when its block is accepted
+    for (int p = sample_packets - 1; p >= 0 && p >= sample_packets - 2 && !matched; p--) begin
       delay = core_edges - packet_tlast[p];
       if (packet_tlast_known[p] && delay >= STATUS_RISE_MIN && delay <= STATUS_RISE_MAX) begin
         packet_busy_seen[p] = 1'b1;
@@ -900,9 +985,8 @@ module fde_tb;
   end
 
   // verdict
+  // a busy time that the end of the run cuts is no block time
   task automatic finish_run();
-    if (busy_run > max_busy)
-      max_busy = busy_run;
     if (failures == 0 && test_name == "workload" && best_overlap == 0)
       fail("no MMSE phase (bist_fail high) while a sample packet arrives, so the power window is undefined");
     if (failures == 0) begin
@@ -950,6 +1034,8 @@ module fde_tb;
       packet_idle_before[p] = 0;
       packet_pauses[p] = 0;
       packet_has_frame[p] = 1'b0;
+      packet_block_bytes[p] = 0;
+      packet_start_cycle[p] = 0;
     end
     read_settings();
     load_cases();
@@ -976,6 +1062,8 @@ module fde_tb;
     rst_n = 1'b1;
     repeat (ACCESS_CYCLES) @(negedge smp_clk);
     run_stream();
+    if (test_name == "scan")
+      scan_access();
 
     // wait for every expected frame, and long enough that a discarded block's frame would show
     wait (next_frame >= frame_count && !in_frame);
