@@ -527,6 +527,7 @@ module fde_xform #(
     logic        clk_x;
     logic        clk_y;
     logic        clk_z;
+    mem_req_t    memory_request;
 
     assign slot = (m == 0) ? slot_a : slot_b;
     assign addr = (m == 0) ? addr_a : addr_b;
@@ -612,13 +613,17 @@ module fde_xform #(
       endcase
     end
 
+    // Icarus 13 cannot assign a member of an unpacked array element, so the
+    // request is built whole and then stored
     always_comb begin
-      request[m].en = (slot.read || slot.write) && (active != 2'b00);
-      request[m].we = slot.write;
-      request[m].addr = addr;
-      request[m].wdata = slot.write_from_z ? hold_z : lane_x0;
-      request[m].wmask = slot.write ? active : 2'b00;
+      memory_request.en = (slot.read || slot.write) && (active != 2'b00);
+      memory_request.we = slot.write;
+      memory_request.addr = addr;
+      memory_request.wdata = slot.write_from_z ? hold_z : lane_x0;
+      memory_request.wmask = slot.write ? active : 2'b00;
     end
+
+    assign request[m] = memory_request;
   end
 
   // the six memories of the three pairs share one request each way, and
@@ -629,24 +634,26 @@ module fde_xform #(
   assign select_rx_0 = !pair_q && !bank_q;
   assign select_rx_1 = !pair_q && bank_q;
 
+  // Icarus 13 aborts on a member read of an unpacked array element, so
+  // whole elements go through this function
+  function automatic mem_req_t select_request(input mem_req_t request_in, input logic select);
+    select_request = request_in;
+    select_request.en = request_in.en && select;
+  endfunction
+
   always_comb begin
     mem_req = '0;
-    mem_req[MEM_RX0] = request[0];
-    mem_req[MEM_RX1] = request[1];
-    mem_req[MEM_RX2] = request[0];
-    mem_req[MEM_RX3] = request[1];
-    mem_req[MEM_WK0] = request[0];
-    mem_req[MEM_WK1] = request[1];
-    mem_req[MEM_RX0].en = request[0].en && select_rx_0;
-    mem_req[MEM_RX1].en = request[1].en && select_rx_0;
-    mem_req[MEM_RX2].en = request[0].en && select_rx_1;
-    mem_req[MEM_RX3].en = request[1].en && select_rx_1;
-    mem_req[MEM_WK0].en = request[0].en && pair_q;
-    mem_req[MEM_WK1].en = request[1].en && pair_q;
+    mem_req[MEM_RX0] = select_request(request[0], select_rx_0);
+    mem_req[MEM_RX1] = select_request(request[1], select_rx_0);
+    mem_req[MEM_RX2] = select_request(request[0], select_rx_1);
+    mem_req[MEM_RX3] = select_request(request[1], select_rx_1);
+    mem_req[MEM_WK0] = select_request(request[0], pair_q);
+    mem_req[MEM_WK1] = select_request(request[1], pair_q);
   end
 
   // lanes: memory 0 issues in even cycles, memory 1 in odd ones
-  logic from_1;
+  logic     from_1;
+  lane_in_t lane_operation;
 
   // the lanes and the twiddle register are shared on this alternation
   assert property (@(posedge clk) disable iff (!rst_n) !(slot_a.issue && slot_b.issue));
@@ -654,17 +661,20 @@ module fde_xform #(
 
   assign from_1 = slot_b.issue;
 
+  // Icarus 13 cannot assign a member of a packed array element at a loop
+  // index, so each lane's input is built whole and then stored
   always_comb begin
     for (int e = 0; e < LANES; e++) begin
-      lane_in[e] = '0;
-      lane_in[e].mode = LANE_BFLY;
-    end
-    for (int e = 0; e < 2; e++) begin
-      lane_in[e].valid = operand_valid[0][e] || operand_valid[1][e];
-      lane_in[e].a = from_1 ? operand_a[1][32 * e +: 32] : operand_a[0][32 * e +: 32];
-      lane_in[e].b = from_1 ? operand_b[1][32 * e +: 32] : operand_b[0][32 * e +: 32];
-      lane_in[e].w = twiddle_a;
-      lane_in[e].shift = from_1 ? operand_shift[1] : operand_shift[0];
+      lane_operation = '0;
+      lane_operation.mode = LANE_BFLY;
+      if (e < 2) begin
+        lane_operation.valid = operand_valid[0][e] || operand_valid[1][e];
+        lane_operation.a = from_1 ? operand_a[1][32 * e +: 32] : operand_a[0][32 * e +: 32];
+        lane_operation.b = from_1 ? operand_b[1][32 * e +: 32] : operand_b[0][32 * e +: 32];
+        lane_operation.w = twiddle_a;
+        lane_operation.shift = from_1 ? operand_shift[1] : operand_shift[0];
+      end
+      lane_in[e] = lane_operation;
     end
   end
 
