@@ -1,0 +1,72 @@
+LANES ?= 2
+ifeq ($(LANES),2)
+FLOW_OUT ?= build/flow
+else
+FLOW_OUT ?= build/flow_lanes$(LANES)
+endif
+DESIGN ?= design.json
+MODE ?= func
+THREADS ?= 4
+
+export FLOW_OUT LANES
+export SIGNOFF_MODE := $(MODE)
+
+STAGE := python3 flow/stage.py
+OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
+LOAD := flow/load.tcl flow/settings.tcl constraints/fde_chip.sdc
+
+.PHONY: synth floorplan global-place place images flow-ci check-floorplan check-ci clean-flow
+
+synth:
+	mkdir -p $(FLOW_OUT)
+	python3 flow/design_files.py $(DESIGN) > $(FLOW_OUT)/files.txt
+	$(STAGE) 1_synth --design $(DESIGN) --env LANES \
+	  --inputs flow/synth.tcl flow/settings.tcl $(FLOW_OUT)/files.txt \
+	  --outputs $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/1_synth_stat.json \
+	  -- yosys -c flow/synth.tcl
+	python3 flow/cell_count.py $(FLOW_OUT)/1_synth_stat.json \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(LANES) | tee $(FLOW_OUT)/1_synth_cells.txt
+
+floorplan: synth
+	$(STAGE) 2_floorplan \
+	  --inputs $(FLOW_OUT)/1_synth.v flow/floorplan.py flow/settings.tcl flow/supplies.tcl flow/pdn.tcl \
+	  --outputs $(FLOW_OUT)/2_floorplan.odb \
+	  -- $(OPENROAD_PYTHON) flow/floorplan.py
+
+global-place: floorplan
+	$(STAGE) 3_1_global_place --env SIGNOFF_MODE \
+	  --inputs $(FLOW_OUT)/2_floorplan.odb flow/global_place.tcl $(LOAD) \
+	  --outputs $(FLOW_OUT)/3_1_global_place.odb \
+	  -- env FLOW_INPUT=2_floorplan.odb $(OPENROAD) flow/global_place.tcl
+
+place: global-place
+	$(STAGE) 3_place --env SIGNOFF_MODE \
+	  --inputs $(FLOW_OUT)/3_1_global_place.odb flow/place.tcl $(LOAD) \
+	  --outputs $(FLOW_OUT)/3_place.odb \
+	  -- env FLOW_INPUT=3_1_global_place.odb $(OPENROAD) flow/place.tcl
+	$(MAKE) images
+
+images:
+	$(STAGE) 3_place_images \
+	  --inputs $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def flow/density_map.py flow/layout_image.py \
+	  --outputs $(FLOW_OUT)/3_place_density.png $(FLOW_OUT)/3_place_layout.png \
+	  -- sh -c "$(OPENROAD_PYTHON) flow/density_map.py && klayout -zz -r flow/layout_image.py"
+
+check-floorplan:
+	$(OPENROAD_PYTHON) flow/checks/floorplan_check.py $(FLOW_OUT)/$(CHECK_DB) $(CHECK_ARGS)
+
+CHECK_GLOBAL ?= 0
+check-ci:
+	for mode in func shift bist; do \
+	  env FLOW_INPUT=$(CHECK_DB) SIGNOFF_MODE=$$mode CHECK_GLOBAL=$(CHECK_GLOBAL) $(OPENROAD) flow/checks/ci_check.tcl || exit 1; \
+	done
+
+# synthesis to global placement, held to the floorplan targets and the constraints
+flow-ci: global-place
+	$(MAKE) check-floorplan CHECK_DB=3_1_global_place.odb CHECK_ARGS=--global
+	$(MAKE) check-ci CHECK_DB=3_1_global_place.odb CHECK_GLOBAL=1
+
+clean-flow:
+	rm -rf $(FLOW_OUT)

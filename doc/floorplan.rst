@@ -1,0 +1,333 @@
+Floorplan and clocking
+======================
+
+``fde_chip`` is a square, core-limited die with the 57 pads in one ring and
+the 12 memories in two columns of six horizontal strips, flush with the west
+and east core edges. The logic fills the centre column between the memory
+columns and the pin channels between the strips. The floorplan is made by
+``flow/floorplan.py`` from the synthesized netlist, and every size below is
+computed there from the netlist and ``flow/settings.tcl``.
+
+Sizes
+-----
+
+The core is sized so that standard cells and macros, as placed, fill 52% of
+it, as the requirements set (Targets). The synthesized cell area, with every
+flop already a scan flop, is scaled by the growth that placement adds
+(timing-driven sizing and repair buffers, 1.10 in the run below), and the 12
+macros are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Value (run of the full RTL, LANES = 2)
+   * - Standard cells, synthesized, scan flops
+     - ``1_synth.v`` after ``scan_replace``
+     - 1,288,605 um2
+   * - Standard cells, expected as placed
+     - times 1.10
+     - 1,417,466 um2
+   * - Macros
+     - 12 x 784.48 x 191.34 um
+     - 1,801,229 um2
+   * - Core side
+     - square root of the sum over 0.52, to the site grid
+     - 2,488.32 x 2,491.02 um
+   * - Core to die edge
+     - 70 um seal offset, 70 um bond pad, 180 um pad, 30 um for the core ring
+     - 350 um
+   * - Die side
+     - core plus twice 350 um, rounded up to 1 um
+     - 3,192 um
+
+The plan's trial figure of 0.67 mm2 of cells gave a core near 2,200 um and a
+die near 2,900 um. The RTL synthesizes to about 86,000 cells and 1.29 mm2, so
+the core and die grow as the table shows.
+
+Pads
+----
+
+Every pad is an IHP ``sg13g2`` I/O cell, 80 um wide and 180 um deep, with a
+70 um bond pad outside it. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut30mA``. The signal pads are found by the port on their pad
+pin, the supply pads by their master. The pads of one edge are spread evenly
+along it, with ``sg13g2_Corner`` cells at the corners and I/O filler cells in
+every space, so that the pad ring's supply rails run unbroken. West and east
+are listed from south to north, north and south from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads in order
+   * - West (17)
+     - IOVSS, ``smp_data[0]``, ``smp_data[1]``, VDD, ``smp_data[2]`` to
+       ``smp_data[5]``, VSS, ``smp_data[6]``, ``smp_data[7]``, ``smp_valid``,
+       ``smp_clk``, VDD, ``rst_n``, ``core_clk``, IOVDD
+   * - East (17)
+     - IOVSS, VSS, ``sym_data[0]`` to ``sym_data[5]``, VDD, ``sym_data[6]``,
+       ``sym_data[7]``, ``sym_err``, ``sym_start``, ``sym_valid``,
+       ``sym_clk``, VSS, IOVDD
+   * - North (12)
+     - IOVDD, VDD, ``scan_mode``, ``scan_en``, ``scan_in[3]``, ``scan_in[2]``,
+       VSS, ``scan_in[1]``, ``scan_in[0]``, ``bist_mode``, VDD, IOVSS
+   * - South (11)
+     - IOVDD, VSS, ``scan_out[3]`` to ``scan_out[1]``, VDD, ``scan_out[0]``,
+       ``bist_done``, ``bist_fail``, VSS, IOVSS
+
+Read from north to south, the west and east signal pads follow the plan's
+order (``core_clk``, ``rst_n``, ``smp_clk``, ``smp_valid``, ``smp_data[7:0]``
+and ``sym_clk``, ``sym_valid``, ``sym_start``, ``sym_err``,
+``sym_data[7:0]``). The three core supply pads of each edge sit near its
+quarter points, so that each quarter of the core ring has a feed. The sample
+pads sit by the receive banks and the gap that carries them into the core, and
+the symbol pads by the working pair.
+
+Memory columns
+--------------
+
+Each column holds three pairs of strips. The upper strip of a pair has its
+pins on its south edge and the lower strip on its north edge, so the two face
+a shared pin channel of 100 um, where the slices' registers sit. The east
+column is the mirror image of the west one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - North to south
+     - Orientations
+   * - West
+     - ``ch4``, ``ch5`` / ``rx0``, ``rx1`` / ``rx2``, ``rx3``
+     - R0 (pins south), MX (pins north)
+   * - East
+     - ``ch0``, ``ch1`` / ``wk0``, ``wk1`` / ``ch2``, ``ch3``
+     - MY (pins south), R180 (pins north)
+
+The height left over by the three pairs (3 x 482.68 um) is shared by four
+equal spaces: above the first pair, between the pairs, and below the last,
+each 257.04 um (68 rows) in the run above. The space between the first and
+second west pair carries the sample port into the core and holds the
+sample-domain registers and the FIFO's write side. The other seven spaces have
+no pins, so each carries a soft placement blockage over the column's width,
+and their tracks are left to the signals that cross the columns. A hard
+blockage of 10 um around each strip keeps cells off its edges, and the rows
+under the strips and their halos are removed.
+
+Rows and tracks
+---------------
+
+The rows use the kit's ``CoreSite`` (0.48 x 3.78 um). Metal1 to Metal5 carry
+tracks at 0.48 um in x and 0.42 um in y, on the cells' own grid; TopMetal1 and
+TopMetal2 carry the kit's pitches. Signals route on Metal2 to Metal5, as the
+requirements set (Implementation), and nothing above Metal5 carries a signal.
+
+Power grid
+----------
+
+The grid is made by ``flow/pdn.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layer
+     - Figure
+   * - Core ring, VDD and VSS
+     - TopMetal1 (vertical), TopMetal2 (horizontal)
+     - 10 um wide, 3 um apart, 4 um outside the core
+   * - Mesh
+     - TopMetal1 and TopMetal2
+     - 4 um straps, 60 um pitch, each layer
+   * - Cell rails
+     - Metal1
+     - 0.44 um, on every row, joined by via stacks to TopMetal1
+   * - Strap over each strip
+     - Metal5 (horizontal)
+     - VDD and VSS pairs, 5 um wide, 2 um apart, 24 um pitch
+
+The ring joins the pad ring's core rails, which the twelve core supply pads
+feed. The memories' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run
+upright on Metal4 across each strip, and the core mesh does not reach them.
+The Metal5 straps of each strip cross those pins, are joined down to them, and
+are joined up to the TopMetal1 mesh. Between the straps, Metal5 is free for
+the signals that cross the columns.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - port ``core_clk``, west pad
+     - 8.695 ns (``func``, ``bist``), 40 ns (``shift``)
+     - all of ``fde_core``, the memories, and the ``smp_clk`` domain in
+       ``shift``
+   * - ``smp_clk``
+     - port ``smp_clk``, west pad
+     - 20 ns
+     - the FIFO's storage, write pointer and its Gray register, through
+       ``fde_clock_mux`` (``scan_mode`` low)
+   * - ``sym_clk``
+     - generated on port ``sym_clk``, divide by 4 of ``core_clk``
+     - 34.78 ns
+     - the symbol port's output budget
+
+``sym_clk`` is the output of the divider flop in ``fde_sym_tx``, forwarded
+through its pad. The net from that flop to the pad is marked do-not-touch in
+the floorplan, so that no buffer enters the forwarded clock. The resizer's
+estimate in timing-driven placement also fails on that net while it is free.
+
+The memory clock pins get their own early branch, 0.5 to 1.0 ns ahead of the
+slice registers, when the clock tree is built. The constraints do not model it.
+
+Constraints
+-----------
+
+``constraints/fde_chip.sdc`` serves the three modes, chosen by
+``SIGNOFF_MODE`` (``func`` when it is unset). Clocks have 0.26 ns of setup and
+0.05 ns of hold uncertainty, and cells and nets have 5% early and late
+derates. Every input is driven by ``sg13g2_buf_4``, every output carries
+10 pF, and the fanout limit is 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Port budgets
+   * - ``func``
+     - ``scan_mode`` 0, ``bist_mode`` 0, ``scan_en`` 0, ``scan_in`` 0
+     - sample port 2 to 9 ns from ``smp_clk``; symbol port 0 to 14 ns to
+       ``sym_clk``
+   * - ``shift``
+     - ``scan_mode`` 1; ``scan_en``, ``scan_in`` and ``bist_mode`` free
+     - sample port as ``func``; scan inputs 1 to 10 ns, scan outputs 0 to
+       10 ns, from ``core_clk``
+   * - ``bist``
+     - ``scan_mode`` 0, ``bist_mode`` 1, ``scan_en`` 0, ``scan_in`` 0
+     - as ``func``
+
+The pad cells' Liberty has no logic function from ``pad`` to ``p2c``, so each
+held value is set on the port and on its pad's core-side pin. The test clock
+mux's unused input arc is disabled in each mode (``A1`` in ``func`` and
+``bist``, ``A0`` in ``shift``), because its case analysis alone leaves both
+clocks on the sample domain in the timer's clock network.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay -ignore_clock_latency 8.695`` and
+       ``set_false_path -hold``, ``smp_clk`` to ``core_clk``
+     - all
+     - FIFO write pointer (Gray) and storage into two-flop synchronizers; in
+       ``shift`` the sample inputs into the domain now on ``core_clk``
+   * - the same, ``core_clk`` to ``smp_clk``
+     - ``func``, ``bist``
+     - FIFO read pointer (Gray) back to the write side
+   * - the same, from ``rst_n``
+     - all
+     - asserts asynchronously, deasserts through each domain's synchronizer
+   * - the same, from ``bist_mode``
+     - ``shift``
+     - static, synchronized by two flops
+   * - ``set_max_delay -ignore_clock_latency 8.695`` to ``bist_done`` and
+       ``bist_fail``
+     - all
+     - registered levels that the host reads without a clock; the interface
+       gives no budget
+   * - the same, to the symbol data, valid, start and error outputs
+     - ``shift``
+     - no frame is sent in scan shift, and the limits give no budget there
+   * - ``set_multicycle_path -setup 2 -start``, ``-hold 1 -start``,
+       ``core_clk`` to ``sym_clk``
+     - all
+     - the symbol outputs launch at the ``sym_clk`` fall and are captured at
+       its next rise, two core cycles later
+
+``scan_mode`` is held by case analysis in every mode, so it has no timing path
+and needs no bound.
+
+Flow
+----
+
+The flow runs under ``make`` with 4 threads, and keeps one database a stage
+in ``build/flow``. A stage runs again only when the content of its inputs
+changes (``flow/stage.py`` keeps a hash of each stage's inputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Output
+   * - ``make synth``
+     - Yosys with ``read_slang``, hierarchy kept for the cell count, ABC
+       mapped for delay at the slow corner
+     - ``1_synth.v``, ``1_synth_cells.txt``
+   * - ``make floorplan``
+     - ABC buffers removed, scan flops, die, pads, memories, blockages, rows,
+       tracks, power grid
+     - ``2_floorplan.odb``
+   * - ``make global-place``
+     - timing-driven global placement
+     - ``3_1_global_place.odb``
+   * - ``make place``
+     - ``repair_design``, detailed placement, timing reports and pictures
+     - ``3_place.odb``, ``3_place_timing.rpt``, ``3_place_sram_read.rpt``,
+       ``3_place_density.png``, ``3_place_layout.png``
+   * - ``make flow-ci``
+     - the stages to global placement, then ``flow/checks/floorplan_check.py``
+       and ``flow/checks/ci_check.tcl`` in every mode
+     - pass or fail
+
+``make synth LANES=3`` writes to ``build/flow_lanes3`` and gives the cell
+count at three lanes.
+
+``flow/checks/floorplan_check.py`` holds a database to the floorplan and scan
+targets: utilization within 2 points of 52%, the memories inside the core,
+fixed, on the grid and apart, no cell in a halo (after legalization), the pins
+of each pair facing its channel, each column flush with its core edge, every
+pad on its edge in the listed order, the track grid on Metal1 to Metal5, the
+supply mesh layers, every flop a scan flop, and the count of stitched chains.
+``flow/checks/ci_check.tcl`` fails on a constraint that matches nothing, on a
+fault that ``check_setup`` reports (unconstrained endpoints among them), on a
+supply pin on no net, and on a supply grid that ``check_power_grid`` finds
+broken.
+
+Placed run
+----------
+
+The figures below come from one run of the full RTL (LANES = 2) through
+``make place``, with ideal clocks, placement parasitics, the slow corner, 5%
+derates and 0.26 ns of setup uncertainty. They are estimates until the clock
+tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells in ``1_synth.v``, no buffers or ties
+     - 85,166 (8,997 flops)
+   * - Utilization as placed (cells and macros over the core)
+     - 52.1%
+   * - Worst setup slack, ``core_clk`` paths
+     - -1.06 ns (``u_solver.u_msub`` partial products)
+   * - Worst setup slack, memory read (macro to capture register)
+     - +0.34 ns, without the macro clock advance
+   * - Worst setup slack, symbol port
+     - -1.81 ns with ideal clocks, which leave out the forwarded clock's
+       own path through the divider and its pad
+   * - Run time: synthesis, floorplan, global placement, placement
+     - 71 s, 7 s, 120 s, 27 s

@@ -1,0 +1,26 @@
+source flow/load.tcl
+
+# sizing and electrical repair. The test pins are constants under each
+# mode's case analysis, and repair_design leaves a constant net unbuffered,
+# so they are freed for the repair and the constraints are read again.
+estimate_parasitics -placement
+foreach port {scan_mode scan_en bist_mode} {
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
+  unset_case_analysis [get_ports $port]
+  unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
+}
+repair_design
+read_sdc constraints/fde_chip.sdc
+global_connect
+
+# legal rows
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $out/3_place.odb
+write_def $out/3_place.def
+write_verilog $out/3_place.v
+
+source flow/place_report.tcl
