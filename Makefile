@@ -70,3 +70,8 @@ flow-ci: global-place
 
 clean-flow:
 	rm -rf $(FLOW_OUT)
+
+# the checks of every landing, as CI runs them
+.PHONY: ci
+ci:
+	tests/ci.sh

@@ -28,8 +28,13 @@ delete {t:$print}
 # pads whose core side is unused until scan insertion must stay
 setattr -set keep 1 t:sg13g2_IOPad*
 
-# coarse and fine generic synthesis, hierarchy kept for the count by module
-synth -top $top -run :fine
+# coarse and fine generic synthesis, hierarchy kept for the count by module.
+# Booth multipliers and Han-Carlson carry trees: the default ripple carry
+# left the lanes' and the solver's 33- to 41-bit adders over a period, and
+# Booth cuts the multipliers by a tenth.
+synth -top $top -booth -run :fine
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+opt -fast
 synth -top $top -run fine:check
 opt -purge
 

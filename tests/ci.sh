@@ -1,0 +1,48 @@
+#!/bin/bash
+# the checks of every landing; ends with the plain count line
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    echo "ci: $name"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        tail -n 3 "$log"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        tail -n 30 "$log"
+        echo "ci: $name FAILED, see $log"
+    fi
+}
+
+# model and case files
+step model python3 model/check_model.py
+
+# sign-off: lock, design, bench, coverage and mutants on the RTL
+step function signoff run signoff/fde_chip.toml --only lock,design,bench,coverage,mutants \
+    -j 8 --out build/ci/function
+
+# four-state simulation of the chip from an unknown start
+step xcheck tests/xcheck/run.sh
+
+# flow through global placement, held to the floorplan targets and the constraints
+step flow make flow-ci
+
+# constraints and taps of the placed database in every mode and corner
+step early signoff run signoff/fde_chip.toml --early build/flow/3_1_global_place.odb \
+    --out build/ci/early
+
+if [ "$failed" -gt 0 ]; then
+    echo "ci: failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
