@@ -11,6 +11,10 @@ foreach port {scan_mode scan_en bist_mode} {
 }
 repair_design
 read_sdc constraints/fde_chip.sdc
+
+# setup repair on the placed netlist: upsizing and rebuffering of the trees
+# that the fanout limit of 8 builds on the selects and quasi-static inputs
+repair_timing -setup -setup_margin 0.1 -repair_tns 50
 global_connect
 
 # legal rows

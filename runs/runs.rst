@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at LANES = 2, at the slow
+corner (1.08 V, 125 C) with 5% derates, 0.26 ns setup uncertainty and ideal
+clocks. WNS is the worst setup slack of ``core_clk`` paths; the symbol port's
+ideal-clock figure is left out (see run 1). TNS is OpenSTA's total over all
+groups. Hold, overflow and DRC count wait for the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - f75d134
+     - detailed placement
+     - -1.06
+     - -57.0
+     - --
+     - --
+     - --
+     - 1,162,417 (synthesis)
+     - ``place_01_ripple.rst``
+   * - 2
+     - 34493df
+     - detailed placement
+     - -0.97
+     - -76.3
+     - --
+     - --
+     - --
+     - 1,131,511 (synthesis)
+     - ``place_02_carry_trees.rst``
+   * - 3
+     - 34493df + setup repair
+     - detailed placement
+     - -0.50
+     - -27.4
+     - --
+     - --
+     - --
+     - --
+     - ``place_03_setup_repair.rst``
