@@ -25,6 +25,10 @@ module fde_lane (
   logic signed [15:0]   x_im_1;
   logic signed [15:0]   b_re_1;
   logic signed [15:0]   b_im_1;
+  logic signed [15:0]   x_re_copy_1;
+  logic signed [15:0]   x_im_copy_1;
+  logic signed [15:0]   b_re_copy_1;
+  logic signed [15:0]   b_im_copy_1;
   logic signed [15:0]   a_re_1;
   logic signed [15:0]   a_im_1;
 
@@ -168,6 +172,10 @@ module fde_lane (
 
   assign butterfly_in = (lane_in.mode == fde_pkg::LANE_BFLY);
 
+  // Each operand is held twice, and each copy feeds half of the eight
+  // multipliers. One register drove all of them through a buffer tree of
+  // three levels. The keep stops synthesis from merging the copies.
+  (* keep *)
   always_ff @(posedge clk_1 or negedge rst_n) begin
     if (!rst_n) begin
       mode_1 <= 1'b0;
@@ -179,6 +187,10 @@ module fde_lane (
       x_im_1 <= '0;
       b_re_1 <= '0;
       b_im_1 <= '0;
+      x_re_copy_1 <= '0;
+      x_im_copy_1 <= '0;
+      b_re_copy_1 <= '0;
+      b_im_copy_1 <= '0;
     end else begin
       mode_1 <= lane_in.mode;
       conj_1 <= lane_in.conj_a && !butterfly_in;
@@ -189,6 +201,10 @@ module fde_lane (
       x_im_1 <= butterfly_in ? lane_in.w[31:16] : lane_in.a[31:16];
       b_re_1 <= lane_in.b[15:0];
       b_im_1 <= lane_in.b[31:16];
+      x_re_copy_1 <= butterfly_in ? lane_in.w[15:0] : lane_in.a[15:0];
+      x_im_copy_1 <= butterfly_in ? lane_in.w[31:16] : lane_in.a[31:16];
+      b_re_copy_1 <= lane_in.b[15:0];
+      b_im_copy_1 <= lane_in.b[31:16];
     end
   end
 
@@ -203,15 +219,24 @@ module fde_lane (
   end
 
   // stage 2
+  // copy 0 serves the products with the low bytes of b, copy 1 the high bytes
   logic signed [8:0] b_re_low;
   logic signed [8:0] b_im_low;
   logic signed [7:0] b_re_high;
   logic signed [7:0] b_im_high;
+  logic signed [8:0] b_re_low_copy;
+  logic signed [8:0] b_im_low_copy;
+  logic signed [7:0] b_re_high_copy;
+  logic signed [7:0] b_im_high_copy;
 
   assign b_re_low = {1'b0, b_re_1[7:0]};
   assign b_im_low = {1'b0, b_im_1[7:0]};
-  assign b_re_high = b_re_1[15:8];
-  assign b_im_high = b_im_1[15:8];
+  assign b_re_high = b_re_copy_1[15:8];
+  assign b_im_high = b_im_copy_1[15:8];
+  assign b_re_low_copy = {1'b0, b_re_copy_1[7:0]};
+  assign b_im_low_copy = {1'b0, b_im_copy_1[7:0]};
+  assign b_re_high_copy = b_re_1[15:8];
+  assign b_im_high_copy = b_im_1[15:8];
 
   always_ff @(posedge clk_2 or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,12 +261,12 @@ module fde_lane (
       tag_2 <= tag_1;
       rr_low_2 <= 24'(x_re_1 * b_re_low);
       ii_low_2 <= 24'(x_im_1 * b_im_low);
-      ri_low_2 <= 24'(x_re_1 * b_im_low);
-      ir_low_2 <= 24'(x_im_1 * b_re_low);
-      rr_high_2 <= 24'(x_re_1 * b_re_high);
-      ii_high_2 <= 24'(x_im_1 * b_im_high);
-      ri_high_2 <= 24'(x_re_1 * b_im_high);
-      ir_high_2 <= 24'(x_im_1 * b_re_high);
+      ri_low_2 <= 24'(x_re_copy_1 * b_im_low_copy);
+      ir_low_2 <= 24'(x_im_copy_1 * b_re_low_copy);
+      rr_high_2 <= 24'(x_re_copy_1 * b_re_high);
+      ii_high_2 <= 24'(x_im_copy_1 * b_im_high);
+      ri_high_2 <= 24'(x_re_1 * b_im_high_copy);
+      ir_high_2 <= 24'(x_im_1 * b_re_high_copy);
     end
   end
 

@@ -130,8 +130,25 @@ module fde_recip (
   logic [22:0] partial_low;
   logic [22:0] partial_high;
 
-  assign factor_x = valid_2 ? mantissa_2 : seed_4;
-  assign factor_y = valid_2 ? {1'b0, seed_2} : correction_4;
+  // The operand select has its own flops, one for each factor, so that
+  // valid_2 and its clock gates do not load it. The keep stops synthesis
+  // from merging them with valid_2.
+  logic select_x;
+  logic select_y;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_x <= 1'b0;
+      select_y <= 1'b0;
+    end else begin
+      select_x <= valid_1;
+      select_y <= valid_1;
+    end
+  end
+
+  assign factor_x = select_x ? mantissa_2 : seed_4;
+  assign factor_y = select_y ? {1'b0, seed_2} : correction_4;
   assign partial_low = 23'(factor_x * factor_y[7:0]);
   assign partial_high = 23'(factor_x * factor_y[15:8]);
 

@@ -193,9 +193,81 @@ module fde_seq
     endcase
   end
 
+  // next phase, so that the arbiter's selects can be registered with the phase
+  phase_t phase_next;
+
+  always_comb begin
+    phase_next = phase;
+    if (inhibit) begin
+      phase_next = PH_IDLE;
+    end else begin
+      case (phase)
+        PH_IDLE: begin
+          if (accept_now) begin
+            if (need_clear) begin
+              phase_next = PH_CLEAR;
+            end else begin
+              phase_next = PH_FFT_RX;
+            end
+          end
+        end
+        PH_CLEAR: begin
+          if (clear_addr == 9'd511) begin
+            if (block_active || accept_now) begin
+              phase_next = PH_FFT_RX;
+            end else begin
+              phase_next = PH_IDLE;
+            end
+          end
+        end
+        PH_FFT_RX: begin
+          if ((engine_running || !bank_free) && xform_done) begin
+            phase_next = PH_MMSE;
+          end
+        end
+        PH_MMSE: begin
+          if (solver_done) begin
+            phase_next = PH_IFFT;
+          end
+        end
+        PH_IFFT: begin
+          if (xform_done) begin
+            phase_next = PH_SLICE;
+          end
+        end
+        PH_SLICE: begin
+          if (decide_done_slice) begin
+            phase_next = PH_FFT_DEC;
+          end
+        end
+        PH_FFT_DEC: begin
+          if (xform_done) begin
+            if (block_marked) begin
+              phase_next = PH_IDLE;
+            end else begin
+              phase_next = PH_UPDATE;
+            end
+          end
+        end
+        default: begin
+          if (decide_done_update) begin
+            phase_next = PH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PH_CLEAR;
+    end else begin
+      phase <= phase_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       block_active <= 1'b0;
       engine_running <= 1'b0;
       clear_addr <= '0;
@@ -210,7 +282,6 @@ module fde_seq
       peak_time <= '0;
       exp_dec <= '0;
     end else if (inhibit) begin
-      phase <= PH_IDLE;
       block_active <= 1'b0;
       engine_running <= 1'b0;
       clear_loops <= 1'b0;
@@ -235,10 +306,8 @@ module fde_seq
           if (accept_now) begin
             clear_addr <= '0;
             if (need_clear) begin
-              phase <= PH_CLEAR;
               clear_loops <= 1'b1;
             end else begin
-              phase <= PH_FFT_RX;
               engine_running <= 1'b0;
             end
           end
@@ -247,10 +316,7 @@ module fde_seq
           clear_addr <= clear_addr + 9'd1;
           if (clear_addr == 9'd511) begin
             if (block_active || accept_now) begin
-              phase <= PH_FFT_RX;
               engine_running <= 1'b0;
-            end else begin
-              phase <= PH_IDLE;
             end
           end
         end
@@ -261,14 +327,12 @@ module fde_seq
             xform_start <= 1'b1;
           end else if (xform_done) begin
             exp_rx <= xform_exponent;
-            phase <= PH_MMSE;
             mmse <= 1'b1;
             solver_start <= 1'b1;
           end
         end
         PH_MMSE: begin
           if (solver_done) begin
-            phase <= PH_IFFT;
             mmse <= 1'b0;
             xform_start <= 1'b1;
           end
@@ -277,32 +341,23 @@ module fde_seq
           if (xform_done) begin
             exp_time <= xform_exponent;
             peak_time <= xform_peak;
-            phase <= PH_SLICE;
             decide_start_slice <= 1'b1;
           end
         end
         PH_SLICE: begin
           if (decide_done_slice) begin
-            phase <= PH_FFT_DEC;
             xform_start <= 1'b1;
           end
         end
         PH_FFT_DEC: begin
           if (xform_done) begin
             exp_dec <= xform_exponent;
-            if (block_marked) begin
-              phase <= PH_IDLE;
-            end else begin
-              phase <= PH_UPDATE;
+            if (!block_marked) begin
               decide_start_update <= 1'b1;
             end
           end
         end
-        default: begin
-          if (decide_done_update) begin
-            phase <= PH_IDLE;
-          end
-        end
+        default: ;
       endcase
     end
   end
@@ -405,25 +460,37 @@ module fde_seq
 
   for (genvar m = 0; m < NUM_MEMS; m++) begin : gen_arbiter
     mem_req_t engine_req;
+    logic select_clear;
+    logic select_xform;
+    logic select_solver;
+    logic select_decide;
 
-    always_comb begin
-      engine_req = '0;
-      case (phase)
-        PH_CLEAR: begin
-          if (CH_MEMS[m]) begin
-            engine_req = clear_write;
-          end
-        end
-        PH_FFT_RX, PH_IFFT, PH_FFT_DEC: begin
-          if (XFORM_MEMS[m]) begin
-            engine_req = xform_req[m];
-          end
-        end
-        PH_MMSE: engine_req = solver_req[m];
-        PH_SLICE, PH_UPDATE: engine_req = decide_req[m];
-        default: engine_req = '0;
-      endcase
+    // The engine selects are decoded from the next phase and held in flops
+    // of each memory, placed by its slice. A decode of the phase register
+    // drove all twelve slices through a buffer tree of seven levels. The
+    // keep stops synthesis from merging the twelve equal copies.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_clear <= CH_MEMS[m];
+        select_xform <= 1'b0;
+        select_solver <= 1'b0;
+        select_decide <= 1'b0;
+      end else begin
+        select_clear <= CH_MEMS[m] && (phase_next == PH_CLEAR);
+        select_xform <= XFORM_MEMS[m] && ((phase_next == PH_FFT_RX) || (phase_next == PH_IFFT) || (phase_next == PH_FFT_DEC));
+        select_solver <= (phase_next == PH_MMSE);
+        select_decide <= (phase_next == PH_SLICE) || (phase_next == PH_UPDATE);
+      end
     end
+
+    // one-hot selects, so an and-or in place of a priority chain
+    assign engine_req = ({$bits(mem_req_t){select_clear}} & clear_write)
+                      | ({$bits(mem_req_t){select_xform}} & xform_req[m])
+                      | ({$bits(mem_req_t){select_solver}} & solver_req[m])
+                      | ({$bits(mem_req_t){select_decide}} & decide_req[m]);
+
+    assert property (@(posedge clk) disable iff (!rst_n) (3'(select_clear) + 3'(select_xform) + 3'(select_solver) + 3'(select_decide) <= 3'd1));
 
     assign engine_gnt[m] = engine_req.en;
     assign framer_gnt[m] = RX_MEMS[m] && !engine_req.en && framer_req[m].en;

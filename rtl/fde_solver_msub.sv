@@ -91,21 +91,14 @@ module fde_solver_msub (
     end
   end
 
-  // stage 2: b * c split at bit 8 of c, conj(b) flips the sign of the b_im terms
+  // stage 2: the eight products of b with the low and high bytes of c
+  // the sums of products wait for stage 3, since the multiplier fills this stage
   logic signed [15:0] b_re;
   logic signed [15:0] b_im;
   logic signed [8:0]  c_re_low;
   logic signed [8:0]  c_im_low;
   logic signed [7:0]  c_re_high;
   logic signed [7:0]  c_im_high;
-  logic signed [23:0] rr_low;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ri_low;
-  logic signed [23:0] ir_low;
-  logic signed [23:0] rr_high;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ri_high;
-  logic signed [23:0] ir_high;
 
   assign b_re = b_1[15:0];
   assign b_im = b_1[31:16];
@@ -114,60 +107,59 @@ module fde_solver_msub (
   assign c_re_high = c_1[15:8];
   assign c_im_high = c_1[31:24];
 
-  assign rr_low = 24'(b_re * c_re_low);
-  assign ii_low = 24'(b_im * c_im_low);
-  assign ri_low = 24'(b_re * c_im_low);
-  assign ir_low = 24'(b_im * c_re_low);
-  assign rr_high = 24'(b_re * c_re_high);
-  assign ii_high = 24'(b_im * c_im_high);
-  assign ri_high = 24'(b_re * c_im_high);
-  assign ir_high = 24'(b_im * c_re_high);
-
-  logic signed [24:0] re_low_2;
-  logic signed [24:0] re_high_2;
-  logic signed [24:0] im_low_2;
-  logic signed [24:0] im_high_2;
+  logic signed [23:0] rr_low_2;
+  logic signed [23:0] ii_low_2;
+  logic signed [23:0] ri_low_2;
+  logic signed [23:0] ir_low_2;
+  logic signed [23:0] rr_high_2;
+  logic signed [23:0] ii_high_2;
+  logic signed [23:0] ri_high_2;
+  logic signed [23:0] ir_high_2;
   logic [41:0] a_2;
   logic [10:0] product_exponent_2;
   logic a_zero_2;
   logic product_zero_2;
+  logic conj_2;
   logic subtract_2;
   logic pivot_2;
 
   always_ff @(posedge clk_2 or negedge rst_n) begin
     if (!rst_n) begin
-      re_low_2 <= '0;
-      re_high_2 <= '0;
-      im_low_2 <= '0;
-      im_high_2 <= '0;
+      rr_low_2 <= '0;
+      ii_low_2 <= '0;
+      ri_low_2 <= '0;
+      ir_low_2 <= '0;
+      rr_high_2 <= '0;
+      ii_high_2 <= '0;
+      ri_high_2 <= '0;
+      ir_high_2 <= '0;
       a_2 <= '0;
       product_exponent_2 <= '0;
       a_zero_2 <= 1'b0;
       product_zero_2 <= 1'b0;
+      conj_2 <= 1'b0;
       subtract_2 <= 1'b0;
       pivot_2 <= 1'b0;
     end else begin
-      if (conj_1) begin
-        re_low_2 <= 25'(rr_low) + 25'(ii_low);
-        re_high_2 <= 25'(rr_high) + 25'(ii_high);
-        im_low_2 <= 25'(ri_low) - 25'(ir_low);
-        im_high_2 <= 25'(ri_high) - 25'(ir_high);
-      end else begin
-        re_low_2 <= 25'(rr_low) - 25'(ii_low);
-        re_high_2 <= 25'(rr_high) - 25'(ii_high);
-        im_low_2 <= 25'(ri_low) + 25'(ir_low);
-        im_high_2 <= 25'(ri_high) + 25'(ir_high);
-      end
+      rr_low_2 <= 24'(b_re * c_re_low);
+      ii_low_2 <= 24'(b_im * c_im_low);
+      ri_low_2 <= 24'(b_re * c_im_low);
+      ir_low_2 <= 24'(b_im * c_re_low);
+      rr_high_2 <= 24'(b_re * c_re_high);
+      ii_high_2 <= 24'(b_im * c_im_high);
+      ri_high_2 <= 24'(b_re * c_im_high);
+      ir_high_2 <= 24'(b_im * c_re_high);
       a_2 <= a_1;
       product_exponent_2 <= 11'($signed(b_1[41:32])) + 11'($signed(c_1[41:32]));
       a_zero_2 <= (a_1[31:0] == 32'd0);
       product_zero_2 <= (b_1[31:0] == 32'd0) || (c_1[31:0] == 32'd0);
+      conj_2 <= conj_1;
       subtract_2 <= subtract_1;
       pivot_2 <= pivot_1;
     end
   end
 
-  // stage 3: product, and its alignment to the lsb exponent L = max(a.e - 24, eP - 7)
+  // stage 3: product, a aligned to the lsb exponent L = max(a.e - 24, eP - 7)
   // a zero operand picks the other term's alignment, which keeps the zero rules exact
   logic signed [11:0] distance;
   logic a_reference;
@@ -189,25 +181,30 @@ module fde_solver_msub (
     end
   end
 
-  // the product's add and its alignment shift share this stage, so stage 4 is a bare add
+  // one sum of four products each, conj(b) flipping the sign of the b_im terms
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
   logic signed [39:0] a_re_wide;
   logic signed [39:0] a_im_wide;
-  logic signed [39:0] p_re_wide;
-  logic signed [39:0] p_im_wide;
 
-  assign product_re = (33'(re_high_2) <<< 8) + 33'(re_low_2);
-  assign product_im = (33'(im_high_2) <<< 8) + 33'(im_low_2);
+  always_comb begin
+    if (conj_2) begin
+      product_re = (33'(rr_high_2) <<< 8) + 33'(rr_low_2) + (33'(ii_high_2) <<< 8) + 33'(ii_low_2);
+      product_im = (33'(ri_high_2) <<< 8) + 33'(ri_low_2) - (33'(ir_high_2) <<< 8) - 33'(ir_low_2);
+    end else begin
+      product_re = (33'(rr_high_2) <<< 8) + 33'(rr_low_2) - (33'(ii_high_2) <<< 8) - 33'(ii_low_2);
+      product_im = (33'(ri_high_2) <<< 8) + 33'(ri_low_2) + (33'(ir_high_2) <<< 8) + 33'(ir_low_2);
+    end
+  end
+
   assign a_re_wide = {a_2[15:0], 24'd0};
   assign a_im_wide = {a_2[31:16], 24'd0};
-  assign p_re_wide = {product_re, 7'd0};
-  assign p_im_wide = {product_im, 7'd0};
 
   logic signed [39:0] a_re_3;
   logic signed [39:0] a_im_3;
-  logic signed [39:0] p_re_3;
-  logic signed [39:0] p_im_3;
+  logic signed [32:0] product_re_3;
+  logic signed [32:0] product_im_3;
+  logic [5:0] shift_p_3;
   logic [11:0] lsb_exponent_3;
   logic subtract_3;
   logic pivot_3;
@@ -216,63 +213,95 @@ module fde_solver_msub (
     if (!rst_n) begin
       a_re_3 <= '0;
       a_im_3 <= '0;
-      p_re_3 <= '0;
-      p_im_3 <= '0;
+      product_re_3 <= '0;
+      product_im_3 <= '0;
+      shift_p_3 <= '0;
       lsb_exponent_3 <= '0;
       subtract_3 <= 1'b0;
       pivot_3 <= 1'b0;
     end else begin
       a_re_3 <= a_re_wide >>> shift_a;
       a_im_3 <= a_im_wide >>> shift_a;
-      p_re_3 <= p_re_wide >>> shift_p;
-      p_im_3 <= p_im_wide >>> shift_p;
+      product_re_3 <= product_re;
+      product_im_3 <= product_im;
+      shift_p_3 <= shift_p;
       lsb_exponent_3 <= lsb_exponent;
       subtract_3 <= subtract_2;
       pivot_3 <= pivot_2;
     end
   end
 
-  // stage 4: subtract
-  logic signed [40:0] sum_re;
-  logic signed [40:0] sum_im;
+  // stage 4: product alignment, and the low half of a +- p
+  // a - p is taken as a + ~p + 1; the high half is added in stage 5, where
+  // the normalizer leaves most of the period free
+  localparam int LOW_BITS = 20;
 
-  always_comb begin
-    if (subtract_3) begin
-      sum_re = 41'(a_re_3) - 41'(p_re_3);
-      sum_im = 41'(a_im_3) - 41'(p_im_3);
-    end else begin
-      sum_re = 41'(a_re_3) + 41'(p_re_3);
-      sum_im = 41'(a_im_3) + 41'(p_im_3);
-    end
-    if (pivot_3) begin
-      sum_im = '0;
-    end
-  end
+  logic signed [39:0] p_re_aligned;
+  logic signed [39:0] p_im_aligned;
+  logic [39:0] p_re_term;
+  logic [39:0] p_im_term;
+  logic [LOW_BITS:0] low_re;
+  logic [LOW_BITS:0] low_im;
 
-  logic signed [40:0] sum_re_4;
-  logic signed [40:0] sum_im_4;
+  assign p_re_aligned = $signed({product_re_3, 7'd0}) >>> shift_p_3;
+  assign p_im_aligned = $signed({product_im_3, 7'd0}) >>> shift_p_3;
+  assign p_re_term = subtract_3 ? ~p_re_aligned : p_re_aligned;
+  assign p_im_term = subtract_3 ? ~p_im_aligned : p_im_aligned;
+  assign low_re = (LOW_BITS+1)'(a_re_3[LOW_BITS-1:0]) + (LOW_BITS+1)'(p_re_term[LOW_BITS-1:0]) + (LOW_BITS+1)'(subtract_3);
+  assign low_im = (LOW_BITS+1)'(a_im_3[LOW_BITS-1:0]) + (LOW_BITS+1)'(p_im_term[LOW_BITS-1:0]) + (LOW_BITS+1)'(subtract_3);
+
+  logic [LOW_BITS:0] low_re_4;
+  logic [LOW_BITS:0] low_im_4;
+  logic [39:LOW_BITS] a_re_high_4;
+  logic [39:LOW_BITS] a_im_high_4;
+  logic [39:LOW_BITS] p_re_high_4;
+  logic [39:LOW_BITS] p_im_high_4;
   logic [11:0] lsb_exponent_4;
 
+  // a pivot's imaginary part is zero, so all its terms are cleared
   always_ff @(posedge clk_4 or negedge rst_n) begin
     if (!rst_n) begin
-      sum_re_4 <= '0;
-      sum_im_4 <= '0;
+      low_re_4 <= '0;
+      low_im_4 <= '0;
+      a_re_high_4 <= '0;
+      a_im_high_4 <= '0;
+      p_re_high_4 <= '0;
+      p_im_high_4 <= '0;
       lsb_exponent_4 <= '0;
     end else begin
-      sum_re_4 <= sum_re;
-      sum_im_4 <= sum_im;
+      low_re_4 <= low_re;
+      a_re_high_4 <= a_re_3[39:LOW_BITS];
+      p_re_high_4 <= p_re_term[39:LOW_BITS];
+      if (pivot_3) begin
+        low_im_4 <= '0;
+        a_im_high_4 <= '0;
+        p_im_high_4 <= '0;
+      end else begin
+        low_im_4 <= low_im;
+        a_im_high_4 <= a_im_3[39:LOW_BITS];
+        p_im_high_4 <= p_im_term[39:LOW_BITS];
+      end
       lsb_exponent_4 <= lsb_exponent_3;
     end
   end
 
-  // stage 5 and result
+  // stage 5: high half, its carry from the low half
+  logic signed [40:0] sum_re;
+  logic signed [40:0] sum_im;
+
+  assign sum_re[LOW_BITS-1:0] = low_re_4[LOW_BITS-1:0];
+  assign sum_im[LOW_BITS-1:0] = low_im_4[LOW_BITS-1:0];
+  assign sum_re[40:LOW_BITS] = (41-LOW_BITS)'($signed(a_re_high_4)) + (41-LOW_BITS)'($signed(p_re_high_4)) + (41-LOW_BITS)'(low_re_4[LOW_BITS]);
+  assign sum_im[40:LOW_BITS] = (41-LOW_BITS)'($signed(a_im_high_4)) + (41-LOW_BITS)'($signed(p_im_high_4)) + (41-LOW_BITS)'(low_im_4[LOW_BITS]);
+
+  // result
   fde_solver_norm #(.WIDTH(41)) u_norm (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_mode   (scan_mode),
     .in_valid    (valid_4),
-    .in_re       (sum_re_4),
-    .in_im       (sum_im_4),
+    .in_re       (sum_re),
+    .in_im       (sum_im),
     .in_exponent (lsb_exponent_4),
     .out_value   (out_value)
   );
