@@ -104,8 +104,8 @@ module fde_chan_update #(
   localparam int READ_B_WK0 = PERIOD + HALF - 4;
   localparam int READ_A_WK1 = WK1_FIRST - 4;
   localparam int READ_B_WK1 = PERIOD + HALF + WK1_FIRST - 4;
-  localparam int SHIFT_ERROR = HALF + 5;
-  localparam int ROUND_ERROR = HALF + 6;
+  localparam int SHIFT_ERROR = HALF + 6;
+  localparam int ROUND_ERROR = HALF + 7;
   localparam int LAST_PERIOD = BINS + 2;
   localparam int DONE_SLOT = 5 + HOLD;
 
@@ -331,6 +331,58 @@ module fde_chan_update #(
     assign lane_in[lane] = {lane_valid[lane], lane_held[lane][$bits(lane_in_t)-2:0]};
   end
 
+  // error results of the lanes, registered before the accumulation
+  // the decode of a lane's tag, the buffer tree of its select and the
+  // 34-bit add do not fit one cycle, so the accumulation takes the results
+  // one cycle later with the selects decoded, and the error events lag by
+  // that cycle. a lane never carries some hydrophones (with two lanes,
+  // lane 0 only the even ones), and their selects are left out.
+  function automatic logic lane_carries(input int lane, input int h);
+    logic carries;
+    carries = 1'b0;
+    for (int product = 0; product < PRODUCTS; product++) begin
+      if ((product % LANES == lane) && (product % 4 == h)) begin
+        carries = 1'b1;
+      end
+    end
+    return carries;
+  endfunction
+
+  logic [3:0]                 result_select [LANES];
+  logic                       result_restart [LANES];
+  logic signed [SUM_BITS-1:0] result_re [LANES];
+  logic signed [SUM_BITS-1:0] result_im [LANES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        result_select[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int h = 0; h < 4; h++) begin
+          result_select[lane][h] <= lane_carries(lane, h) && out_valid[lane] && !out_update[lane] && (out_hydrophone[lane] == 2'(h));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_data or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        result_restart[lane] <= 1'b0;
+        result_re[lane] <= '0;
+        result_im[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        result_restart[lane] <= (out_user[lane] == 2'd0);
+        result_re[lane] <= SUM_BITS'($signed(out_re[lane]));
+        result_im[lane] <= SUM_BITS'($signed(out_im[lane]));
+      end
+    end
+  end
+
   // error accumulation: acc_h = sum_u H_uh D_u, restarted by the user 0 product
   logic signed [SUM_BITS-1:0] sum_re [4];
   logic signed [SUM_BITS-1:0] sum_im [4];
@@ -348,11 +400,11 @@ module fde_chan_update #(
       product_re = '0;
       product_im = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (out_valid[lane] && !out_update[lane] && (out_hydrophone[lane] == 2'(h))) begin
+        if (lane_carries(lane, h) && result_select[lane][h]) begin
           sum_load[h] = 1'b1;
-          restart = (out_user[lane] == 2'd0);
-          product_re = SUM_BITS'($signed(out_re[lane]));
-          product_im = SUM_BITS'($signed(out_im[lane]));
+          restart = result_restart[lane];
+          product_re = result_re[lane];
+          product_im = result_im[lane];
         end
       end
       sum_next_re[h] = (restart ? '0 : sum_re[h]) + product_re;
@@ -381,15 +433,30 @@ module fde_chan_update #(
   // sat16(rnd((Y << delta) - acc, delta + 1)) equals
   // sat16((Y - A + (r == 0)) >>> 1), so Y is never shifted. A is clamped to
   // 19 bits, beyond which the result saturates either way.
+  // the received words land from HALF + 5 on and are taken with the
+  // quotient, so that the bank select and its buffer tree end at a register
+  // and not in front of the subtract. each part is taken plus one, which
+  // leaves the round stage one add of the inverted quotient with the exact
+  // bit as carry. both events are registered from the counter one cycle
+  // ahead.
   logic signed [18:0] quotient_re [4];
   logic signed [18:0] quotient_im [4];
   logic [3:0]         exact_re;
   logic [3:0]         exact_im;
+  logic signed [16:0] received_re [4];
+  logic signed [16:0] received_im [4];
   logic               shift_error;
   logic               round_error;
 
-  assign shift_error = event_hit(running, period, slot, SHIFT_ERROR);
-  assign round_error = event_hit(running, period, slot, ROUND_ERROR);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_error <= 1'b0;
+      round_error <= 1'b0;
+    end else begin
+      shift_error <= event_hit(running, period, slot, SHIFT_ERROR - 1);
+      round_error <= shift_error;
+    end
+  end
 
   function automatic logic signed [18:0] clamp_quotient(input logic signed [SUM_BITS-1:0] value, input logic [4:0] shift);
     logic signed [SUM_BITS-1:0] shifted;
@@ -409,9 +476,13 @@ module fde_chan_update #(
     return (value & mask) == '0;
   endfunction
 
-  function automatic logic [15:0] error_value(input logic [15:0] received, input logic signed [18:0] quotient, input logic exact);
+  function automatic logic signed [16:0] increment(input logic [15:0] value);
+    return 17'($signed(value)) + 17'sd1;
+  endfunction
+
+  function automatic logic [15:0] error_value(input logic signed [16:0] received_plus, input logic signed [18:0] quotient, input logic exact);
     logic signed [20:0] halved;
-    halved = (21'($signed(received)) - 21'(quotient) + (exact ? 21'sd1 : 21'sd0)) >>> 1;
+    halved = (21'(received_plus) + 21'(~quotient) + (exact ? 21'sd1 : 21'sd0)) >>> 1;
     if (halved > 32767) begin
       return 16'h7fff;
     end
@@ -422,13 +493,13 @@ module fde_chan_update #(
   endfunction
 
   logic [31:0] error_next [4];
+  logic [31:0] received_word [4];
 
   always_comb begin
     for (int h = 0; h < 4; h++) begin
-      logic [31:0] received;
-      received = element(rdata[MEM_RX0 + 2 * bank + h / 2], 1'(h % 2));
-      error_next[h][15:0] = error_value(received[15:0], quotient_re[h], exact_re[h]);
-      error_next[h][31:16] = error_value(received[31:16], quotient_im[h], exact_im[h]);
+      received_word[h] = element(rdata[MEM_RX0 + 2 * bank + h / 2], 1'(h % 2));
+      error_next[h][15:0] = error_value(received_re[h], quotient_re[h], exact_re[h]);
+      error_next[h][31:16] = error_value(received_im[h], quotient_im[h], exact_im[h]);
     end
   end
 
@@ -439,6 +510,8 @@ module fde_chan_update #(
       for (int h = 0; h < 4; h++) begin
         quotient_re[h] <= '0;
         quotient_im[h] <= '0;
+        received_re[h] <= '0;
+        received_im[h] <= '0;
         error_q[h] <= '0;
       end
     end else begin
@@ -448,6 +521,8 @@ module fde_chan_update #(
           quotient_im[h] <= clamp_quotient(sum_im[h], error_shift);
           exact_re[h] <= no_remainder(sum_re[h], error_shift);
           exact_im[h] <= no_remainder(sum_im[h], error_shift);
+          received_re[h] <= increment(received_word[h][15:0]);
+          received_im[h] <= increment(received_word[h][31:16]);
         end
         if (round_error) begin
           error_q[h] <= error_next[h];

@@ -3,7 +3,7 @@ module fde_phase_loop (
   input  logic        rst_n,
   input  logic        scan_mode,
   input  logic        clear,
-  input  logic [1:0]  read_user,
+  input  logic [1:0]  next_user,
   output logic [8:0]  phase_index,
   input  logic        update,
   input  logic [1:0]  update_user,
@@ -22,7 +22,10 @@ module fde_phase_loop (
   // once, at reset and clear, and every update keeps it.
   localparam logic [15:0] INDEX_OFFSET = 16'd64;
 
-  assign phase_index = theta_q[read_user][15:7];
+  // the table index leaves a register. it is taken one cycle before its
+  // read from the next read user's state, and a state written in that
+  // cycle is forwarded.
+  logic [8:0] index_next;
 
   // gain terms, one cycle ahead of the state
   // rnd(x, k) = ((x >>> (k - 1)) + 1) >>> 1, so each term is shifted here
@@ -84,6 +87,24 @@ module fde_phase_loop (
       nu_next = -24'sd8388608;
     end else begin
       nu_next = nu_sum[23:0];
+    end
+  end
+
+  always_comb begin
+    index_next = theta_q[next_user][15:7];
+    if (term_valid && (term_user == next_user)) begin
+      index_next = theta_next[15:7];
+    end
+    if (clear) begin
+      index_next = INDEX_OFFSET[15:7];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_index <= INDEX_OFFSET[15:7];
+    end else begin
+      phase_index <= index_next;
     end
   end
 

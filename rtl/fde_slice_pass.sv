@@ -32,9 +32,20 @@ module fde_slice_pass (
   logic       running;
   logic [9:0] index;
   logic [1:0] slot;
+  logic [1:0] slot_next;
   logic       finish;
 
   assign finish = running && (index == 10'(LAST_INDEX)) && (slot == 2'd1);
+
+  // the phase loop reads the user of the next slot one cycle early
+  always_comb begin
+    slot_next = slot;
+    if (start) begin
+      slot_next = '0;
+    end else if (running && !finish) begin
+      slot_next = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,19 +55,14 @@ module fde_slice_pass (
       done <= 1'b0;
     end else begin
       done <= finish;
+      slot <= slot_next;
       if (start) begin
         running <= 1'b1;
         index <= '0;
-        slot <= '0;
       end else if (finish) begin
         running <= 1'b0;
-      end else if (running) begin
-        if (slot == 2'd2) begin
-          slot <= '0;
-          index <= index + 10'd1;
-        end else begin
-          slot <= slot + 2'd1;
-        end
+      end else if (running && (slot == 2'd2)) begin
+        index <= index + 10'd1;
       end
     end
   end
@@ -176,6 +182,10 @@ module fde_slice_pass (
   logic signed [15:0] sine_1;
   logic signed [15:0] sample_re_1;
   logic signed [15:0] sample_im_1;
+  logic signed [15:0] sine_sample_re_1;
+  logic signed [15:0] sine_sample_im_1;
+  logic signed [15:0] cosine_copy_1;
+  logic signed [15:0] sine_copy_1;
 
   always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,38 +201,80 @@ module fde_slice_pass (
     end
   end
 
+  // operand copies
+  // a second copy of the sample feeds the sine products, and a second copy
+  // of the phasor the products of the imaginary part, so that each operand
+  // bit feeds at most two of the eight products and no multiplier recoding
+  // is shared. the copies are loaded for live symbols only, so that
+  // synthesis does not merge them with the originals.
+  always_ff @(posedge clk_data or negedge rst_n) begin
+    if (!rst_n) begin
+      sine_sample_re_1 <= '0;
+      sine_sample_im_1 <= '0;
+      cosine_copy_1 <= '0;
+      sine_copy_1 <= '0;
+    end else if (live_0) begin
+      sine_sample_re_1 <= sample_0[15:0];
+      sine_sample_im_1 <= sample_0[31:16];
+      cosine_copy_1 <= cosine_0;
+      sine_copy_1 <= sine_0;
+    end
+  end
+
   // stage 2: s * conj(P) in partial products, the phasor split at bit 8
+  // each product has its own register: a product and the sum of two do not
+  // fit one cycle, and stage 3 has room for the four-way sum.
   logic signed [8:0]  cosine_low;
   logic signed [8:0]  sine_low;
   logic signed [7:0]  cosine_high;
   logic signed [7:0]  sine_high;
+  logic signed [8:0]  cosine_copy_low;
+  logic signed [8:0]  sine_copy_low;
+  logic signed [7:0]  cosine_copy_high;
+  logic signed [7:0]  sine_copy_high;
   logic signed [15:0] cosine_2;
   logic signed [15:0] sine_2;
-  logic signed [25:0] re_low_2;
-  logic signed [25:0] re_high_2;
-  logic signed [25:0] im_low_2;
-  logic signed [25:0] im_high_2;
+  logic signed [24:0] re_cosine_low_2;
+  logic signed [24:0] im_sine_low_2;
+  logic signed [24:0] im_cosine_low_2;
+  logic signed [24:0] re_sine_low_2;
+  logic signed [23:0] re_cosine_high_2;
+  logic signed [23:0] im_sine_high_2;
+  logic signed [23:0] im_cosine_high_2;
+  logic signed [23:0] re_sine_high_2;
 
   assign cosine_low = {1'b0, cosine_1[7:0]};
   assign sine_low = {1'b0, sine_1[7:0]};
   assign cosine_high = cosine_1[15:8];
   assign sine_high = sine_1[15:8];
+  assign cosine_copy_low = {1'b0, cosine_copy_1[7:0]};
+  assign sine_copy_low = {1'b0, sine_copy_1[7:0]};
+  assign cosine_copy_high = cosine_copy_1[15:8];
+  assign sine_copy_high = sine_copy_1[15:8];
 
   always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
       cosine_2 <= '0;
       sine_2 <= '0;
-      re_low_2 <= '0;
-      re_high_2 <= '0;
-      im_low_2 <= '0;
-      im_high_2 <= '0;
+      re_cosine_low_2 <= '0;
+      im_sine_low_2 <= '0;
+      im_cosine_low_2 <= '0;
+      re_sine_low_2 <= '0;
+      re_cosine_high_2 <= '0;
+      im_sine_high_2 <= '0;
+      im_cosine_high_2 <= '0;
+      re_sine_high_2 <= '0;
     end else begin
       cosine_2 <= cosine_1;
       sine_2 <= sine_1;
-      re_low_2 <= 26'(sample_re_1 * cosine_low) + 26'(sample_im_1 * sine_low);
-      re_high_2 <= 26'(sample_re_1 * cosine_high) + 26'(sample_im_1 * sine_high);
-      im_low_2 <= 26'(sample_im_1 * cosine_low) - 26'(sample_re_1 * sine_low);
-      im_high_2 <= 26'(sample_im_1 * cosine_high) - 26'(sample_re_1 * sine_high);
+      re_cosine_low_2 <= 25'(sample_re_1 * cosine_low);
+      im_sine_low_2 <= 25'(sine_sample_im_1 * sine_copy_low);
+      im_cosine_low_2 <= 25'(sample_im_1 * cosine_copy_low);
+      re_sine_low_2 <= 25'(sine_sample_re_1 * sine_low);
+      re_cosine_high_2 <= 24'(sample_re_1 * cosine_high);
+      im_sine_high_2 <= 24'(sine_sample_im_1 * sine_copy_high);
+      im_cosine_high_2 <= 24'(sample_im_1 * cosine_copy_high);
+      re_sine_high_2 <= 24'(sine_sample_re_1 * sine_high);
     end
   end
 
@@ -248,8 +300,8 @@ module fde_slice_pass (
       turn_negative_sum_3 <= '0;
       turn_negative_difference_3 <= '0;
     end else begin
-      q_re_3 <= 18'(((34'(re_high_2) <<< 8) + 34'(re_low_2) + 34'sd16384) >>> 15);
-      q_im_3 <= 18'(((34'(im_high_2) <<< 8) + 34'(im_low_2) + 34'sd16384) >>> 15);
+      q_re_3 <= 18'((((34'(re_cosine_high_2) + 34'(im_sine_high_2)) <<< 8) + 34'(re_cosine_low_2) + 34'(im_sine_low_2) + 34'sd16384) >>> 15);
+      q_im_3 <= 18'((((34'(im_cosine_high_2) - 34'(re_sine_high_2)) <<< 8) + 34'(im_cosine_low_2) - 34'(re_sine_low_2) + 34'sd16384) >>> 15);
       turn_difference_3 <= round_eighth(18'(cosine_2) - 18'(sine_2));
       turn_sum_3 <= round_eighth(18'(cosine_2) + 18'(sine_2));
       turn_negative_sum_3 <= round_eighth(-18'(cosine_2) - 18'(sine_2));
@@ -343,7 +395,7 @@ module fde_slice_pass (
     .rst_n       (rst_n),
     .scan_mode   (scan_mode),
     .clear       (clear_loops),
-    .read_user   (slot),
+    .next_user   (slot_next),
     .phase_index (phasor_index),
     .update      (live_4 && !loop_freeze),
     .update_user (user_4),
