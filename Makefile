@@ -16,7 +16,7 @@ OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
 LOAD := flow/load.tcl flow/settings.tcl constraints/fde_chip.sdc
 
-.PHONY: synth floorplan global-place place images flow-ci check-floorplan check-ci clean-flow
+.PHONY: synth floorplan global-place scan place images flow-ci check-floorplan check-ci clean-flow
 
 synth:
 	mkdir -p $(FLOW_OUT)
@@ -41,11 +41,19 @@ global-place: floorplan
 	  --outputs $(FLOW_OUT)/3_1_global_place.odb \
 	  -- env FLOW_INPUT=2_floorplan.odb $(OPENROAD) flow/global_place.tcl
 
-place: global-place
+# four scan chains stitched in placement order, with the lockup latch
+scan: global-place
+	$(STAGE) 3_2_scan \
+	  --inputs $(FLOW_OUT)/3_1_global_place.odb flow/scan_stitch.py flow/settings.tcl \
+	  --outputs $(FLOW_OUT)/3_2_scan.odb $(FLOW_OUT)/3_2_scan_chains.rpt \
+	  -- $(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_OUT)/3_1_global_place.odb \
+	     $(FLOW_OUT)/3_2_scan.odb $(FLOW_OUT)/3_2_scan_chains.rpt
+
+place: scan
 	$(STAGE) 3_place --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/3_1_global_place.odb flow/place.tcl $(LOAD) \
+	  --inputs $(FLOW_OUT)/3_2_scan.odb flow/place.tcl $(LOAD) \
 	  --outputs $(FLOW_OUT)/3_place.odb \
-	  -- env FLOW_INPUT=3_1_global_place.odb $(OPENROAD) flow/place.tcl
+	  -- env FLOW_INPUT=3_2_scan.odb $(OPENROAD) flow/place.tcl
 	$(MAKE) images
 
 images:
@@ -64,9 +72,10 @@ check-ci:
 	done
 
 # synthesis to global placement, held to the floorplan targets and the constraints
-flow-ci: global-place
-	$(MAKE) check-floorplan CHECK_DB=3_1_global_place.odb CHECK_ARGS=--global
-	$(MAKE) check-ci CHECK_DB=3_1_global_place.odb CHECK_GLOBAL=1
+flow-ci: scan
+	$(MAKE) check-floorplan CHECK_DB=3_2_scan.odb CHECK_ARGS=--global
+	$(MAKE) check-ci CHECK_DB=3_2_scan.odb CHECK_GLOBAL=1
+	$(OPENROAD_PYTHON) flow/checks/scan_check.py $(FLOW_OUT)/3_2_scan.odb
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

@@ -98,7 +98,8 @@ if {$mode ne "shift"} {
 
 # The symbol outputs are launched at the core_clk edge where sym_clk falls and
 # captured at the next sym_clk rise, two core cycles later, so setup moves
-# back one launch edge and hold follows it.
+# back one launch edge and hold follows it. The bench asserts at the pins
+# that these outputs change only at the core_clk edge where sym_clk falls.
 set_multicycle_path -setup 2 -start -from [get_clocks core_clk] -to [get_clocks sym_clk]
 set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_clocks sym_clk]
 
@@ -109,6 +110,12 @@ if {$mode eq "shift"} {
   set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[*] scan_en}]
   set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
   set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
+}
+
+# Outside shift the scan outputs show the last flop of each chain, which no
+# one reads: they carry chain data only in shift, where they have a budget.
+if {$mode ne "shift"} {
+  set_false_path -to [get_ports {scan_out[*]}]
 }
 
 # crossings

@@ -77,3 +77,37 @@ Quality
 
 The fixed-point model is held against a floating-point reference of the same
 receiver. The figure and the run that measured it are in the model chapter.
+
+Size
+----
+
+``LANES`` is 2. The first synthesis of the full design (``make synth``, Yosys
+with Booth multipliers and Han-Carlson carry trees, commit 34493df) gave
+these counts, without buffers and ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - Flops
+     - Cell area (um2)
+     - Block cycles (bench)
+   * - 2
+     - 82,584
+     - 8,997
+     - 1,131,511
+     - 32,622
+   * - 3
+     - 94,463
+     - 9,781
+     - 1,277,106
+     - 30,564
+
+Two lanes come nearest the plan's 31,000 cells and meet the 35,990-cycle
+budget. A third lane adds 11,900 cells and shortens only the channel update,
+since the transform is bound by memory and the solver by its own multiplier.
+Both counts are far above the plan's 31,000. The locked ceiling of the
+synthesized netlist is 93,000 cells (1.5 times 62,000), so the design fits
+it with 11% to spare. The largest units are the decision unit (25,982 cells),
+the solver (20,789) and the two lanes (16,880).

@@ -1,6 +1,5 @@
 import math
 import os
-import re
 import sys
 
 import odb

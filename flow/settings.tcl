@@ -69,4 +69,4 @@ set utilization_tolerance 0.02
 
 # scan: chains planned, and chains stitched by the flow so far
 set scan_chains 4
-set scan_chains_stitched 0
+set scan_chains_stitched 4

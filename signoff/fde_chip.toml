@@ -51,3 +51,14 @@ reason = "static test mode pin: set before the clocks start and held for the who
 scheme = "synchroniser"
 from = ["bist_mode"]
 reason = "static BIST mode pin, synchronized into core_clk so that its rising edge starts the test"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four scan chains are stitched on the placed database; the RTL has the scan ports with scan_out tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where chain 3 leaves the smp_clk branch of the test clock, so that the next flop captures the old bit whatever the skew between the branches"

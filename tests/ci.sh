@@ -38,7 +38,7 @@ step xcheck tests/xcheck/run.sh
 step flow make flow-ci
 
 # constraints and taps of the placed database in every mode and corner
-step early signoff run signoff/fde_chip.toml --early build/flow/3_1_global_place.odb \
+step early signoff run signoff/fde_chip.toml --early build/flow/3_2_scan.odb \
     --out build/ci/early
 
 if [ "$failed" -gt 0 ]; then

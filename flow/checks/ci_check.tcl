@@ -40,7 +40,35 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set handle [open $report]
 set setup_text [read $handle]
 close $handle
-set faults [regexp -all -line {^Warning: } $setup_text]
+# A forwarded clock's own port is the source of its generated clock and
+# carries no data, so it is no unconstrained endpoint.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set faults 0
+set in_endpoints 0
+foreach line [split $setup_text "\n"] {
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+    set in_endpoints 1
+    continue
+  }
+  if {[regexp {^Warning: } $line]} {
+    set in_endpoints 0
+    incr faults
+    continue
+  }
+  if {$in_endpoints && [regexp {^\s+(\S+)} $line -> endpoint]} {
+    if {$endpoint ni $clock_ports} {
+      incr faults
+      if {$faults <= 10} {
+        puts "FAIL: $mode: unconstrained endpoint $endpoint"
+      }
+    }
+  }
+}
 if {$faults > 0} {
   puts "FAIL: $mode: check_setup reports $faults faults, in $report"
   puts [string range $setup_text 0 2000]

@@ -195,7 +195,8 @@ def main():
         problem(f"flop {inst.getName()} is a {inst.getMaster().getName()}, no scan flop")
     if len(plain) > 10:
         problem(f"{len(plain) - 10} more flops are no scan flops")
-    scan_flops = [inst for inst in flops if inst not in plain]
+    plain_names = {inst.getName() for inst in plain}
+    scan_flops = [inst for inst in flops if inst.getName() not in plain_names]
     scan_en = pad_pin(block, "scan_en", "p2c")
     if scan_en is None or scan_en.getNet() is None:
         problem("scan_en has no pad or no core-side net")
