@@ -42,12 +42,15 @@ global-place: floorplan
 	  -- env FLOW_INPUT=2_floorplan.odb $(OPENROAD) flow/global_place.tcl
 
 # four scan chains stitched in placement order, with the lockup latch
+# scan enables onto the scan_en pad, then four chains stitched in placement
+# order, with the lockup latch
 scan: global-place
 	$(STAGE) 3_2_scan \
-	  --inputs $(FLOW_OUT)/3_1_global_place.odb flow/scan_stitch.py flow/settings.tcl \
+	  --inputs $(FLOW_OUT)/3_1_global_place.odb flow/scan_replace.py flow/scan_stitch.py flow/settings.tcl \
 	  --outputs $(FLOW_OUT)/3_2_scan.odb $(FLOW_OUT)/3_2_scan_chains.rpt \
-	  -- $(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_OUT)/3_1_global_place.odb \
-	     $(FLOW_OUT)/3_2_scan.odb $(FLOW_OUT)/3_2_scan_chains.rpt
+	  -- sh -c "$(OPENROAD_PYTHON) flow/scan_replace.py $(FLOW_OUT)/3_1_global_place.odb $(FLOW_OUT)/3_2_scan_enable.odb && \
+	     $(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_OUT)/3_2_scan_enable.odb \
+	     $(FLOW_OUT)/3_2_scan.odb $(FLOW_OUT)/3_2_scan_chains.rpt"
 
 place: scan
 	$(STAGE) 3_place --env SIGNOFF_MODE \

@@ -108,9 +108,9 @@ set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_clocks s
 if {$mode eq "shift"} {
   set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in[*] scan_en}]
   set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[*] scan_en}]
-  set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
-  set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 }
+set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Outside shift the scan outputs show the last flop of each chain, which no
 # one reads: they carry chain data only in shift, where they have a budget.

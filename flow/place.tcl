@@ -12,9 +12,10 @@ foreach port {scan_mode scan_en bist_mode} {
 repair_design
 read_sdc constraints/fde_chip.sdc
 
-# setup repair on the placed netlist: upsizing and rebuffering of the trees
-# that the fanout limit of 8 builds on the selects and quasi-static inputs
-repair_timing -setup -setup_margin 0.1 -repair_tns 50
+# Setup repair on the placed netlist by sizing, pin swaps and cloning. Its
+# rebuffering move strung 50 sg13g2_buf_1 along one net of the solver's
+# normalizer and then failed there by 1.7 ns, so it is left out.
+repair_timing -setup -setup_margin 0.1 -repair_tns 50 -skip_buffering
 global_connect
 
 # legal rows

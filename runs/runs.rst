@@ -50,3 +50,43 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - --
      - ``place_03_setup_repair.rst``
+   * - 4
+     - ad8c10a
+     - detailed placement, scan stitched
+     - -1.69
+     - --
+     - --
+     - --
+     - --
+     - 1,165,676 (synthesis)
+     - ``place_04_rebuffer_chain.rst``
+   * - 5
+     - ad8c10a + rebuffer removal
+     - detailed placement, scan stitched
+     - -25.37
+     - -175,732
+     - --
+     - --
+     - --
+     - --
+     - ``place_04_rebuffer_chain.rst``
+   * - 6
+     - ad8c10a + sizing-only repair
+     - detailed placement, scan stitched
+     - -0.20
+     - -21.7
+     - --
+     - --
+     - --
+     - --
+     - ``place_06_sizing_repair.rst``
+   * - 7
+     - the commit that adds run 7
+     - detailed placement, scan stitched
+     - -0.20
+     - -21.7
+     - --
+     - --
+     - --
+     - 3,216,288 (design, 52%)
+     - ``place_06_sizing_repair.rst``, ``reports/``, ``images/``

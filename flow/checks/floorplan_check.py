@@ -209,6 +209,13 @@ for index in range(4):
     while net is not None:
         next_flop = next((iterm.getInst() for iterm in net.getITerms()
                           if iterm.getMTerm().getName() == "SCD" and iterm.getInst() in flops), None)
+        # a lockup latch passes the chain on from its D to its Q
+        lockup = next((iterm.getInst() for iterm in net.getITerms()
+                       if iterm.getMTerm().getName() == "D"
+                       and iterm.getInst().getMaster().getName() == "sg13g2_dllrq_1"), None)
+        if next_flop is None and lockup is not None:
+            net = lockup.findITerm("Q").getNet()
+            continue
         if next_flop is None:
             break
         length += 1
