@@ -27,21 +27,21 @@ First round
        products. The lanes do the 36 accumulation products, 18 cycles a bin.
      - ``model/schedule.py`` per-phase count; bench figure ``block_cycles``
        in ``+test=workload``
-     - open
+     - passes: 32,622 cycles a block
    * - O2
      - The phase loop cannot run inside the IFFT's last pass, which yields
        samples 128 or 256 apart.
      - serious
      - Slicing is a pass of its own in time order, 1,600 cycles.
      - ``+test=doppler`` against the model
-     - open
+     - passes
    * - O3
      - Legal blocks at exactly 36,000 cycles were rejected after alignment.
      - serious
      - Spacing is measured from acceptance with a threshold of 35,999;
        processing ends within 35,990.
      - ``+test=spacing`` at several ``smp_clk`` phases
-     - open
+     - passes
    * - O4
      - The first word left 40,004 to 40,009 cycles after the last sample.
      - serious
@@ -49,7 +49,7 @@ First round
        with ``sym_clk`` re-phased in the idle gap.
      - Bench latency check on every frame of every run; goals on
        ``bench_max_latency_cycles`` and ``bench_min_latency_cycles``
-     - open
+     - passes: 40,000 in every run
    * - O5
      - Three requesters met on ``u_sram_wk1`` with no order.
      - serious
@@ -57,46 +57,46 @@ First round
        prefetches one word.
      - ``+test=workload`` with U = 3 at 36,000 spacing; assertion in
        ``fde_seq`` that no memory grants two requests in one cycle
-     - open
+     - passes
    * - L1
      - The framer could not see idle cycles or FIFO overflow.
      - serious
      - The FIFO carries start-of-packet, overflow and end-of-packet marks.
      - ``+test=framing``, ``+test=reset``
-     - open
+     - passes
    * - L2
      - Early and truncated blocks overran the timers and banks.
      - serious
      - A block under the minimum spacing is discarded; two timers suffice.
      - ``+test=backtoback``
-     - open
+     - passes
    * - L3
      - A marked block corrupted the channel estimates.
      - serious
      - A marked block is processed from zeros, makes no update and sends an
        all-zero frame with ``sym_err``.
      - ``+test=framing``: the good blocks after it match the model
-     - open
+     - passes
    * - L4
      - One copy of the configuration served three switch points.
      - serious
      - CP latched at the tag; the other fields at the event, held with the
        block to its frame.
      - ``+test=ucp``
-     - open
+     - passes
    * - L5
      - Zero and near-zero pivots.
      - serious
      - Noise variance floored at 1, U x U system only, saturating
        reciprocal.
      - ``+test=pivots``; model against the floating reference
-     - open
+     - passes
    * - B1
      - Lanes could not do the transform's additions.
      - serious
      - Butterfly mode in each lane.
      - ``model/schedule.py``; synthesis cell count
-     - open
+     - passes: 5,203 cycles a transform
    * - B2
      - The symbol-port multicycle was unstated and its default breaks the port.
      - serious
@@ -104,13 +104,13 @@ First round
        ``sym_clk``; output registers beside the divider flop.
      - Sign-off timing of ``sym_*`` in ``func``; bench assertion that the
        outputs change only at the ``sym_clk`` fall
-     - open
+     - assertion passes; routed timing open
    * - B3
      - The pivot-reciprocal chain was longer than the bin interval.
      - serious
      - Three bins in flight and the solver's own multiplier.
      - Model solver schedule; placed timing of ``fde_recip``
-     - open
+     - passes: 18 cycles a bin; placed recip +0.47 ns
    * - B4
      - The IR reference power left out most SRAM power.
      - serious
@@ -124,7 +124,7 @@ First round
      - Placed gate -0.43 ns; routed +0.15 ns before late steps; macro clock
        advance of at least 0.5 ns.
      - Placed and routed timing at the slow corner; read-path slack
-     - open
+     - placed -0.20 ns passes; routed open
 
 Second round
 ------------
@@ -148,7 +148,7 @@ Second round
        the phasor that sliced it. The frame keeps the plain decisions.
      - ``+test=doppler``; model quality figure with Doppler against the
        floating reference
-     - open
+     - passes
    * - R2
      - A truncated block's end was seen only at the next packet's tag, which
        moved its frame or discarded a good block after it.
@@ -156,7 +156,7 @@ Second round
      - The FIFO carries an end-of-packet entry. Release and spacing count from
        the last received byte.
      - ``+test=backtoback`` (truncated packet followed by a good block)
-     - open
+     - passes
    * - R3
      - A register in front of the FIFO made K vary by one cycle with the clock
        phase.
@@ -165,7 +165,7 @@ Second round
        advances at the same edge.
      - ``+test=spacing`` at several ``smp_clk`` phases, latency exactly
        40,000
-     - open
+     - passes
    * - R4
      - It was unclear which frame reports a discarded block, and whether its
        data is valid.
@@ -173,4 +173,4 @@ Second round
      - The discard mark goes to the next processed block, whose data and
        updates are normal.
      - ``+test=discard``
-     - open
+     - passes

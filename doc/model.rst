@@ -378,3 +378,28 @@ seed spacing, fixed against floating point on two channel runs, that
 limit. Each check was seen to fail on a broken input: a shift threshold one
 bit too low (180 saturated outputs), a wrong reciprocal seed (9.9 LSB), and
 one edited word of an expected file.
+
+The Doppler check runs the block-level ``Receiver`` for 16 blocks at U = 1,
+with H = 1 on every hydrophone and bin, CP 0, update shift 3, the reset loop
+gains and no noise. The samples have amplitude 4,096 per component, and the
+carrier turns half a turn a block, evenly over the 512 symbols. The estimate
+starts at 4,096 in every bin and the loop at zero. The check requires that
+the mean magnitude of the estimate over bins and hydrophones stays above 0.8
+of its start, and that the last block has no decision errors. Its bad input
+is the same run with every decision written back with the phasor ``tab(0)``,
+which must break the bound. Without the loop's phasor the update pulls the
+estimate towards zero: 0.78 of its start after 2 blocks, while the decisions
+are still correct, and 0.28 after 16 blocks, once the loop has lost lock.
+
+.. list-table:: Doppler run (``python3 model/check_model.py``)
+   :header-rows: 1
+
+   * - Write-back
+     - Estimate magnitude over 16 blocks, of its start
+     - Decision errors in block 16
+   * - Decision times the loop's phasor
+     - 1.000 at its lowest
+     - 0 of 512
+   * - Decision alone (bad input)
+     - 0.282 after block 16
+     - 381 of 512

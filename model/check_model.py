@@ -128,6 +128,61 @@ def faded_bin():
                figures["disagree"], figures["mse_fixed_db"], figures["mse_float_db"]))
 
 
+def doppler_run(rotate_write_back, blocks=16):
+    """U=1, H=1 on every hydrophone and bin, carrier turning half a turn a block; returns the estimate's figures"""
+    rng = np.random.default_rng(11)
+    receiver = fde_model.Receiver()
+    receiver.h_i[0] = 1 << fde_model.H_FRAC
+    cfg = dict(fde_model.RESET_FIELDS)
+    cfg.update(users=1, noise_var=1, update_shift=3, cp_len=0, train_blocks=0)
+    start = np.mean(np.hypot(receiver.h_i[0], receiver.h_q[0]))
+
+    # bad input: each decision written back with the phasor tab(0), as if the loop did not turn
+    original_step = fde_model.slicer_step
+
+    def unrotated_step(sample, state, peak_time, kp, ki, symbol=None):
+        bits, _, eps, index = original_step(sample, state, peak_time, kp, ki, symbol)
+        a_i, a_q = symbol if symbol is not None else (-1 if bits & 1 else 1, -1 if bits & 2 else 1)
+        c, s = fde_model.SINE[0]
+        write_back = (fde_model.rnd(a_i * c - a_q * s, 3), fde_model.rnd(a_i * s + a_q * c, 3))
+        return bits, write_back, eps, index
+
+    if not rotate_write_back:
+        fde_model.slicer_step = unrotated_step
+    ratios = []
+    errors = None
+    try:
+        for b in range(blocks):
+            sent = rng.integers(0, 2, size=(2, fde_model.N))
+            symbols = (1 - 2 * sent[0]) + 1j * (1 - 2 * sent[1])
+            carrier = np.exp(1j * np.pi * (b + np.arange(fde_model.N) / fde_model.N))
+            received = fde_model.AMPLITUDE * symbols * carrier
+            samples_i = np.tile(np.round(received.real).astype(np.int64), (fde_model.HYDROPHONES, 1))
+            samples_q = np.tile(np.round(received.imag).astype(np.int64), (fde_model.HYDROPHONES, 1))
+            receiver.process(samples_i, samples_q, cfg, False)
+            ratios.append(np.mean(np.hypot(receiver.h_i[0], receiver.h_q[0])) / start)
+            errors = int(np.sum(receiver.block_log[-1]["bits"][0] != (sent[0] | (sent[1] << 1))))
+    finally:
+        fde_model.slicer_step = original_step
+    return {"lowest": min(ratios), "last": ratios[-1], "errors": errors, "blocks": blocks}
+
+
+def estimate_holds(figures):
+    return figures["lowest"] > 0.8 and figures["errors"] == 0
+
+
+def doppler_estimate_holds():
+    rotated = doppler_run(True)
+    expect(estimate_holds(rotated),
+           "doppler 0.5 turn a block, U=1, update shift 3: estimate at least %.3f of its start over %d blocks "
+           "(%.3f at the end), %d decision errors in the last block" % (
+               rotated["lowest"], rotated["blocks"], rotated["last"], rotated["errors"]))
+    unrotated = doppler_run(False)
+    expect(not estimate_holds(unrotated),
+           "same run with the write-back phasor 1 breaks the bound: estimate %.3f of its start after %d blocks, "
+           "%d decision errors in the last block" % (unrotated["last"], unrotated["blocks"], unrotated["errors"]))
+
+
 def cases_current():
     folder = tempfile.mkdtemp()
     saved = sys.stdout
@@ -159,6 +214,7 @@ def main():
     training_sequences()
     fixed_against_float()
     faded_bin()
+    doppler_estimate_holds()
     cases_current()
     schedule_inside_limit()
     print("%d checks failed" % len(failures) if failures else "all model checks pass")
