@@ -182,7 +182,8 @@ channel clear is all zero, because the channel estimates are zero.
      - 0, 1, 2: no mark
    * - ``ucp``
      - U and CP (1/16, 2/40, 3/8, 2/0) change before every block, so each
-       block starts with a clear and every frame is all zero
+       block starts with a clear and every frame is all zero; the first
+       block is configured with U = 0, which is taken as 1
      - 0 to 3: no mark
    * - ``cp_edges``
      - U = 2, CP 0, 255, 0
@@ -194,8 +195,9 @@ channel clear is all zero, because the channel estimates are zero.
    * - ``framing``
      - good block; short packet (3,000 bytes); unknown tag; configuration
        packet of 5 bytes; block with ``core_clk`` stopped for 2 us mid-payload;
-       configuration packet for field 6; good block
-     - 0: no mark; 1, 2: zero frame with mark; 3: mark, valid data
+       configuration packet for field 6; good block followed by 5 bytes
+       before its idle cycle; good block
+     - 0: no mark; 1, 2: zero frame with mark; 3, 4: mark, valid data
    * - ``backtoback``
      - three packets at CP 0 with one idle cycle between them (the second is
        discarded), then a packet truncated to 5,001 bytes
@@ -213,11 +215,15 @@ channel clear is all zero, because the channel estimates are zero.
      - 0 to 3: no mark
    * - ``doppler``
      - U = 3, CP 8, residual Doppler of 2.0e-4, -1.5e-4 and 1.0e-4 turns per
-       symbol, KP 3, KI 8
-     - 0 to 3: no mark
+       symbol, KP 3, KI 8; while block 1 is in its FFT every field latched at
+       an event changes and a short packet is discarded, and U returns to 3
+       before block 3
+     - 0, 1, 4: no mark; 3: mark, valid data
    * - ``discard``
-     - good block A, block B 27,602 cycles later, block C
-     - 0: no mark; 2: mark, valid data
+     - good block A, block B 27,602 cycles later (discarded), block C; then
+       a configuration packet three bytes too long, which is the only mark
+       on block D
+     - 0: no mark; 2, 3: mark, valid data
 
 Quality
 -------
