@@ -270,9 +270,9 @@ Clocks and resets
 write pointer's Gray register. Bytes are written into the FIFO at the
 ``smp_clk`` edge that samples them, with no register in between. The Gray
 write pointer is synchronized into ``core_clk`` by ``fde_sync``, and the Gray
-read pointer into ``smp_clk`` likewise. The FIFO has 8 entries of 10 bits: the
-byte, a start-of-packet bit, an overflow bit. A further entry kind marks the
-end of a packet: the write side pushes it in the first idle cycle after a
+read pointer into ``smp_clk`` likewise. The FIFO has 8 entries of 11 bits: the
+byte, a start-of-packet bit, an overflow bit and an end-of-packet bit. The
+write side pushes an end-of-packet entry in the first idle cycle after a
 packet.
 
 In ``scan_mode``, ``fde_clock_mux`` puts the ``smp_clk`` domain on ``core_clk``.
