@@ -50,8 +50,9 @@ if {$mode eq "shift"} {
 } else {
   hold_test_pin scan_mode 0
 }
-# bist_mode is static: high only for memory bist, free in shift
-if {$mode eq "func"} {
+# bist_mode is static: high only for memory bist. Scan and memory BIST are
+# separate tests, and the tester holds bist_mode low through scan.
+if {$mode ne "bist"} {
   hold_test_pin bist_mode 0
 }
 if {$mode eq "bist"} {
@@ -148,8 +149,3 @@ if {$mode eq "shift"} {
   set_max_delay -ignore_clock_latency $max_crossing -to $symbol_ports
 }
 
-# bist_mode is static and synchronized by two flops before use.
-if {$mode eq "shift"} {
-  set_max_delay -ignore_clock_latency $max_crossing -from [get_ports bist_mode]
-  set_false_path -hold -from [get_ports bist_mode]
-}

@@ -55,7 +55,7 @@ Modes
      - ``core_clk`` 115 MHz, ``smp_clk`` 50 MHz
      - Equalization
    * - ``shift``
-     - ``scan_mode`` = 1
+     - ``scan_mode`` = 1, ``bist_mode`` = 0
      - ``core_clk`` 25 MHz, on both domains
      - Scan shift and capture; ``scan_en`` free
    * - ``bist``

@@ -51,7 +51,7 @@ foreach clock [all_clocks] {
 set faults 0
 set in_endpoints 0
 foreach line [split $setup_text "\n"] {
-  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+  if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoints?} $line]} {
     set in_endpoints 1
     continue
   }
