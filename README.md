@@ -11,7 +11,7 @@ core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 The design is not signed off. This repository holds the trial netlist stage:
 specification, model, RTL, bench, constraints and the flow through placement.
 
-![placed layout](runs/images/3_place_layout.png)
+![placed die: pads, the two SRAM columns in grey, standard-cell density from blue (low) to red (high); run 7](runs/images/3_place_density.png)
 
 ## Targets and results
 
