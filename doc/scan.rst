@@ -92,8 +92,8 @@ The band height is
 ``sqrt(3 W H / n)`` for a strip of width W and height H with n flops, which
 balances the run along the bands against the turns between them. Segment
 reversals within a window of 120 flops (a windowed 2-opt) then shorten the
-path from the first flop to the ``scan_out`` pad. They took 29% off the wire of
-the run below (from 192 mm to 137 mm). The head segment of the sample side is
+path from the first flop to the ``scan_out`` pad. They took 29% off the chain wire
+of a trial placement of an earlier netlist (from 192 mm to 137 mm). The head segment of the sample side is
 ordered in the same way, from its ``scan_in`` pad.
 
 A chain never ends on a synchronizer flop (a flop whose instance or output
@@ -104,12 +104,10 @@ flop of the chain is moved to the end.
 Chains of the run
 -----------------
 
-Run: the full RTL (LANES = 2) as synthesized by ``flow/synth.tcl`` into
-94,028 cells with 9,027 flops, with
-the flow's floorplan (without the power grid), ``scan_replace.py``, the flow's
-timing-driven ``global_placement``, ``scan_stitch.py``, then ``repair_design``
-and ``detailed_placement``. Wire is the Manhattan length of the chain from pad
-to pad, centre to centre, at global placement.
+Run 8 of the flow (``make place``, LANES = 2; the run table is in
+``runs/runs.rst``): ``flow/scan_replace.py`` and ``flow/scan_stitch.py`` in
+the scan stage after global placement. Wire is the Manhattan length of the
+chain from pad to pad, centre to centre, at global placement.
 
 .. list-table::
    :header-rows: 1
@@ -121,24 +119,24 @@ to pad, centre to centre, at global placement.
      - Wire (mm)
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
-     - 2,256
+     - 2,428
      - 0
-     - 37.3
+     - 37.1
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
-     - 2,257
+     - 2,428
      - 0
-     - 29.3
+     - 33.4
    * - 2
      - ``scan_in[2]`` to ``scan_out[2]``
-     - 2,257
+     - 2,428
      - 0
-     - 30.6
+     - 35.5
    * - 3
      - ``scan_in[3]`` to ``scan_out[3]``
-     - 2,257
+     - 2,429
      - 1, after the sample side's 108 flops
-     - 40.2
+     - 42.8
 
 The stitch step writes this table, with each chain's first and last flop and
 its lockup latches, into its chain report.
@@ -157,15 +155,15 @@ and the last response takes N more cycles to unload.
    * - Quantity
      - Value
    * - N, longest chain
-     - 2,257 flops
+     - 2,429 flops (run 8)
    * - V, patterns
      - 1,000
    * - L = V x (N + 1) + N
-     - 2,260,257 cycles
+     - 2,432,429 cycles
    * - Shift clock
      - 25 MHz (40 ns)
    * - Test time
-     - 90.4 ms
+     - 97.3 ms
 
 Flow steps
 ----------
@@ -226,10 +224,11 @@ through any buffers and inverters that repair has added, and fails unless:
   latch between them is clocked from the group that the chain leaves, with its
   ``RESET_B`` tied high.
 
-On the run above, after ``repair_design`` had added 1,842 buffers and
-detailed placement had legalized the cells, it reports 9,027 scan flops, four
-chains of 2,256 to 2,257 flops, one lockup latch and 11 synchronizer first
-stages, and passes. It takes 15 s.
+On a trial placement of an earlier netlist (9,027 flops), after
+``repair_design`` had added 1,842 buffers and detailed placement had
+legalized the cells, it reported four chains of 2,256 to 2,257 flops, one
+lockup latch and 11 synchronizer first stages, and passed in 15 s. On run 8's
+scan database it reports chains of 2,428 to 2,429 flops and passes.
 
 Shift simulation
 ----------------
@@ -268,7 +267,7 @@ otherwise take the new value of the flop before it. ``tests/scan/pad_nets.py``
 gives each input pad a net of its own, since the kit's pad models declare
 ``pad`` as inout.
 
-.. list-table:: Shift simulation of the run above (netlist after detailed placement)
+.. list-table:: Shift simulation of the trial placement of the earlier netlist; not yet run on run 8
    :header-rows: 1
 
    * - Test

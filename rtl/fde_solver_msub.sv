@@ -233,8 +233,13 @@ module fde_solver_msub (
 
   // stage 4: product alignment, and the low half of a +- p
   // a - p is taken as a + ~p + 1; the high half is added in stage 5, where
-  // the normalizer leaves most of the period free
-  localparam int LOW_BITS = 20;
+  // the normalizer leaves most of the period free.
+  // the carry across the middle bits of the high half is looked ahead here,
+  // beside the low add, so that stage 5 adds the middle and the top bits
+  // side by side and the sign detection starts early
+  localparam int LOW_BITS = 18;
+  localparam int MIDDLE_BITS = 30;
+  localparam int MIDDLE_WIDTH = MIDDLE_BITS - LOW_BITS;
 
   logic signed [39:0] p_re_aligned;
   logic signed [39:0] p_im_aligned;
@@ -250,12 +255,27 @@ module fde_solver_msub (
   assign low_re = (LOW_BITS+1)'(a_re_3[LOW_BITS-1:0]) + (LOW_BITS+1)'(p_re_term[LOW_BITS-1:0]) + (LOW_BITS+1)'(subtract_3);
   assign low_im = (LOW_BITS+1)'(a_im_3[LOW_BITS-1:0]) + (LOW_BITS+1)'(p_im_term[LOW_BITS-1:0]) + (LOW_BITS+1)'(subtract_3);
 
+  // middle bits: generate with no carry in, and propagate
+  logic [MIDDLE_WIDTH:0] middle_re;
+  logic [MIDDLE_WIDTH:0] middle_im;
+  logic middle_propagate_re;
+  logic middle_propagate_im;
+
+  assign middle_re = (MIDDLE_WIDTH+1)'(a_re_3[MIDDLE_BITS-1:LOW_BITS]) + (MIDDLE_WIDTH+1)'(p_re_term[MIDDLE_BITS-1:LOW_BITS]);
+  assign middle_im = (MIDDLE_WIDTH+1)'(a_im_3[MIDDLE_BITS-1:LOW_BITS]) + (MIDDLE_WIDTH+1)'(p_im_term[MIDDLE_BITS-1:LOW_BITS]);
+  assign middle_propagate_re = &(a_re_3[MIDDLE_BITS-1:LOW_BITS] ^ p_re_term[MIDDLE_BITS-1:LOW_BITS]);
+  assign middle_propagate_im = &(a_im_3[MIDDLE_BITS-1:LOW_BITS] ^ p_im_term[MIDDLE_BITS-1:LOW_BITS]);
+
   logic [LOW_BITS:0] low_re_4;
   logic [LOW_BITS:0] low_im_4;
   logic [39:LOW_BITS] a_re_high_4;
   logic [39:LOW_BITS] a_im_high_4;
   logic [39:LOW_BITS] p_re_high_4;
   logic [39:LOW_BITS] p_im_high_4;
+  logic middle_generate_re_4;
+  logic middle_generate_im_4;
+  logic middle_propagate_re_4;
+  logic middle_propagate_im_4;
   logic [11:0] lsb_exponent_4;
 
   // a pivot's imaginary part is zero, so all its terms are cleared
@@ -267,32 +287,51 @@ module fde_solver_msub (
       a_im_high_4 <= '0;
       p_re_high_4 <= '0;
       p_im_high_4 <= '0;
+      middle_generate_re_4 <= 1'b0;
+      middle_generate_im_4 <= 1'b0;
+      middle_propagate_re_4 <= 1'b0;
+      middle_propagate_im_4 <= 1'b0;
       lsb_exponent_4 <= '0;
     end else begin
       low_re_4 <= low_re;
       a_re_high_4 <= a_re_3[39:LOW_BITS];
       p_re_high_4 <= p_re_term[39:LOW_BITS];
+      middle_generate_re_4 <= middle_re[MIDDLE_WIDTH];
+      middle_propagate_re_4 <= middle_propagate_re;
       if (pivot_3) begin
         low_im_4 <= '0;
         a_im_high_4 <= '0;
         p_im_high_4 <= '0;
+        middle_generate_im_4 <= 1'b0;
+        middle_propagate_im_4 <= 1'b0;
       end else begin
         low_im_4 <= low_im;
         a_im_high_4 <= a_im_3[39:LOW_BITS];
         p_im_high_4 <= p_im_term[39:LOW_BITS];
+        middle_generate_im_4 <= middle_im[MIDDLE_WIDTH];
+        middle_propagate_im_4 <= middle_propagate_im;
       end
       lsb_exponent_4 <= lsb_exponent_3;
     end
   end
 
   // stage 5: high half, its carry from the low half
+  localparam int TOP_WIDTH = 41 - MIDDLE_BITS;
+
+  logic top_carry_re;
+  logic top_carry_im;
   logic signed [40:0] sum_re;
   logic signed [40:0] sum_im;
 
+  assign top_carry_re = middle_generate_re_4 || (middle_propagate_re_4 && low_re_4[LOW_BITS]);
+  assign top_carry_im = middle_generate_im_4 || (middle_propagate_im_4 && low_im_4[LOW_BITS]);
+
   assign sum_re[LOW_BITS-1:0] = low_re_4[LOW_BITS-1:0];
   assign sum_im[LOW_BITS-1:0] = low_im_4[LOW_BITS-1:0];
-  assign sum_re[40:LOW_BITS] = (41-LOW_BITS)'($signed(a_re_high_4)) + (41-LOW_BITS)'($signed(p_re_high_4)) + (41-LOW_BITS)'(low_re_4[LOW_BITS]);
-  assign sum_im[40:LOW_BITS] = (41-LOW_BITS)'($signed(a_im_high_4)) + (41-LOW_BITS)'($signed(p_im_high_4)) + (41-LOW_BITS)'(low_im_4[LOW_BITS]);
+  assign sum_re[MIDDLE_BITS-1:LOW_BITS] = a_re_high_4[MIDDLE_BITS-1:LOW_BITS] + p_re_high_4[MIDDLE_BITS-1:LOW_BITS] + MIDDLE_WIDTH'(low_re_4[LOW_BITS]);
+  assign sum_im[MIDDLE_BITS-1:LOW_BITS] = a_im_high_4[MIDDLE_BITS-1:LOW_BITS] + p_im_high_4[MIDDLE_BITS-1:LOW_BITS] + MIDDLE_WIDTH'(low_im_4[LOW_BITS]);
+  assign sum_re[40:MIDDLE_BITS] = TOP_WIDTH'($signed(a_re_high_4[39:MIDDLE_BITS])) + TOP_WIDTH'($signed(p_re_high_4[39:MIDDLE_BITS])) + TOP_WIDTH'(top_carry_re);
+  assign sum_im[40:MIDDLE_BITS] = TOP_WIDTH'($signed(a_im_high_4[39:MIDDLE_BITS])) + TOP_WIDTH'($signed(p_im_high_4[39:MIDDLE_BITS])) + TOP_WIDTH'(top_carry_im);
 
   // result
   fde_solver_norm #(.WIDTH(41)) u_norm (

@@ -81,7 +81,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - ``place_06_sizing_repair.rst``
    * - 7
-     - the commit that adds run 7
+     - 78937e6
      - detailed placement, scan stitched
      - -0.20
      - -21.7
@@ -90,3 +90,13 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - 3,216,288 (design, 52%)
      - ``place_06_sizing_repair.rst``, ``reports/``, ``images/``
+   * - 8
+     - the commit that adds run 8
+     - detailed placement, scan stitched
+     - -0.12
+     - -21.4
+     - --
+     - --
+     - --
+     - 3,217,978 (design, 52%)
+     - ``place_08_normalizer.rst``, ``reports/``, ``images/``

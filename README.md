@@ -11,7 +11,7 @@ core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 The design is not signed off. This repository holds the trial netlist stage:
 specification, model, RTL, bench, constraints and the flow through placement.
 
-![placed die: pads, the two SRAM columns in grey, standard-cell density from blue (low) to red (high); run 7](runs/images/3_place_density.png)
+![placed die: pads, the two SRAM columns in grey, standard-cell density from blue (low) to red (high); run 8](runs/images/3_place_density.png)
 
 ## Targets and results
 
@@ -21,13 +21,13 @@ or not yet measured; nothing here is signed off.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | placed WNS -0.20 ns on `core_clk` (gate for the placed trial: -0.43 ns); 4 failing endpoints | open: routed timing not run | `runs/runs.rst` run 7 |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | placed WNS -0.12 ns on `core_clk` (gate for the placed trial: -0.43 ns); 7 failing endpoints | open: routed timing not run | `runs/runs.rst` run 8 |
 | Hold at slow and fast corners, 50 ps | not measured (no clock tree yet) | open | -- |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs (min and max) | met on RTL | `signoff --only bench` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (bench workload), 33,134 longest over the runs | met on RTL | `signoff --only bench` |
-| About 31,000 standard cells | 82,892 synthesized cells without buffers and ties (LANES = 2); locked ceiling 93,000 | open: 2.7 times the plan | `make synth`, run 7 |
-| Utilization 52% at RTL freeze | 52% placed (cells and macros over core); core 2,488 x 2,491 um, die 3,192 um | RTL not frozen | run 7 |
-| Full scan, four balanced chains at 25 MHz | 9,705 scan flops, chains of 2,426 to 2,427, one lockup latch | stitched; shift timing not run | `build/flow/3_2_scan_chains.rpt`, run 7 |
+| About 31,000 standard cells | 83,039 synthesized cells without buffers and ties (LANES = 2); locked ceiling 93,000 | open: 2.7 times the plan | `make synth`, run 8 |
+| Utilization 52% at RTL freeze | 52% placed (cells and macros over core); core 2,488 x 2,491 um, die 3,192 um | RTL not frozen | run 8 |
+| Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch | stitched; shift timing not run | `build/flow/3_2_scan_chains.rpt`, run 8 |
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles, fault injection raises `bist_fail` | met on RTL | bench `+test=bist`, `tests/unit/chip` |
 | Static IR drop under 2% at 1.25 times MMSE power | not measured | open | -- |
 | Supply EM under 70% of the LEF DC limit | not measured | open | -- |
@@ -87,9 +87,9 @@ Closed at this commit:
 
 Open:
 
-- Placed setup: four endpoints of the solver's normalizer fail by up to
-  0.20 ns. The routed target is +0.15 ns.
-- Cell count: 82,892 against the plan's 31,000 (ceiling 93,000).
+- Placed setup: seven endpoints of the solver's multiplier fail by up to
+  0.12 ns. The routed target is +0.15 ns.
+- Cell count: 83,039 against the plan's 31,000 (ceiling 93,000).
 - Mutants: 25 of 30 over all modules; the five survivors change no
   functional output (`tb/pending`).
 - Clock tree, routing, the late steps, GDS, seal ring and fill, IR drop, EM,
