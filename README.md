@@ -96,6 +96,12 @@ Open:
   DRC, LVS, gate-level and scan simulations on the final netlist. The whole
   sign-off run has not been made.
 - RTL freeze has not been declared.
+- Not run on the run 8 database: the scan flush simulation
+  (`tests/scan/run.sh`, 5.5 minutes), which passed on a trial placement of an
+  earlier netlist. LANES = 3 is simulated and synthesized but not placed.
+- With the reset training count of 4 blocks, three users need about 10
+  training blocks to converge (`doc/model.rst`); the bench cases check
+  bit-exactness, not convergence.
 
 The sign-off command is `signoff` (version 1.6d). Only its verdict
 SIGNOFF PASS signs the design off; none has been given.
