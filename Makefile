@@ -7,6 +7,8 @@ endif
 DESIGN ?= design.json
 MODE ?= func
 THREADS ?= 4
+# the stages from the clock tree on run at their own fixed thread count
+LATE_THREADS ?= 8
 
 export FLOW_OUT LANES
 export SIGNOFF_MODE := $(MODE)
@@ -14,9 +16,10 @@ export SIGNOFF_MODE := $(MODE)
 STAGE := python3 flow/stage.py
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
+OPENROAD_LATE := openroad -exit -no_splash -threads $(LATE_THREADS)
 LOAD := flow/load.tcl flow/settings.tcl constraints/fde_chip.sdc
 
-.PHONY: synth floorplan global-place scan place images flow-ci check-floorplan check-ci clean-flow
+.PHONY: synth floorplan global-place scan place images spares cts grt route final flow-ci check-floorplan check-ci clean-flow
 
 synth:
 	mkdir -p $(FLOW_OUT)
@@ -64,6 +67,43 @@ images:
 	  --inputs $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.def flow/density_map.py flow/layout_image.py \
 	  --outputs $(FLOW_OUT)/3_place_density.png $(FLOW_OUT)/3_place_layout.png \
 	  -- sh -c "$(OPENROAD_PYTHON) flow/density_map.py && klayout -zz -r flow/layout_image.py"
+
+LOAD_LATE := flow/load_corners.tcl flow/settings.tcl flow/late_settings.tcl constraints/fde_chip.sdc
+
+# spare-cell groups within 150 um of every cell, for metal-only changes
+spares: place
+	$(STAGE) 3_3_spares \
+	  --inputs $(FLOW_OUT)/3_place.odb flow/spares.py \
+	  --outputs $(FLOW_OUT)/3_3_spares.odb \
+	  -- $(OPENROAD_PYTHON) flow/spares.py $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_3_spares.odb
+
+# clock trees with the memories' early branch, then setup and hold repair
+cts: spares
+	$(STAGE) 4_cts --env SIGNOFF_MODE \
+	  --inputs $(FLOW_OUT)/3_3_spares.odb flow/cts.tcl flow/sram_clock.tcl flow/clock_balance.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/4_cts.odb \
+	  -- env FLOW_INPUT=3_3_spares.odb $(OPENROAD_LATE) flow/cts.tcl
+
+# global route, antenna repair and decap
+grt: cts
+	$(STAGE) 5_1_grt --env SIGNOFF_MODE \
+	  --inputs $(FLOW_OUT)/4_cts.odb flow/grt.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/5_1_grt.odb \
+	  -- env FLOW_INPUT=4_cts.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/grt.tcl
+
+# detailed route and antenna repair of the routed wires
+route: grt
+	$(STAGE) 5_2_route --env SIGNOFF_MODE \
+	  --inputs $(FLOW_OUT)/5_1_grt.odb flow/route.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/5_2_route.odb \
+	  -- env FLOW_INPUT=5_1_grt.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/route.tcl
+
+# filler and the final database
+final: route
+	$(STAGE) 6_final --env SIGNOFF_MODE \
+	  --inputs $(FLOW_OUT)/5_2_route.odb flow/final.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v \
+	  -- env FLOW_INPUT=5_2_route.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
 
 check-floorplan:
 	$(OPENROAD_PYTHON) flow/checks/floorplan_check.py $(FLOW_OUT)/$(CHECK_DB) $(CHECK_ARGS)

@@ -99,10 +99,13 @@ if {$mode ne "shift"} {
 
 # The symbol outputs are launched at the core_clk edge where sym_clk falls and
 # captured at the next sym_clk rise, two core cycles later, so setup moves
-# back one launch edge and hold follows it. The bench asserts at the pins
-# that these outputs change only at the core_clk edge where sym_clk falls.
+# back one launch edge. They change again only at the next sym_clk fall, two
+# core cycles after that rise, so hold is checked against that launch: three
+# launch edges after the default one, which lies one core cycle after the
+# setup launch. The bench asserts at the pins that these outputs change only
+# at the core_clk edge where sym_clk falls.
 set_multicycle_path -setup 2 -start -from [get_clocks core_clk] -to [get_clocks sym_clk]
-set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_clocks sym_clk]
+set_multicycle_path -hold 3 -start -from [get_clocks core_clk] -to [get_clocks sym_clk]
 
 
 # scan port, from core_clk at its pin

@@ -184,9 +184,66 @@ Clocks
 through its pad. The net from that flop to the pad is marked do-not-touch in
 the floorplan, so that no buffer enters the forwarded clock. The resizer's
 estimate in timing-driven placement also fails on that net while it is free.
+The clock-tree stage moves the divider flop into the east pin channel of
+``ch0`` and ``ch1``, beside the ``sym_clk`` pad, sizes it to
+``sg13g2_sdfrbpq_2``, and puts its other loads (its own logic, the output
+registers' load enable and the next scan flop) behind ``sym_clk_split``, so
+that the flop drives only its pad.
 
-The memory clock pins get their own early branch, 0.5 to 1.0 ns ahead of the
-slice registers, when the clock tree is built. The constraints do not model it.
+Clock trees
+-----------
+
+The clock-tree stage (``flow/cts.tcl``) builds the trees in these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What
+     - Why
+   * - Spare flops
+     - the free flops of the spare groups hang on ``core_clk``
+     - a clocked register needs no exception; an unclocked one fails
+       ``check_setup``
+   * - Gate split
+     - a clock gate over 150 registers is cloned, one clone for each cluster
+       of its registers (k-means on their places)
+     - the tree under one gate of 1,529 registers was 1.9 ns deep, and no
+       net of the main tree within reach was early enough for it
+   * - Memory net
+     - the 24 memory clock pins (``A_CLK``, ``A_BIST_CLK``) move to the net
+       ``sram_clk``, driven by ``sram_clk_root`` at their centroid
+     - the memories get a tree of their own, hung early on the main tree
+   * - Trees
+     - TritonCTS: ``sg13g2_buf_16`` root, ``sg13g2_buf_4/8/16`` tree,
+       leaves of at most 8 sinks within 60 um, repeaters every 300 um
+     - the kit's fanout limit of 8 binds clock nets too; repeaters every
+       100 um cost 0.12 ns each
+   * - Leaf buffers
+     - one ``sg13g2_buf_8`` beside each memory's clock pins, one
+       ``sg13g2_buf_2`` beside each spare flop and beside each register over
+       150 um from its clock driver; repeaters on clock wires over 600 um
+     - such pins saw 0.5 ns edges at the typical corner, against 150 ps
+   * - Balance
+     - each clock gate and ``sram_clk_root`` moves to the main-tree net, within
+       0.5 mm, whose arrival lands its registers on the ungated registers'
+       mean arrival; the memories land 0.75 ns ahead of it. Three passes; a
+       move must gain 0.08 ns
+     - TritonCTS hangs every gate at the main tree's leaves and inserted no
+       delay buffer to balance them; gated registers arrived up to 1.3 ns
+       after ungated ones
+   * - Repair
+     - ``repair_design``; setup repair by sizing, pin swaps and cloning, then
+       a round that may also split loads; hold repair at the fast corner with
+       0.1 ns margin and ``scan_en`` free, so that the chains get hold repair
+     - rebuffering strung 50 buffers along one net of the solver
+
+``flow/clock_report.tcl`` reports insertion delay and skew for each clock and
+branch (``core_clk`` registers, ``core_clk`` memory pins, ``smp_clk``
+registers) at one corner a session, and the worst clock-pin edge. It fails
+where no tree is built, where the memories lead the registers' mean by less
+than 0.5 ns or more than 1.0 ns at the slow corner, or where a clock pin
+sees an edge over 150 ps at the typical corner.
 
 Constraints
 -----------
@@ -249,11 +306,15 @@ clocks on the sample domain in the timer's clock network.
    * - the same, to the symbol data, valid, start and error outputs
      - ``shift``
      - no frame is sent in scan shift, and the limits give no budget there
-   * - ``set_multicycle_path -setup 2 -start``, ``-hold 1 -start``,
+   * - ``set_multicycle_path -setup 2 -start``, ``-hold 3 -start``,
        ``core_clk`` to ``sym_clk``
      - all
      - the symbol outputs launch at the ``sym_clk`` fall and are captured at
-       its next rise, two core cycles later
+       its next rise, two core cycles later; they change again only at the
+       next fall, two core cycles after that rise, which the hold check
+       reaches three launch edges after its default. The bench asserts that
+       the outputs change only at the ``core_clk`` edge where ``sym_clk``
+       falls
 
 ``scan_mode`` is held by case analysis in every mode, so it has no timing path
 and needs no bound.

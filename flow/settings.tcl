@@ -27,9 +27,10 @@ set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
 set utilization 0.52
-# placed over synthesized cell area: timing-driven sizing and repair buffers
-# (run of the full RTL, 3_place against 1_synth with scan flops)
-set placement_growth 1.10
+# final over synthesized cell area: sizing and repair buffers, the clock
+# trees, hold buffers and spare cells, without decap and filler (run 9,
+# 4_cts against 1_synth with scan flops: 1,612,655 over 1,288,605 um2)
+set placement_growth 1.25
 set site CoreSite
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set pin_channel_um 100.0

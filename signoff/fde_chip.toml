@@ -21,6 +21,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The 30 mA output pads drive the board's 10 pF, above their Liberty
+# max_capacitance; their delay tables reach 30 pF, which is what holds them.
+[[timing.macro_pin]]
+name = ["u_pad_e_sym_*/pad", "u_pad_s_scan_out_*/pad", "u_pad_s_bist_done/pad", "u_pad_s_bist_fail/pad"]
+reason = "sg13g2_IOPadOut30mA's pad pin carries a max_capacitance below the interface's 10 pF board load; the pad's timing tables span 10 pF, so the load is held to the tables' range"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fde_chip.sdc"]

@@ -37,6 +37,10 @@ step xcheck tests/xcheck/run.sh
 # flow through global placement, held to the floorplan targets and the constraints
 step flow make flow-ci
 
+# the flow's own checks, each seen to fail on a bad input: spare cells,
+# utilization, decap gaps, spare distance and the clock report
+step checks sh -c "make place && tests/flow/checks/run.sh && tests/flow/clock_report_bad.sh"
+
 # constraints and taps of the placed database in every mode and corner
 step early signoff run signoff/fde_chip.toml --early build/flow/3_2_scan.odb \
     --out build/ci/early

@@ -1,0 +1,443 @@
+# Balancing of the gated subtrees against the registers: procedures of the
+# clock-tree stage.
+#
+# TritonCTS builds one tree per gated net and hangs every clock gate at the
+# leaves of the main tree, so a gate with 1,600 registers below it clocks
+# them 1.3 ns after the ungated registers. Each subtree root (a clock gate,
+# or the memories' root buffer) is therefore moved to the main-tree net whose
+# arrival, plus the subtree's own delay, lands its registers on the target:
+# the ungated registers' mean, or that less the memories' advance.
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival_of {iterm} {
+  set pin [sta::find_pin [iterm_name $iterm]]
+  if {$pin == "NULL" || $pin eq ""} {
+    error "arrival_of: no timing pin [iterm_name $iterm]"
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || [string match *INF* $value]} {
+    error "arrival_of: [iterm_name $iterm] has no arrival"
+  }
+  return $value
+}
+
+proc is_tree_buffer {inst} {
+  return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getName] ne "sram_clk_root"}]
+}
+
+proc is_subtree_root {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_*lgcp_* $master] || [$inst getName] eq "sram_clk_root"}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc root_output_net {inst} {
+  foreach name {GCLK X} {
+    set iterm [$inst findITerm $name]
+    if {$iterm != "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "root_output_net: [$inst getName] has no clock output"
+}
+
+proc root_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm != "NULL"} {
+      return $iterm
+    }
+  }
+  error "root_input: [$inst getName] has no clock input"
+}
+
+# The sinks below a net, through tree buffers only.
+proc subtree_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        # a dummy load of the tree builder drives nothing
+        set out_net [[$inst findITerm X] getNet]
+        if {$out_net != "NULL"} {
+          lappend queue $out_net
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# The main tree: every net reached from the clock's first net through tree
+# buffers, with its driver's arrival, place and load count; and the subtree
+# roots and the registers that hang on it.
+proc main_tree {first_net} {
+  set nets {}
+  set roots {}
+  set registers {}
+  set queue [list $first_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        set out_net [[$inst findITerm X] getNet]
+        if {$out_net != "NULL"} {
+          lappend queue $out_net
+        }
+      } elseif {[is_subtree_root $inst]} {
+        lappend roots $inst
+      } elseif {[$iterm isClocked] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend registers $iterm
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+      lappend nets [list $net $driver $loads]
+    }
+  }
+  return [list $nets $roots $registers]
+}
+
+proc iterm_xy_um {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc list_mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $values]}]
+}
+
+# One pass: measure, then move each root to its best net within
+# max_distance_mm. Wire from a far driver is charged at wire_ns_per_mm, since
+# the placement estimate of the new net is not known until the move.
+proc balance_subtrees {first_net sram_advance wire_ns_per_mm max_distance_mm delay_step_ns damping_ns} {
+  lassign [main_tree $first_net] nets roots registers
+  set register_arrivals {}
+  foreach iterm $registers {
+    lappend register_arrivals [arrival_of $iterm]
+  }
+  if {[llength $register_arrivals] == 0} {
+    error "balance_subtrees: no ungated registers on the main tree"
+  }
+  set target [list_mean $register_arrivals]
+  puts [format "balance: %d main-tree nets, %d subtree roots, %d ungated registers at %.3f ns mean" \
+    [llength $nets] [llength $roots] [llength $register_arrivals] $target]
+
+  # the nets' arrivals and places
+  set candidates {}
+  foreach entry $nets {
+    lassign $entry net driver loads
+    lassign [iterm_xy_um $driver] x y
+    lappend candidates [list $net [arrival_of $driver] $x $y $loads]
+  }
+
+  # the largest subtrees choose first
+  set jobs {}
+  foreach root $roots {
+    set input [root_input $root]
+    set sinks [subtree_sinks [root_output_net $root]]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set sink_arrivals {}
+    foreach iterm $sinks {
+      lappend sink_arrivals [arrival_of $iterm]
+    }
+    set delay [expr {[list_mean $sink_arrivals] - [arrival_of $input]}]
+    lappend jobs [list $root [llength $sinks] $delay]
+  }
+  set jobs [lsort -integer -decreasing -index 1 $jobs]
+
+  set moved 0
+  set worst_miss 0.0
+  foreach job $jobs {
+    lassign $job root count delay
+    set input [root_input $root]
+    set goal [expr {$target - $delay}]
+    if {[$root getName] eq "sram_clk_root"} {
+      set goal [expr {$goal - $sram_advance}]
+    }
+    lassign [iterm_xy_um $input] root_x root_y
+    set current [$input getNet]
+    set best ""
+    set best_miss 1e9
+    set index 0
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y loads
+      set limit 8
+      if {$net eq $current} {
+        set limit 9
+      }
+      set distance_mm [expr {(abs($x - $root_x) + abs($y - $root_y)) / 1000.0}]
+      if {$net ne $current && $distance_mm > $max_distance_mm} {
+        # a long new wire would slow the trunk net for every other load
+        incr index
+        continue
+      }
+      if {$loads < $limit} {
+        set miss [expr {abs($arrival + $wire_ns_per_mm * $distance_mm - $goal)}]
+        if {$net eq $current} {
+          set current_miss $miss
+          set current_index $index
+        }
+        if {$miss < $best_miss} {
+          set best_miss $miss
+          set best $index
+        }
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      error "balance_subtrees: no net with room for [$root getName]"
+    }
+    # A move that gains less than the damping loads a new net for little,
+    # and the passes then chase each other's loads.
+    if {[info exists current_index] && $current_miss - $best_miss < $damping_ns} {
+      set best $current_index
+      set best_miss $current_miss
+    }
+    unset -nocomplain current_index current_miss
+    set chosen [lindex $candidates $best]
+    set net [lindex $chosen 0]
+    lassign $chosen chosen_net arrival x y
+    set distance_mm [expr {(abs($x - $root_x) + abs($y - $root_y)) / 1000.0}]
+    set early [expr {$goal - $arrival - $wire_ns_per_mm * $distance_mm}]
+    if {$delay_step_ns > 0 && $early > $delay_step_ns} {
+      # no net with room is late enough: buffers beside the root make up
+      # the difference, one per step
+      set count [expr {int(round($early / $delay_step_ns))}]
+      set net [delay_chain $net $root $count]
+      set best_miss [expr {abs($early - $count * $delay_step_ns)}]
+    }
+    if {$net ne $current} {
+      # the old net gives up a load, the new one takes it
+      for {set i 0} {$i < [llength $candidates]} {incr i} {
+        if {[lindex $candidates $i 0] eq $current} {
+          lset candidates $i 4 [expr {[lindex $candidates $i 4] - 1}]
+        }
+      }
+      lset candidates $best 4 [expr {[lindex $chosen 4] + 1}]
+      $input disconnect
+      $input connect $net
+      incr moved
+    }
+    if {$best_miss > $worst_miss} {
+      set worst_miss $best_miss
+    }
+  }
+  puts [format "balance: moved %d of %d subtree roots; worst estimated miss %.3f ns" \
+    $moved [llength $jobs] $worst_miss]
+}
+
+# A chain of count buffers from net to beside the root; returns the net
+# that the root's input should join.
+proc delay_chain {net root count} {
+  global balance_delay_serial
+  if {![info exists balance_delay_serial]} {
+    set balance_delay_serial 0
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set location [$root getLocation]
+  set previous $net
+  for {set i 0} {$i < $count} {incr i} {
+    incr balance_delay_serial
+    set name "clkdly_$balance_delay_serial"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set previous $output
+  }
+  return $previous
+}
+
+# Tree buffers left with no load after the moves are removed, from the
+# leaves up.
+proc remove_idle_tree_buffers {first_net} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    lassign [main_tree $first_net] nets roots registers
+    foreach entry $nets {
+      lassign $entry net driver loads
+      if {$loads == 0 && [is_tree_buffer [$driver getInst]]} {
+        set inst [$driver getInst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set again 1
+      }
+    }
+  }
+  puts "balance: removed $removed idle tree buffers"
+}
+
+# The spread that sign-off's clock check and hold repair see: every
+# core_clk register pin, by subtree, as a short table.
+proc report_register_spread {label} {
+  set values {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  set p5 [lindex $sorted [expr {int($count * 0.05)}]]
+  set p95 [lindex $sorted [expr {int($count * 0.95)}]]
+  puts [format "clock spread %s: %d core_clk pins, min %.3f, 5%% %.3f, mean %.3f, 95%% %.3f, max %.3f ns" \
+    $label $count [lindex $sorted 0] $p5 [list_mean $sorted] $p95 [lindex $sorted end]]
+}
+
+# A clock gate with more registers than max_sinks is split before the tree
+# is built: clones with the same inputs each take the registers of one
+# cluster, found by k-means on the registers' places. A tree under 1,600
+# registers is 1.9 ns deep, and no main-tree net within reach is early
+# enough to land it on the registers' mean.
+proc clone_large_gates {block max_sinks} {
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output == "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set count [llength $sinks]
+    if {$count <= $max_sinks} {
+      continue
+    }
+    set parts [expr {($count + $max_sinks - 1) / $max_sinks}]
+    set places {}
+    foreach iterm $sinks {
+      lappend places [iterm_xy_um $iterm]
+    }
+    set labels [kmeans_labels $places $parts]
+    set master [$inst getMaster]
+    for {set part 1} {$part < $parts} {incr part} {
+      set name "[$inst getName]_clone$part"
+      set clone [odb::dbInst_create $block $master $name]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$pin eq "GCLK" || $net == "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        [$clone findITerm $pin] connect $net
+      }
+      set clone_net [odb::dbNet_create $block "${name}_gclk"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      set sum_x 0.0
+      set sum_y 0.0
+      set members 0
+      foreach iterm $sinks place $places label $labels {
+        if {$label == $part} {
+          $iterm disconnect
+          $iterm connect $clone_net
+          set sum_x [expr {$sum_x + [lindex $place 0]}]
+          set sum_y [expr {$sum_y + [lindex $place 1]}]
+          incr members
+        }
+      }
+      $clone setLocation [ord::microns_to_dbu [expr {$sum_x / $members}]] \
+        [ord::microns_to_dbu [expr {$sum_y / $members}]]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    puts "balance: [$inst getName] with $count registers split into $parts gates"
+  }
+  return $clones
+}
+
+# Cluster labels 0..parts-1 for a list of {x y}, by ten rounds of k-means
+# from seeds spread along the list sorted by x then y.
+proc kmeans_labels {places parts} {
+  set order [lsort -real -index 0 $places]
+  set centres {}
+  for {set i 0} {$i < $parts} {incr i} {
+    lappend centres [lindex $order [expr {int(($i + 0.5) * [llength $order] / $parts)}]]
+  }
+  set labels {}
+  for {set round 0} {$round < 10} {incr round} {
+    set labels {}
+    foreach place $places {
+      lassign $place x y
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      lappend labels $best
+    }
+    set new_centres {}
+    for {set i 0} {$i < $parts} {incr i} {
+      set sum_x 0.0
+      set sum_y 0.0
+      set members 0
+      foreach place $places label $labels {
+        if {$label == $i} {
+          set sum_x [expr {$sum_x + [lindex $place 0]}]
+          set sum_y [expr {$sum_y + [lindex $place 1]}]
+          incr members
+        }
+      }
+      if {$members > 0} {
+        lappend new_centres [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
+      } else {
+        lappend new_centres [lindex $centres $i]
+      }
+    }
+    set centres $new_centres
+  }
+  return $labels
+}
