@@ -9,6 +9,8 @@ MODE ?= func
 THREADS ?= 4
 # the stages from the clock tree on run at their own fixed thread count
 LATE_THREADS ?= 8
+# detailed routing is most of the run time
+ROUTE_THREADS ?= 10
 
 export FLOW_OUT LANES
 export SIGNOFF_MODE := $(MODE)
@@ -87,7 +89,7 @@ cts: spares
 # global route, antenna repair and decap
 grt: cts
 	$(STAGE) 5_1_grt --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/4_cts.odb flow/grt.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/4_cts.odb flow/grt.tcl flow/detour_drivers.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_1_grt.odb \
 	  -- env FLOW_INPUT=4_cts.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/grt.tcl
 
@@ -96,7 +98,7 @@ route: grt
 	$(STAGE) 5_2_route --env SIGNOFF_MODE \
 	  --inputs $(FLOW_OUT)/5_1_grt.odb flow/route.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_2_route.odb \
-	  -- env FLOW_INPUT=5_1_grt.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/route.tcl
+	  -- env FLOW_INPUT=5_1_grt.odb CLOCK_TREE_BUILT=1 openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/route.tcl
 
 # filler and the final database
 final: route

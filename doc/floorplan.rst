@@ -14,7 +14,8 @@ Sizes
 The core is sized so that standard cells and macros, as placed, fill 52% of
 it, as the requirements set (Targets). The synthesized cell area, with every
 flop already a scan flop, is scaled by the growth that placement adds
-(timing-driven sizing and repair buffers, 1.10 in the run below), and the 12
+(sizing and repair buffers, the clock trees, hold buffers and spare cells,
+1.25 as measured after the clock tree of run 10), and the 12
 macros are added.
 
 .. list-table::
@@ -22,25 +23,25 @@ macros are added.
 
    * - Quantity
      - Rule
-     - Value (run of the full RTL, LANES = 2)
+     - Value (run 11, LANES = 2)
    * - Standard cells, synthesized, scan flops
      - ``1_synth.v`` after ``scan_replace``
-     - 1,288,605 um2
+     - 1,305,020 um2
    * - Standard cells, expected as placed
-     - times 1.10
-     - 1,417,466 um2
+     - times 1.25
+     - 1,631,275 um2
    * - Macros
      - 12 x 784.48 x 191.34 um
      - 1,801,229 um2
    * - Core side
      - square root of the sum over 0.52, to the site grid
-     - 2,488.32 x 2,491.02 um
+     - 2,569.44 x 2,570.40 um
    * - Core to die edge
      - 70 um seal offset, 70 um bond pad, 180 um pad, 30 um for the core ring
      - 350 um
    * - Die side
      - core plus twice 350 um, rounded up to 1 um
-     - 3,192 um
+     - 3,271 um
 
 The plan's trial figure of 0.67 mm2 of cells gave a core near 2,200 um and a
 die near 2,900 um. The RTL synthesizes to about 86,000 cells and 1.29 mm2, so
@@ -90,7 +91,10 @@ Memory columns
 
 Each column holds three pairs of strips. The upper strip of a pair has its
 pins on its south edge and the lower strip on its north edge, so the two face
-a shared pin channel of 100 um, where the slices' registers sit. The east
+a shared pin channel of 180 um, where the slices' registers sit. At 100 um
+the global router left overflow at the pairs' mouths and over the strips
+(run 10): each channel carries its two slices' registers and every net
+between them and the centre column. The east
 column is the mirror image of the west one.
 
 .. list-table::
@@ -108,7 +112,7 @@ column is the mirror image of the west one.
 
 The height left over by the three pairs (3 x 482.68 um) is shared by four
 equal spaces: above the first pair, between the pairs, and below the last,
-each 257.04 um (68 rows) in the run above. The space between the first and
+each 219.24 um in the run above. The space between the first and
 second west pair carries the sample port into the core and holds the
 sample-domain registers and the FIFO's write side. The other seven spaces have
 no pins, so each carries a soft placement blockage over the column's width,

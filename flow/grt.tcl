@@ -8,6 +8,24 @@ set block [ord::get_db_block]
 # The memories' LEF carries antenna gate and diffusion areas on every pin,
 # so the checker and the repair below see the nets across their edge.
 
+# Step 0: drivers of nets across a memory strip move to the column's inner
+# edge, and the clock nets' double-spacing rule is taken off: FastRoute
+# drops it net by net when congested and then starts its rounds again.
+source flow/detour_drivers.tcl
+move_detour_drivers $block $detour_margin_um
+move_detour_drivers $block $detour_margin_um
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_connect
+set rules_removed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules_removed
+  }
+}
+puts "grt: non-default rule taken off $rules_removed clock nets"
+
 # Step 1: global route. Metal2 and Metal3 keep back most of their capacity
 # for the detailed router; the crowded lower layers set the run time.
 foreach {layer adjustment} $grt_adjustment {
@@ -15,7 +33,10 @@ foreach {layer adjustment} $grt_adjustment {
 }
 set_routing_layers -signal $signal_layers -clock $signal_layers
 pin_access
-global_route -congestion_iterations 50 \
+# The rounds end after grt_rounds with whatever overflow is left over the
+# strips, which the detailed router takes up; the report and the picture
+# record it.
+global_route -congestion_iterations $grt_rounds -allow_congestion \
   -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "grt: after global route"

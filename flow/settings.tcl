@@ -33,7 +33,11 @@ set utilization 0.52
 set placement_growth 1.25
 set site CoreSite
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set pin_channel_um 100.0
+# Each pin channel carries its two slices' registers and every net between
+# them and the centre column, on Metal3 and Metal5 (Metal5 over the strips
+# too, between their straps). At 100 um the global router left overflow at
+# the pairs' mouths and over the strips after 50 rounds (run 10).
+set pin_channel_um 180.0
 set macro_halo_um 10.0
 set pad_depth_um 180.0
 set bondpad_um 70.0

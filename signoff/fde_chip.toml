@@ -2,10 +2,14 @@ include = "signoff/fde_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's output folder; a run of another folder: -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # pads: the IO library of each corner, at the core supply of that corner
 [[corner]]
@@ -37,10 +41,24 @@ sdc = ["constraints/fde_chip.sdc"]
 name = "bist"
 sdc = ["constraints/fde_chip.sdc"]
 
+# Scan shift and capture come first: there the sample domain runs on
+# core_clk through the test clock mux, and the tester holds the sample port
+# and rst_n still, so nothing crosses in use.
+[[crossing]]
+scheme = "other"
+from = ["smp_valid", "smp_data*", "rst_n"]
+modes = ["shift"]
+reason = "scan shift and capture: the sample domain is on core_clk, the tester holds smp_valid, smp_data and rst_n at fixed levels, and scan patterns, not the functional crossing, cover these paths"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["smp_valid", "smp_data", "u_core.u_smp_rx.*"]
-reason = "sample port: asynchronous FIFO with Gray pointers, each synchronized by two flops"
+from = ["u_core.u_smp_rx.write_gray*", "u_core.u_smp_rx.write_binary*", "u_core.u_smp_rx.read_gray*", "u_core.u_smp_rx.read_binary*"]
+reason = "sample FIFO pointers in Gray code, each bit through a two-flop synchronizer into the other domain; the top bit of the binary count equals the top Gray bit and synthesis shares the flop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_rx.storage*"]
+reason = "sample FIFO words, read into core_clk registers only at entries that the synchronized write pointer shows as written"
 
 [[crossing]]
 scheme = "reset"
@@ -52,11 +70,6 @@ reason = "reset asserts asynchronously and deasserts through a two-flop synchron
 scheme = "static"
 from = ["scan_mode"]
 reason = "static test mode pin: set before the clocks start and held for the whole test"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_mode"]
-reason = "static BIST mode pin, synchronized into core_clk so that its rising edge starts the test"
 
 [[inserted]]
 hold = { scan_en = 0 }
