@@ -21,7 +21,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
 OPENROAD_LATE := openroad -exit -no_splash -threads $(LATE_THREADS)
 LOAD := flow/load.tcl flow/settings.tcl constraints/fde_chip.sdc
 
-.PHONY: synth floorplan global-place scan place images spares cts grt route final flow-ci check-floorplan check-ci clean-flow
+.PHONY: synth floorplan global-place scan place images spares cts grt route final gds pinout reports flow-ci check-floorplan check-ci clean-flow
 
 synth:
 	mkdir -p $(FLOW_OUT)
@@ -106,6 +106,25 @@ final: route
 	  --inputs $(FLOW_OUT)/5_2_route.odb flow/final.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v \
 	  -- env FLOW_INPUT=5_2_route.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
+
+# GDS: the final DEF with the kit's cell views, the kit's seal ring and the
+# tiled fill in the top cell; sign-off's drc runs the density rules on it
+gds: final
+	$(STAGE) 6_gds \
+	  --inputs $(FLOW_OUT)/6_final.def flow/gds.py flow/fill.py flow/settings.tcl \
+	  --outputs $(FLOW_OUT)/6_final.gds \
+	  -- klayout -zz -r flow/gds.py -rd in_def=$(FLOW_OUT)/6_final.def \
+	     -rd out_gds=$(FLOW_OUT)/6_final.gds -rd threads=$(THREADS)
+
+# reports of the routed database: timing and clocks per corner, the flow's
+# checks and the pictures
+reports: final
+	flow/final_reports.sh
+
+# the pinout table, from the final database unless PINOUT_DB names another
+PINOUT_DB ?= 6_final.odb
+pinout:
+	$(OPENROAD_PYTHON) flow/pinout.py $(FLOW_OUT)/$(PINOUT_DB) doc/pinout.rst
 
 check-floorplan:
 	$(OPENROAD_PYTHON) flow/checks/floorplan_check.py $(FLOW_OUT)/$(CHECK_DB) $(CHECK_ARGS)

@@ -326,8 +326,9 @@ and needs no bound.
 Flow
 ----
 
-The flow runs under ``make`` with 4 threads, and keeps one database a stage
-in ``build/flow``. A stage runs again only when the content of its inputs
+The flow runs under ``make``, with 4 threads to placement, 8 from the clock
+tree on and 10 in detailed routing, and keeps one database a stage in
+``build/flow`` (``FLOW_OUT`` names another folder). A stage runs again only when the content of its inputs
 changes (``flow/stage.py`` keeps a hash of each stage's inputs).
 
 .. list-table::
@@ -351,6 +352,36 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
      - ``repair_design``, detailed placement, timing reports and pictures
      - ``3_place.odb``, ``3_place_timing.rpt``, ``3_place_sram_read.rpt``,
        ``3_place_density.png``, ``3_place_layout.png``
+   * - ``make spares``
+     - spare groups (two NAND2, two NOR2, INV, MUX2, a free flop, tie cells)
+       on a 160 um grid and wherever a cell is over 120 um from a group
+     - ``3_3_spares.odb``
+   * - ``make cts``
+     - the clock trees (section Clock trees), setup and hold repair at the
+       slow and fast corners, 8 threads
+     - ``4_cts.odb``
+   * - ``make grt``
+     - drivers of strip-crossing nets to the column edges, global route
+       (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15 held back; 25
+       rounds), antenna repair, decap in every gap of four sites or more
+     - ``5_1_grt.odb``, ``5_1_grt_congestion.rpt``
+   * - ``make route``
+     - detailed route, antenna check and up to two repair rounds, 10 threads
+     - ``5_2_route.odb``
+   * - ``make final``
+     - filler, port pins on Metal5, the final database, DEF and netlist
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+   * - ``make gds``
+     - the GDS with the kit's cell views, seal ring and tiled fill
+     - ``6_final.gds``
+   * - ``make reports``
+     - timing and clocks at the three corners with extracted parasitics,
+       utilization, spare distance, decap gaps, congestion and layout
+       pictures
+     - ``reports/``
+   * - ``make pinout``
+     - the pinout table from the final database
+     - ``doc/pinout.rst``
    * - ``make flow-ci``
      - the stages to global placement, then ``flow/checks/floorplan_check.py``
        and ``flow/checks/ci_check.tcl`` in every mode

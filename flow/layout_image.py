@@ -3,6 +3,8 @@ import os
 import pya
 
 out = os.environ["FLOW_OUT"]
+# the stage whose DEF is drawn: 3_place by default, 6_final for the routed die
+stage = os.environ.get("IMAGE_STAGE", "3_place")
 kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
 platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
 
@@ -19,11 +21,11 @@ options.lefdef_config.read_lef_with_def = False
 
 # picture of the whole die
 view = pya.LayoutView()
-view.load_layout(f"{out}/3_place.def", options, True)
+view.load_layout(f"{out}/{stage}.def", options, True)
 view.load_layer_props(f"{platform}/sg13g2.lyp")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-text-transform", "false")
 view.max_hier()
 view.zoom_fit()
-view.save_image(f"{out}/3_place_layout.png", 1200, 1200)
+view.save_image(f"{out}/{stage}_layout.png", 1200, 1200)
 print("LAYOUT image written")

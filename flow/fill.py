@@ -1,0 +1,371 @@
+# Tiled fill of fde_chip for the kit's density rules: Activ and GatPoly,
+# Metal1 to Metal5, TopMetal1 and TopMetal2, on the kit's filler datatypes,
+# placed as fill cells in the top cell. Used by flow/gds.py (fill step).
+#
+# Rule values come from the kit's technology JSON, the table that the kit's
+# DRC runner reads; the fill shapes take the kit's filler sizes and spacings
+# from the same table. No fill enters a cell whose LEF class is not CORE
+# (pads, pad corners and fillers, bond pads, memories), the seal ring's
+# spacing, or the spacing of any existing shape of its layer.
+import json
+import re
+import time
+
+import pya
+
+TILE_UM = 100.0
+# Wider than the widest keep-out spacing, so that a tile sees every shape
+# whose keep-out reaches into it.
+TILE_BORDER_UM = 6.0
+# Global density aimed at: at least this far above the kit's minimum and
+# below its maximum, where a pattern choice allows it.
+DENSITY_MARGIN = 0.05
+
+
+# step 1: the kit's tables
+def kit_rules(kit_tech):
+    with open(f"{kit_tech}/../python/sg13g2_pycell_lib/sg13g2_tech_mod.json") as handle:
+        return {name: value for name, value in json.load(handle)["drc_rules"].items()
+                if isinstance(value, (int, float))}
+
+
+# Layers by the kit's names (Activ.filler, Metal1.drawing...) in its layer
+# properties; the filler layers of the metals must agree with the layer
+# map's FILL purpose.
+def kit_layers(kit_tech):
+    with open(f"{kit_tech}/sg13g2.lyp") as handle:
+        properties = handle.read()
+    layers = {}
+    for name, source in re.findall(r"<name>(\S+)</name>\s*<source>(\d+/\d+)</source>", properties):
+        layers[name] = tuple(int(part) for part in source.split("/"))
+    with open(f"{kit_tech}/sg13g2.map") as handle:
+        for name, purposes, number, datatype in re.findall(r"^(\w+)\s+(\S+)\s+(\d+)\s+(\d+)\s*$",
+                                                            handle.read(), re.M):
+            if purposes == "FILL" and layers.get(f"{name}.filler") != (int(number), int(datatype)):
+                raise RuntimeError(f"layer map FILL of {name} is not the layer properties' {name}.filler")
+    return layers
+
+
+def non_core_macros(lef_paths):
+    names = set()
+    for path in lef_paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            macro_class = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+            if macro_class is not None and macro_class.group(1) != "CORE":
+                names.add(name)
+    return names
+
+
+# step 2: fill patterns. A pattern is a cell whose footprint (the pitch box)
+# tiles without overlap; each shape keeps half its layer's filler spacing
+# from the footprint's edge, so that abutting footprints keep the full
+# spacing. A variant is a list of patterns, filled in turn, each into what
+# the one before left.
+class Pattern:
+    def __init__(self, name, pitch_x, pitch_y, shapes):
+        self.name = name
+        self.pitch_x = pitch_x
+        self.pitch_y = pitch_y
+        self.shapes = shapes  # (layer name, x1, y1, x2, y2) in um
+
+
+def rectangle(name, layer, width, height, space):
+    return Pattern(name, width + space, height + space,
+                   [(layer, space / 2, space / 2, space / 2 + width, space / 2 + height)])
+
+
+def variants(rules):
+    result = {}
+
+    # Activ and GatPoly share one pattern: the kit's Activ filler square at
+    # the kit's Activ filler spacing, and above it a GatPoly filler bar of
+    # the kit's GatPoly filler height, as long as the pitch leaves after the
+    # GatPoly filler spacing. Activ and GatPoly filler keep 0.5 um apart, so
+    # that no filler gate forms.
+    activ = rules["AFil_size_x"]
+    bar = rules["GFil_size_y"]
+    pitch_x = activ + rules["AFil_space"]
+    inset = rules["AFil_space"] / 2
+    bar_y = inset + activ + 0.5
+    pitch_y = bar_y + bar + rules["GFil_c"] / 2
+    result["feol"] = [("kit", [Pattern("fde_fill_feol", pitch_x, pitch_y, [
+        ("Activ.filler", inset, inset, inset + activ, inset + activ),
+        ("GatPoly.filler", rules["GFil_c"] / 2, bar_y, pitch_x - rules["GFil_c"] / 2, bar_y + bar)])])]
+
+    # Metal1 to Metal5: the kit's filler rectangle, upright on Metal1,
+    # Metal3 and Metal5 and lying on Metal2 and Metal4, then a square of the
+    # least filler width and area; at the kit's filler spacing, or denser at
+    # the least filler spacing.
+    square = max(rules["MFil_a1"], rules["MFil_a"] ** 0.5)
+    least_space = max(rules["MFil_b"], 0.42)
+    for number in range(1, 6):
+        metal = f"Metal{number}"
+        layer = f"{metal}.filler"
+        width, height = rules["MFil_size_y"], rules["MFil_size_x"]
+        if number % 2 == 0:
+            width, height = height, width
+        name = f"fde_fill_m{number}"
+        result[metal] = [
+            ("kit", [rectangle(f"{name}", layer, width, height, rules["MFil_space"]),
+                     rectangle(f"{name}_square", layer, square, square, rules["MFil_space"])]),
+            ("dense", [rectangle(f"{name}_dense", layer, width, height, least_space),
+                       rectangle(f"{name}_dense_square", layer, square, square, least_space)])]
+
+    # TopMetal1 and TopMetal2: the kit's filler rectangle, lying on
+    # TopMetal1 and upright on TopMetal2, or the widest filler square; then
+    # a square of the least filler width. Both at the kit's filler spacing.
+    for number in (1, 2):
+        metal = f"TopMetal{number}"
+        layer = f"{metal}.filler"
+        prefix = f"TM{number}Fil"
+        width, height = rules[f"{prefix}_size_x"], rules[f"{prefix}_size_y"]
+        if number == 1:
+            width, height = height, width
+        space = rules[f"{prefix}_space"]
+        small = rules[f"{prefix}_a"]
+        wide = rules[f"{prefix}_a1"]
+        name = f"fde_fill_tm{number}"
+        result[metal] = [
+            ("kit", [rectangle(name, layer, width, height, space),
+                     rectangle(f"{name}_square", layer, small, small, space)]),
+            ("dense", [rectangle(f"{name}_dense", layer, wide, wide, space),
+                       rectangle(f"{name}_dense_square", layer, small, small, space)])]
+    return result
+
+
+# Every pattern is held to the kit's filler width, area and spacing rules
+# before it is used. Where the kit's table and its DRC deck's fixed values
+# differ, the stricter holds.
+def check_patterns(group_variants, rules):
+    limits = {
+        "Activ.filler": (max(rules["AFil_a1"], 1.0), rules["AFil_a"], max(rules["AFil_b"], 0.42), 0.0),
+        "GatPoly.filler": (rules["GFil_b"], rules["GFil_a"], rules["GFil_c"], 0.0),
+        "TopMetal1.filler": (rules["TM1Fil_a"], rules["TM1Fil_a1"], rules["TM1Fil_b"], 0.0),
+        "TopMetal2.filler": (rules["TM2Fil_a"], rules["TM2Fil_a1"], rules["TM2Fil_b"], 0.0),
+    }
+    for number in range(1, 6):
+        limits[f"Metal{number}.filler"] = (max(rules["MFil_a1"], 1.0), rules["MFil_a2"],
+                                           max(rules["MFil_b"], 0.42), rules["MFil_a"])
+    faults = []
+    for group, choices in group_variants.items():
+        for _, pattern_list in choices:
+            for pattern in pattern_list:
+                for layer, x1, y1, x2, y2 in pattern.shapes:
+                    least_width, most_width, least_space, least_area = limits[layer]
+                    width, height = x2 - x1, y2 - y1
+                    # the space to the same shape in the next footprint, and
+                    # twice the space to the footprint's edge, which a
+                    # neighbouring footprint of another pattern adds to
+                    space = min(pattern.pitch_x - width, pattern.pitch_y - height,
+                                2 * x1, 2 * y1, 2 * (pattern.pitch_x - x2), 2 * (pattern.pitch_y - y2))
+                    if min(width, height) < least_width - 1e-9 or max(width, height) > most_width + 1e-9:
+                        faults.append(f"{pattern.name} {layer} {width:.2f} x {height:.2f} um outside "
+                                      f"{least_width}..{most_width} um")
+                    if space < least_space - 1e-9:
+                        faults.append(f"{pattern.name} {layer} space {space:.2f} um under {least_space} um")
+                    if width * height < least_area - 1e-9:
+                        faults.append(f"{pattern.name} {layer} area {width * height:.2f} um2 "
+                                      f"under {least_area} um2")
+    return faults
+
+
+# The kit's global density range of each filled layer, as its density
+# deck reads them.
+def density_limits(rules):
+    limits = {"Activ": (rules["AFil_g"], rules["AFil_g1"]), "GatPoly": (rules["GFil_g"], 1.0),
+              "Metal1": (rules["M1_j"], rules["M1_k"]),
+              "TopMetal1": (rules["TM1_c"], rules["TM1_d"]), "TopMetal2": (rules["TM2_c"], rules["TM2_d"])}
+    for number in range(2, 6):
+        limits[f"Metal{number}"] = (rules["Mn_j"], rules["Mn_k"])
+    return limits
+
+
+# step 3: the tiling run computes each tile's free region and the area of
+# the layers already drawn, in parallel, and hands them here. The layout is
+# only changed after the run, since the run reads it from other threads.
+class FreeRegions(pya.TileOutputReceiver):
+    def __init__(self):
+        self.regions = []
+
+    def put(self, ix, iy, tile, region, dbu, clip):
+        if clip:
+            region = region & pya.Region(tile)
+        if not region.is_empty():
+            self.regions.append(region)
+
+
+class AreaSum(pya.TileOutputReceiver):
+    def __init__(self):
+        self.total = 0.0
+
+    def put(self, ix, iy, tile, area, dbu, clip):
+        self.total += area
+
+
+# Each free region takes a variant's patterns in turn, the next pattern
+# taking what the previous one left. What is left is first cut down to
+# the parts that can hold the next footprint: the filler finds the places
+# in a region full of holes (the placed footprints) many times slower.
+def place(target, fill_cells, regions):
+    for region in regions:
+        remaining = region
+        for cell_index, footprint in fill_cells:
+            half = min(footprint.width(), footprint.height()) // 2 - 1
+            remaining = remaining.sized(-half).sized(half)
+            if remaining.is_empty():
+                break
+            left = pya.Region()
+            target.fill_region(remaining, cell_index, footprint, None, left, pya.Vector(), None)
+            remaining = left
+    # the filler places regular arrays where it can; count their elements
+    counts = {cell_index: 0 for cell_index, _ in fill_cells}
+    for instance in target.each_inst():
+        counts[instance.cell_index] += instance.size()
+    return [counts[cell_index] for cell_index, _ in fill_cells]
+
+
+def fill_top(layout, top, lef_paths, kit_tech, threads, say):
+    rules = kit_rules(kit_tech)
+    layers = kit_layers(kit_tech)
+    group_variants = variants(rules)
+    faults = check_patterns(group_variants, rules)
+    if faults:
+        raise RuntimeError("fill pattern breaks a kit rule: " + "; ".join(faults))
+    limits = density_limits(rules)
+    dbu = layout.dbu
+
+    def units(value):
+        return int(round(value / dbu))
+
+    def layer_index(name):
+        number, datatype = layers[name]
+        return layout.layer(number, datatype)
+
+    # step 4: where fill may go. Inside the seal ring's inner edge, kept
+    # from the ring by the seal ring spacing, and off every non-core macro.
+    # The density deck's chip area is the seal ring's EdgeSeal boundary.
+    edge_seal = pya.Region(top.shapes(layer_index("EdgeSeal.drawing")))
+    chip = pya.Region(top.shapes(layer_index("EdgeSeal.boundary")))
+    if edge_seal.is_empty() or chip.is_empty():
+        raise RuntimeError("no seal ring (EdgeSeal drawing and boundary) in the top cell")
+    chip_area = chip.area()
+    inside_seal = edge_seal.holes().sized(-units(rules["Seal_b"]))
+    macro_names = non_core_macros(lef_paths)
+    macro_boxes = pya.Region()
+    cell_boxes = pya.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA_"):
+            continue
+        cell_boxes.insert(instance.bbox())
+        if name in macro_names:
+            macro_boxes.insert(instance.bbox())
+    # left unmerged: the tiling run hands each tile only the boxes near it
+    macro_cells = [layout.cell(name).cell_index() for name in macro_names if layout.cell(name) is not None]
+    placed_cells = [cell.cell_index() for cell in layout.each_cell()
+                    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_")]
+
+    # The front-end keep-out is the outline of every cell, grown by the
+    # widest Activ and GatPoly filler spacing: the cells hold all Activ,
+    # GatPoly, Cont, NWell and implant shapes of the die.
+    feol_space = max(rules[name] for name in ("AFil_c", "AFil_c1", "AFil_d", "AFil_e",
+                                              "GFil_d", "GFil_e", "GFil_f"))
+    groups = [("feol", feol_space, [(name, []) for name in ("Activ.nofill", "GatPoly.nofill")],
+               cell_boxes, ["Activ", "GatPoly"])]
+    for metal in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"):
+        prefix = {"TopMetal1": "TM1Fil", "TopMetal2": "TM2Fil"}.get(metal, "MFil")
+        sources = [f"{metal}.drawing", f"{metal}.pin", f"{metal}.nofill", "NoMetFiller.drawing"]
+        # Metal1 is the cells' own wiring: their outlines keep it out.
+        blocked = cell_boxes if metal == "Metal1" else macro_boxes
+        skipped = placed_cells if metal == "Metal1" else macro_cells
+        groups.append((metal, rules[f"{prefix}_c"], [(source, skipped) for source in sources],
+                       blocked, [metal]))
+    say(f"fill: {len(macro_names)} non-core LEF macros kept free, seal ring spacing {rules['Seal_b']} um, "
+        f"front-end keep-out {feol_space} um")
+
+    # step 5: one tiling run per layer group, all before the first fill
+    # cell enters the layout that the runs read
+    free = {}
+    drawn = {}
+    region_seconds = {}
+    for group, space, sources, blocked, measured in groups:
+        started = time.time()
+        processor = pya.TilingProcessor()
+        processor.dbu = dbu
+        processor.threads = threads
+        processor.tile_size(TILE_UM, TILE_UM)
+        processor.tile_border(TILE_BORDER_UM, TILE_BORDER_UM)
+        processor.tile_origin(0.0, 0.0)
+        processor.frame = chip.bbox().to_dtype(dbu)
+        processor.input("area", inside_seal)
+        processor.input("blocked", blocked)
+        keep_terms = ["blocked"]
+        for number, (source, skipped) in enumerate(sources):
+            iterator = layout.begin_shapes(top, layer_index(source))
+            iterator.unselect_cells(skipped)
+            processor.input(f"keep{number}", iterator)
+            keep_terms.append(f"keep{number}")
+        receiver = FreeRegions()
+        processor.output("free", receiver)
+        processor.var("space", units(space))
+        processor.queue(f"var keep = ({' + '.join(keep_terms)}).sized(space); "
+                        f"_output(free, (area & _tile) - keep, true)")
+        sums = {}
+        for number, layer in enumerate(measured):
+            processor.input(f"drawn{number}", layout.begin_shapes(top, layer_index(f"{layer}.drawing")))
+            sums[layer] = AreaSum()
+            processor.output(f"sum{number}", sums[layer])
+            processor.queue(f"_output(sum{number}, (drawn{number} & _tile).area)")
+        processor.execute(f"fill {group}")
+        free[group] = receiver.regions
+        drawn[group] = {layer: area_sum.total for layer, area_sum in sums.items()}
+        region_seconds[group] = time.time() - started
+
+    # step 6: fill. The first variant that brings every layer of its group
+    # the margin above the kit's minimum global density is kept, unless it
+    # passes the kit's maximum less the margin where a sparser one did not.
+    statistics = []
+    densities = {}
+    for group, regions in free.items():
+        started = time.time()
+        chosen = None
+        for variant, patterns in group_variants[group]:
+            trial = layout.create_cell(f"fde_fill_trial_{group}")
+            fill_cells = []
+            for pattern in patterns:
+                cell = layout.cell(pattern.name) or layout.create_cell(pattern.name)
+                if cell.is_empty():
+                    for layer, x1, y1, x2, y2 in pattern.shapes:
+                        cell.shapes(layer_index(layer)).insert(pya.Box(units(x1), units(y1), units(x2), units(y2)))
+                fill_cells.append((cell.cell_index(), pya.Box(0, 0, units(pattern.pitch_x), units(pattern.pitch_y))))
+            counts = place(trial, fill_cells, regions)
+            added = {layer: 0.0 for layer in drawn[group]}
+            for count, pattern in zip(counts, patterns):
+                for layer, x1, y1, x2, y2 in pattern.shapes:
+                    added[layer.split(".")[0]] += count * units(x2 - x1) * units(y2 - y1)
+            result = {layer: ((drawn[group][layer] + added[layer]) / chip_area, drawn[group][layer] / chip_area,
+                              added[layer] / chip_area) for layer in drawn[group]}
+            low_enough = all(total <= limits[layer][1] - DENSITY_MARGIN for layer, (total, _, _) in result.items())
+            high_enough = all(total >= limits[layer][0] + DENSITY_MARGIN for layer, (total, _, _) in result.items())
+            if chosen is not None and not low_enough:
+                layout.delete_cell(trial.cell_index())
+                break
+            if chosen is not None:
+                layout.delete_cell(chosen[0].cell_index())
+            chosen = (trial, variant, counts, patterns, result)
+            if high_enough:
+                break
+        trial, variant, counts, patterns, result = chosen
+        top.move_instances(trial)
+        layout.delete_cell(trial.cell_index())
+        placed = ", ".join(f"{count} x {pattern.name}" for count, pattern in zip(counts, patterns))
+        statistics.append(f"fill {group}: {variant} patterns, {placed}; tiling {region_seconds[group]:.1f} s, "
+                          f"placement {time.time() - started:.1f} s")
+        densities.update(result)
+    # the patterns of variants not kept
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith("fde_fill_") and cell.parent_cells() == 0:
+            layout.delete_cell(cell.cell_index())
+    return statistics, densities, limits

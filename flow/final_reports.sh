@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Reports of the routed database: timing and clocks at each corner with
+# extracted parasitics (one corner a session), utilization, spare distance,
+# decap gaps before routing, the congestion picture and the layout picture.
+# usage: flow/final_reports.sh, with FLOW_OUT set (build/flow by default)
+set -u
+cd "$(dirname "$0")/.."
+out=${FLOW_OUT:-build/flow}
+reports=$out/reports
+mkdir -p "$reports"
+python=(openroad -python -exit -no_splash -threads 2)
+failed=0
+
+run() {
+  local name=$1
+  shift
+  if "$@" > "$reports/$name.log" 2>&1; then
+    echo "pass: $name"
+  else
+    echo "FAIL: $name, see $reports/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Step 1: timing and clocks, one corner a session, side by side
+for corner in slow typ fast; do
+  run "timing_$corner" env FLOW_OUT="$out" FLOW_INPUT=6_final.odb CORNER=$corner \
+    PARASITICS=extracted REPORT="$reports/timing_$corner.rpt" SIGNOFF_MODE=func \
+    openroad -exit -no_splash -threads 2 flow/timing_report.tcl &
+  run "clock_$corner" env FLOW_OUT="$out" FLOW_INPUT=6_final.odb CORNER=$corner \
+    PARASITICS=extracted REPORT="$reports/clock_$corner.rpt" SIGNOFF_MODE=func \
+    openroad -exit -no_splash -threads 2 flow/clock_report.tcl &
+done
+wait
+
+# Step 2: the flow's own checks
+run utilization "${python[@]}" flow/checks/utilization.py "$out/6_final.odb" --target 52
+run spare_distance "${python[@]}" flow/checks/spare_distance.py "$out/6_final.odb"
+run decap_gaps "${python[@]}" flow/checks/decap_gaps.py "$out/5_1_grt.odb"
+
+# Step 3: pictures
+run congestion_map "${python[@]}" flow/congestion_map.py "$out/5_1_grt.odb" \
+  "$out/5_1_grt_congestion.rpt" "$reports/5_1_grt_congestion.png"
+run layout_image env FLOW_OUT="$out" IMAGE_STAGE=6_final klayout -zz -r flow/layout_image.py
+
+echo "final_reports: $failed failed"
+[ "$failed" -eq 0 ]
