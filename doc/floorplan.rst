@@ -391,7 +391,8 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
 count at three lanes.
 
 ``flow/checks/floorplan_check.py`` holds a database to the floorplan and scan
-targets: utilization within 2 points of 52%, the memories inside the core,
+targets: utilization within 2 points of 52% with the cells grown by the
+floorplan's factor (1.25), the memories inside the core,
 fixed, on the grid and apart, no cell in a halo (after legalization), the pins
 of each pair facing its channel, each column flush with its core edge, every
 pad on its edge in the listed order, the track grid on Metal1 to Metal5, the

@@ -48,11 +48,16 @@ cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                 for inst in cells if not not_counted.match(inst.getMaster().getName()))
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
 utilization = (cell_area + macro_area) / core.area()
+# The core is sized for the cells as they end up after the tree, hold repair
+# and spares, so the cells here are grown by the floorplan's factor first.
+growth = float(setting("placement_growth"))
+projected = (cell_area * growth + macro_area) / core.area()
 target = float(setting("utilization"))
 tolerance = float(setting("utilization_tolerance"))
-check(abs(utilization - target) <= tolerance,
-      f"utilization {100 * utilization:.1f}% (cells {microns(microns(cell_area)):.0f} um2, "
-      f"macros {microns(microns(macro_area)):.0f} um2), target {100 * target:.0f} +- {100 * tolerance:.0f}")
+check(abs(projected - target) <= tolerance,
+      f"utilization {100 * utilization:.1f}% now, {100 * projected:.1f}% with cells grown {growth:g} times "
+      f"(cells {microns(microns(cell_area)):.0f} um2, macros {microns(microns(macro_area)):.0f} um2), "
+      f"target {100 * target:.0f} +- {100 * tolerance:.0f}")
 
 # macros: all twelve, placed and fixed, inside the core, on the grid, apart
 check(len(macros) == 12, f"{len(macros)} srams of 12")

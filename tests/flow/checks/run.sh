@@ -137,8 +137,8 @@ expect_fail decap_gaps_no_rows "the block has no rows" \
 # Step 5: utilization
 expect_pass utilization "UTILIZATION pass" \
   "${python[@]}" flow/checks/utilization.py "$work/placed.odb" --target 52 --max 60
-expect_fail utilization_max "is above 50%" \
-  "${python[@]}" flow/checks/utilization.py "$work/placed.odb" --max 50
+expect_fail utilization_max "is above 40%" \
+  "${python[@]}" flow/checks/utilization.py "$work/placed.odb" --max 40
 make_db make_placed_unplaced "$work/placed_unplaced.odb" \
   "${python[@]}" "${bad[@]}" unplace-cells "$work/placed.odb" "$work/placed_unplaced.odb"
 expect_fail utilization_unplaced "no placed standard cell" \
