@@ -100,11 +100,14 @@ First round
    * - B2
      - The symbol-port multicycle was unstated and its default breaks the port.
      - serious
-     - ``-setup 2 -start`` and ``-hold 1 -start`` from ``core_clk`` to
-       ``sym_clk``; output registers beside the divider flop.
+     - ``-setup 2 -start`` and ``-hold 3 -start`` from ``core_clk`` to
+       ``sym_clk`` (the hold check reaches the next real launch, two core
+       cycles after the capture edge); the divider flop beside its pad,
+       driving only the pad.
      - Sign-off timing of ``sym_*`` in ``func``; bench assertion that the
        outputs change only at the ``sym_clk`` fall
-     - assertion passes; routed timing open
+     - assertion passes; after the tree (run 11, slow, one corner, placement
+       parasitics) setup +2.23 ns, hold +16.14 ns; routed timing open
    * - B3
      - The pivot-reciprocal chain was longer than the bin interval.
      - serious
@@ -117,14 +120,16 @@ First round
      - The signed window is the MMSE phase of the sustained workload; the
        drop in ``bist`` mode is reported beside it.
      - Sign-off ``ir``; own IR run in ``bist`` mode
-     - open
+     - open: both need the routed, extracted die
    * - B5
      - The setup-margin budget contradicted itself; the read path was short.
      - serious
      - Placed gate -0.43 ns; routed +0.15 ns before late steps; macro clock
        advance of at least 0.5 ns.
      - Placed and routed timing at the slow corner; read-path slack
-     - placed -0.20 ns passes; routed open
+     - placed -0.20 ns passes; after the tree (run 11, slow, one corner)
+       WNS -0.03 ns, read path +0.94 ns with the memories 0.66 ns early;
+       routed open
 
 Second round
 ------------

@@ -111,3 +111,26 @@ Both counts are far above the plan's 31,000. The locked ceiling of the
 synthesized netlist is 93,000 cells (1.5 times 62,000), so the design fits
 it with 11% to spare. The largest units are the decision unit (25,982 cells),
 the solver (20,789) and the two lanes (16,880).
+
+Die area
+--------
+
+The core is sized so that standard cells (no filler or decap) and the 12
+memories fill 52% of it after the clock tree, hold repair and spare cells
+(requirements, Targets). Run 11 measured the growth from synthesis to that
+point as 1.25, and the floorplan follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal (run 11, ``2_floorplan``)
+   * - Core
+     - 2,569.44 x 2,570.40 um (6.605 mm2)
+   * - Die
+     - 3,271 x 3,271 um
+   * - Die area
+     - at most 10.70 mm2 (10,699,441 um2)
+
+Sign-off holds the die area to this goal (``die_area_um2``). The utilization
+of the routed die is measured by ``flow/checks/utilization.py``.

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the full design at LANES = 2, at the slow
-corner (1.08 V, 125 C) with 5% derates, 0.26 ns setup uncertainty and ideal
-clocks. WNS is the worst setup slack of ``core_clk`` paths; the symbol port's
+corner (1.08 V, 125 C) with 5% derates, 0.26 ns setup uncertainty, and ideal
+clocks up to run 8 (propagated clocks from run 9). WNS is the worst setup slack of ``core_clk`` paths; the symbol port's
 ideal-clock figure is left out (see run 1). TNS is OpenSTA's total over all
 groups. Hold, overflow and DRC count wait for the clock tree and routing.
 
@@ -100,3 +100,34 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - 3,217,978 (design, 52%)
      - ``place_08_normalizer.rst``, ``reports/``, ``images/``
+   * - 9
+     - 6e04b88 (flow files before it was committed)
+     - clock tree and repair; global route stopped after 65 rounds
+     - -0.27 (slow, one corner)
+     - --
+     - +0.13 slow, +0.10 fast
+     - not converged
+     - --
+     - 1,612,655 (cells after the tree)
+     - ``cts_09_clock_balance.rst``
+   * - 10
+     - 6e04b88
+     - clock tree and repair; global route stopped
+     - -0.05 (slow, one corner)
+     - -0.09
+     - +0.11 slow, +0.10 fast
+     - 10,708 after 2 rounds
+     - --
+     - --
+     - ``grt_10_channels.rst``
+   * - 11
+     - db53d76
+     - global route with antenna repair; detailed route open
+     - -0.03 after the tree (slow, one corner)
+     - -0.03
+     - +0.10 slow, +0.10 fast, after the tree
+     - 6,390 after 25 rounds
+     - --
+     - --
+     - ``grt_11_detour.rst``, ``images/5_1_grt_congestion.png``
+
