@@ -455,7 +455,7 @@ inverts the reset bypass of the ``smp_clk`` domain. The extra bytes of
 rule that a U of 0 is taken as 1.
 
 These survivors of the default draw change no output in ``func`` mode, and
-``tb/pending`` lists those among all modules:
+``signoff/pending`` lists those among all modules:
 
 - ``fde_mbist``: the drain flag inverted at an element change. The flag is
   then high only while the test runs, which already blocks a restart.

@@ -45,7 +45,7 @@ or not yet measured; nothing here is signed off.
 | Final netlist against synthesized netlist, and against the RTL | equiv 6 of 6, rtl 7 of 7 | sign-off, database `4_cts` of run 11 (`runs/reports/signoff_run11_cts.txt`) |
 | Crossings, listed schemes | 11 of 11 | sign-off `crossings`, database `4_cts` of run 11 (`runs/reports/signoff_run11_cts.txt`) |
 | Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage` |
-| Mutants caught, all modules | 25 of 30 (bar 26): listed miss in `tb/pending` | sign-off `mutants`, default seed |
+| Mutants caught, all modules | 25 of 30 (bar 26): listed miss in `signoff/pending` | sign-off `mutants`, default seed |
 | Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh` |
 
 ## Commands
@@ -108,9 +108,9 @@ Closed at this commit:
 The whole sign-off run of this commit (`runs/reports/signoff_run11_cts.txt`)
 reads the clock-tree database of run 11 as its final layout: 14 checks pass;
 every check that needs routed wires, extraction or a GDS fails and has its
-row in `signoff/pending`; mutants stay open in `tb/pending`.
+row in `signoff/pending`; mutants stay open there too.
 
-Open (each with its row in `signoff/pending` or `tb/pending`):
+Open (each with its row in `signoff/pending`):
 
 - Global routing ends with 6,390 of overflow after 25 rounds (run 11): over
   the receive pair rx0 and rx1, whose channel meets the sample port's path
@@ -123,6 +123,6 @@ Open (each with its row in `signoff/pending` or `tb/pending`):
 - IR drop in `bist` mode (review finding B4) needs its own run.
 - Cell count: 89,188 against the plan's 31,000.
 - Mutants: 25 of 30 over all modules; the five survivors change no
-  functional output (`tb/pending`).
+  functional output (`signoff/pending`).
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
