@@ -30,3 +30,25 @@ After 25 rounds the overflow lies over the receive pair rx0 and rx1 and in
 the gcells of the pad pins on the west and east edges (picture
 ``images/5_1_grt_congestion.png``). The global route ends with it and leaves it to the
 detailed router, whose result is open at this commit.
+
+.. list-table:: Overflow after 25 rounds by region (``5_1_grt_congestion.rpt``)
+   :header-rows: 1
+
+   * - Region
+     - Overflow
+     - Where
+   * - Pad ring
+     - 3,571
+     - gcells of zero capacity inside the pad cells, 3,234 of it
+       horizontal, on the nets to the pads' core-side pins
+   * - West memory column
+     - 2,705
+     - gcells of zero capacity over the strips, 2,325 of it vertical: the
+       receive pair's nets (``u_sram_rx1.din_q``, ``mem_rdata``,
+       ``slice_req``) and the channel update's ``quotient_im``
+   * - Centre column
+     - 74
+     - --
+   * - East memory column
+     - 40
+     - --
