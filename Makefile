@@ -42,9 +42,11 @@ floorplan: synth
 
 global-place: floorplan
 	$(STAGE) 3_1_global_place --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/2_floorplan.odb flow/global_place.tcl $(LOAD) \
+	  --inputs $(FLOW_OUT)/2_floorplan.odb flow/anchor.py flow/global_place.tcl $(LOAD) \
 	  --outputs $(FLOW_OUT)/3_1_global_place.odb \
-	  -- env FLOW_INPUT=2_floorplan.odb $(OPENROAD) flow/global_place.tcl
+	  -- sh -c "$(OPENROAD_PYTHON) flow/anchor.py $(FLOW_OUT)/2_floorplan.odb \
+	     $(FLOW_OUT)/3_0_anchor.odb $(FLOW_OUT)/3_0_anchor_release.tcl && \
+	     env FLOW_INPUT=3_0_anchor.odb $(OPENROAD) flow/global_place.tcl"
 
 # four scan chains stitched in placement order, with the lockup latch
 # scan enables onto the scan_en pad, then four chains stitched in placement
@@ -89,7 +91,7 @@ cts: spares
 # global route, antenna repair and decap
 grt: cts
 	$(STAGE) 5_1_grt --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/4_cts.odb flow/grt.tcl flow/detour_drivers.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/4_cts.odb flow/grt.tcl flow/grt_settings.tcl flow/detour_drivers.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_1_grt.odb \
 	  -- env FLOW_INPUT=4_cts.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/grt.tcl
 

@@ -4,7 +4,7 @@ Floorplan and clocking
 ``fde_chip`` is a square, core-limited die with the 57 pads in one ring and
 the 12 memories in two columns of six horizontal strips, flush with the west
 and east core edges. The logic fills the centre column between the memory
-columns and the pin channels between the strips. The floorplan is made by
+columns; the pin channels between the strips hold the memory slices. The floorplan is made by
 ``flow/floorplan.py`` from the synthesized netlist, and every size below is
 computed there from the netlist and ``flow/settings.tcl``.
 
@@ -114,11 +114,47 @@ The height left over by the three pairs (3 x 482.68 um) is shared by four
 equal spaces: above the first pair, between the pairs, and below the last,
 each 219.24 um in the run above. The space between the first and
 second west pair carries the sample port into the core and holds the
-sample-domain registers and the FIFO's write side. The other seven spaces have
+sample-domain registers and the FIFO's storage. The other seven spaces have
 no pins, so each carries a soft placement blockage over the column's width,
 and their tracks are left to the signals that cross the columns. A hard
 blockage of 10 um around each strip keeps cells off its edges, and the rows
 under the strips and their halos are removed.
+
+Column anchors
+--------------
+
+The strips block Metal2 to Metal4, so no vertical wire crosses a strip. A net
+between two places of one column that a strip separates must leave the
+column, run along the centre column and come back. The placer sees no strip
+between two rows. Left to it, it put logic in the channels and the sample gap
+on both sides of a strip, and the global router left such nets in overflow
+over the strips (runs 9 to 11). So each column holds only what belongs there,
+placed by rule before global placement (``flow/anchor.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Region
+     - Place in the region
+   * - A slice's registers, clock gates and tie cells (``u_sram_*``)
+     - The half of its pair's pin channel next to its own strip
+     - At the mean x of the memory pins that they share a net with
+   * - The sample port's registers (``u_smp_rx``, ``u_smp_reset_sync``,
+       ``u_smp_clock_mux``)
+     - The open west gap
+     - Beside the pads that they share a net with, else at the gap's mouth
+
+The symbol port's registers stay in the centre column. Its pads span the
+east edge; anchored in the ``ch0`` and ``ch1`` channel, its nets to the pads
+ran along the pad ring over the strips (run 12).
+
+Each cell takes the free sites nearest its target, with one site of
+padding either side. Global placement keeps the anchors fixed and sees both
+columns as hard blockages, so every other cell lands in the centre column and
+every net from a column leaves it sideways, through a channel or gap mouth.
+The blockages come off after global placement, and the anchors are legalised
+with the rest, so that later buffers may sit beside the cells they drive.
 
 Rows and tracks
 ---------------

@@ -2,7 +2,8 @@
 die, with macros grey and pads dark.
 
 usage: openroad -python flow/congestion_map.py DB.odb CONGESTION.rpt OUT.png
-Fails on a report that it cannot parse and on one with no entries.
+Fails on a missing report and on one that it cannot parse; an empty report
+is a route with no overflow.
 """
 import re
 import struct
@@ -29,8 +30,10 @@ with open(report_path) as handle:
 entries = entry.findall(text)
 if text.count("violation type:") != len(entries):
     sys.exit(f"CONGESTION error: parsed {len(entries)} of {text.count('violation type:')} entries")
-if not entries:
-    sys.exit("CONGESTION error: the report has no entries")
+# The router leaves the report empty when no gcell overflows; any other text
+# must parse.
+if not entries and text.strip():
+    sys.exit("CONGESTION error: the report has text but no entries")
 total = 0
 for capacity, usage, amount, x, y in entries:
     row = min(rows - 1, int(float(y) / bin_um))

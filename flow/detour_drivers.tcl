@@ -117,3 +117,136 @@ proc move_detour_drivers {block margin_um} {
   puts "detour: moved $moved drivers to the columns' inner edges; $skipped nets across a strip have another driver"
   return $moved
 }
+
+# The band of a column that a point lies in: the number of the column's
+# strips below it. Bands are the pin channels and the gaps between strips.
+proc band_of {strips column y} {
+  lassign $column name x_low x_high
+  set band 0
+  foreach strip $strips {
+    lassign $strip sx_low sx_high sy_low sy_high
+    if {$sx_low >= $x_low && $sx_high <= $x_high && $sy_high <= $y} {
+      incr band
+    }
+  }
+  return $band
+}
+
+# A net whose loads lie in two or more bands of one column gets a Steiner
+# trunk straight across the strips between them, where no vertical track
+# is free (the memory slices' BIST buses, run 12). Each band's loads get a
+# buffer of their own at the column's inner edge, level with them, so that
+# the trunk runs along the centre column.
+proc split_column_nets {block margin_um buffer_cell} {
+  lassign [memory_geometry $block] columns strips
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {int($margin_um * $dbu)}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    # clock nets keep the tree's structure and balance
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      continue
+    }
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || [$master isPad]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set column [column_of_box $columns $x]
+      if {$column eq ""} {
+        continue
+      }
+      dict lappend groups [list [lindex $column 0] [band_of $strips $column $y]] $iterm
+    }
+    foreach name {west east} {
+      set bands [dict keys [dict filter $groups script {key value} {expr {[lindex $key 0] eq $name}}]]
+      if {[llength $bands] >= 2} {
+        lappend nets [list $net $name $bands $groups]
+      }
+    }
+  }
+  set inserted 0
+  foreach entry $nets {
+    lassign $entry net name bands groups
+    set column [lsearch -inline -index 0 $columns $name]
+    set inner [lindex $column 3]
+    foreach band $bands {
+      set pins {}
+      set y_sum 0
+      foreach iterm [dict get $groups $band] {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set box [$iterm getBBox]
+        incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set y [expr {$y_sum / [llength $pins] / double($dbu)}]
+      if {$name eq "west"} {
+        set x [expr {($inner + $margin) / double($dbu)}]
+      } else {
+        set x [expr {($inner - $margin) / double($dbu) - 5.0}]
+      }
+      # the resizer's own names crash here, so each buffer is named
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+        -load_pins $pins -location [list $x $y] \
+        -buffer_name "band_split_$inserted" -net_name "band_split_net_$inserted"
+      incr inserted
+    }
+  }
+  puts "split: [llength $nets] nets over two or more bands of a column, $inserted buffers at the inner edges"
+  return $inserted
+}
+
+# Outside the pad ring, under the bond pads and the seal ring, no cell
+# blocks a routing layer. Around a congested centre the global router
+# carried nets out through the pad cells and along that margin, 2 mm round
+# (run 13). Routing obstructions close it on every signal layer.
+proc block_perimeter {block layers} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set west [$die xMax]
+  set east [$die xMin]
+  set south [$die yMax]
+  set north [$die yMin]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isPad]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$core xMin]} {
+      set west [expr {min($west, [$box xMin])}]
+    } elseif {[$box xMin] >= [$core xMax]} {
+      set east [expr {max($east, [$box xMax])}]
+    } elseif {[$box yMax] <= [$core yMin]} {
+      set south [expr {min($south, [$box yMin])}]
+    } elseif {[$box yMin] >= [$core yMax]} {
+      set north [expr {max($north, [$box yMax])}]
+    }
+  }
+  set boxes [list \
+    [list [$die xMin] [$die yMin] $west [$die yMax]] \
+    [list $east [$die yMin] [$die xMax] [$die yMax]] \
+    [list [$die xMin] [$die yMin] [$die xMax] $south] \
+    [list [$die xMin] $north [$die xMax] [$die yMax]]]
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach name $layers {
+    set layer [$tech findLayer $name]
+    foreach box $boxes {
+      odb::dbObstruction_create $block $layer {*}$box
+      incr count
+    }
+  }
+  puts "grt: $count routing obstructions outside the pad ring"
+}

@@ -2,16 +2,20 @@
 # needs, in the order the plan sets (Implementation): global route with no
 # overflow, antenna repair, decap in every row gap of four sites or more.
 source flow/load_corners.tcl
+source flow/grt_settings.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # The memories' LEF carries antenna gate and diffusion areas on every pin,
 # so the checker and the repair below see the nets across their edge.
 
-# Step 0: drivers of nets across a memory strip move to the column's inner
-# edge, and the clock nets' double-spacing rule is taken off: FastRoute
-# drops it net by net when congested and then starts its rounds again.
+# Step 0: a net whose loads lie in two or more bands of one column gets a
+# buffer for each band at the column's inner edge; drivers of nets across a
+# memory strip move to that edge; and the clock nets' double-spacing rule is
+# taken off: FastRoute drops it net by net when congested and then starts
+# its rounds again.
 source flow/detour_drivers.tcl
+split_column_nets $block $detour_margin_um $band_buffer
 move_detour_drivers $block $detour_margin_um
 move_detour_drivers $block $detour_margin_um
 set_placement_padding -global -left 1 -right 1
@@ -31,11 +35,13 @@ puts "grt: non-default rule taken off $rules_removed clock nets"
 foreach {layer adjustment} $grt_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+block_perimeter $block {Metal1 Metal2 Metal3 Metal4 Metal5}
 set_routing_layers -signal $signal_layers -clock $signal_layers
 pin_access
 # The rounds end after grt_rounds with whatever overflow is left over the
 # strips, which the detailed router takes up; the report and the picture
 # record it.
+file delete -force $out/5_1_grt_congestion.rpt
 global_route -congestion_iterations $grt_rounds -allow_congestion \
   -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -45,9 +51,27 @@ report_worst_slack -min
 report_tns
 
 # Step 2: antenna repair on the global routes, with the margin that cleared
-# the kit's deck on blocks of this size
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-check_placement -verbose
+# the kit's deck on blocks of this size. Each round reroutes the touched
+# nets; with thousands of gcells in overflow one round rerouted for over
+# three hours (run 11), so then the route stage repairs on the detailed
+# wires instead.
+# The router writes the report only where overflow is left.
+set overflow_lines 0
+if {[file exists $out/5_1_grt_congestion.rpt]} {
+  set report [open $out/5_1_grt_congestion.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "*overflow:*" $line]} {
+      incr overflow_lines
+    }
+  }
+  close $report
+}
+if {$overflow_lines <= $grt_antenna_overflow_limit} {
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  check_placement -verbose
+} else {
+  puts "grt: $overflow_lines gcells in overflow; antenna repair left to the route stage"
+}
 check_antennas -report_file $out/5_1_grt_antennas.rpt
 
 # Step 3: decap in every row gap of four sites or more; filler takes the
@@ -66,11 +90,12 @@ puts "grt: decap placed, $removed fill cells taken out again"
 global_connect
 check_placement -verbose
 
-# Step 4: save with the routing guides
-estimate_parasitics -global_routing
+# Step 4: save. Decap and fill changed the instances, so the router's
+# parasitics are gone; the report uses placement parasitics. The guides
+# stay in the database, where the detailed router reads them.
+estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_guides $out/5_1_grt.guide
 write_db $out/5_1_grt.odb

@@ -36,15 +36,6 @@ set clock_far_pin_um 150
 # nothing at sign-off on this kit.
 set hold_margin_ns 0.1
 
-# global routing: resources kept back per layer, so that the detailed router
-# has room on the crowded lower layers
-set grt_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# overflow rounds of the global router; 50 left overflow over the strips
-# and took an hour (run 10)
-set grt_rounds 25
-# drivers moved out of a column sit this far inside the centre column
-set detour_margin_um 15.0
-
 # decap fills every row gap of four sites or more before detailed routing;
 # filler takes the rest after it
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
