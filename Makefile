@@ -98,7 +98,7 @@ grt: cts
 # detailed route and antenna repair of the routed wires
 route: grt
 	$(STAGE) 5_2_route --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/5_1_grt.odb flow/route.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/5_1_grt.odb flow/route.tcl flow/grt_settings.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_2_route.odb \
 	  -- env FLOW_INPUT=5_1_grt.odb CLOCK_TREE_BUILT=1 openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/route.tcl
 
