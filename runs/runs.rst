@@ -131,3 +131,23 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - ``grt_11_detour.rst``, ``images/5_1_grt_congestion.png``
 
+   * - 12
+     - 812470d without its last two changes (symbol port anchored, one-band nets unsplit)
+     - global route stopped after 25 rounds
+     - -0.85 after the tree (slow, one corner)
+     - -7.30
+     - +0.10 slow, after the tree
+     - 28,019 after 25 rounds
+     - --
+     - --
+     - ``grt_13_anchors.rst``, ``images/5_1_grt_congestion_run12.png``
+   * - 13
+     - d54f648
+     - global route with antenna repair; detailed route running at this commit
+     - -0.34 after the tree (slow, one corner)
+     - --
+     - +0.10 slow, after the tree
+     - 3 after 25 rounds
+     - --
+     - --
+     - ``grt_13_anchors.rst``, ``images/5_1_grt_congestion_run13a.png``

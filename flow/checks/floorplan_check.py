@@ -48,15 +48,23 @@ cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                 for inst in cells if not not_counted.match(inst.getMaster().getName()))
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
 utilization = (cell_area + macro_area) / core.area()
-# The core is sized for the cells as they end up after the tree, hold repair
-# and spares, so the cells here are grown by the floorplan's factor first.
+# The core is sized for the synthesized cells grown by the floorplan's
+# factor, which covers every cell that repair, the tree and spares add. The
+# projection grows the cells that synthesis gave; buffers that global
+# placement's repair has added already (resizer names, a lower-case word and
+# a number) are part of that growth.
+resizer_name = re.compile(r"^[a-z][a-z_]*\d+$")
+synthesized_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                       for inst in cells if not not_counted.match(inst.getMaster().getName())
+                       and not resizer_name.match(inst.getName()))
 growth = float(setting("placement_growth"))
-projected = (cell_area * growth + macro_area) / core.area()
+projected = (synthesized_area * growth + macro_area) / core.area()
 target = float(setting("utilization"))
 tolerance = float(setting("utilization_tolerance"))
 check(abs(projected - target) <= tolerance,
       f"utilization {100 * utilization:.1f}% now, {100 * projected:.1f}% with cells grown {growth:g} times "
-      f"(cells {microns(microns(cell_area)):.0f} um2, macros {microns(microns(macro_area)):.0f} um2), "
+      f"(cells {microns(microns(cell_area)):.0f} um2, {microns(microns(synthesized_area)):.0f} of them from synthesis, "
+      f"macros {microns(microns(macro_area)):.0f} um2), "
       f"target {100 * target:.0f} +- {100 * tolerance:.0f}")
 
 # macros: all twelve, placed and fixed, inside the core, on the grid, apart
