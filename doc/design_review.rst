@@ -106,8 +106,9 @@ First round
        driving only the pad.
      - Sign-off timing of ``sym_*`` in ``func``; bench assertion that the
        outputs change only at the ``sym_clk`` fall
-     - assertion passes; after the tree (run 11, slow, one corner, placement
-       parasitics) setup +2.23 ns, hold +16.14 ns; routed timing open
+     - assertion passes; routed, extracted (run 13, one corner a session)
+       setup +2.35 ns and hold +16.58 ns at the slow corner; sign-off
+       timing open (``signoff/pending``)
    * - B3
      - The pivot-reciprocal chain was longer than the bin interval.
      - serious
@@ -127,9 +128,11 @@ First round
      - Placed gate -0.43 ns; routed +0.15 ns before late steps; macro clock
        advance of at least 0.5 ns.
      - Placed and routed timing at the slow corner; read-path slack
-     - placed -0.20 ns passes; after the tree (run 11, slow, one corner)
-       WNS -0.03 ns, read path +0.94 ns with the memories 0.66 ns early;
-       routed open
+     - routed, extracted (run 13, slow, one corner a session): WNS
+       +1.34 ns, on the read path (``u_sram_ch4`` ``A_DOUT[0]``), with the
+       memories 0.556 ns early; the lead is too small for the memories'
+       0.96 ns hold time, and hold at their data inputs reads -0.45 ns:
+       open
 
 Second round
 ------------

@@ -76,3 +76,41 @@ while any gcell overflows, and the detailed router refuses such guides
 (DRT-0352: 138,647 guides on 8,451 nets). The route stage takes the flag
 off when the global route left no more than 100 gcells in overflow, and
 stops otherwise.
+
+Detailed route and the final database
+-------------------------------------
+
+The route stage (10 threads, 3,794 s) ended its first detailed route with no
+violation after six rounds (25,956, 14,311, 13,490, 205, 1, 0). Antenna
+repair then took two rounds: 101 nets, 169 diodes; 10 nets, 14 diodes; 3
+nets are left. Signal wire: 8.44 m (Metal2 1.98, Metal3 2.99, Metal4 1.93,
+Metal5 1.54 m). Excerpts: ``reports/6_final_route_run13.txt``.
+
+.. list-table:: Routed timing, ``func``, extracted parasitics, one corner a session (``reports/6_final_timing_run13.txt``)
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+   * - slow
+     - +1.34 ns
+     - -0.45 ns
+   * - typical
+     - +2.65 ns
+     - -0.27 ns
+   * - fast
+     - +2.79 ns
+     - -0.19 ns
+
+Setup gains 1.7 ns over the tree's figure: the extracted clock and signal
+wires are faster than the flow's estimate (register latency 2.19 ns mean at
+the slow corner, against 3.46 ns after the tree). The memory tree keeps
+less of its lead: 0.556 ns mean to mean at the slow corner, 0.75 ns after
+the tree. The memories' hold time at the slow corner is 0.96 ns, so the
+data inputs of the slices whose registers are clocked early miss hold by up
+to 0.45 ns (``u_sram_rx2.din_q[39]`` to ``A_DIN[39]``).
+
+The GDS stage stops on Metal2's global density, 32.5% against the kit's
+35% (drawn 15.4%, fill 17.2%). Spare distance fails for 16 cells: repair
+buffers that the tree stage put in the columns' closed gaps, up to 322 um
+from a spare group. Utilization of the routed die is 51.86%.

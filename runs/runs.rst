@@ -142,12 +142,12 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - ``grt_13_anchors.rst``, ``images/5_1_grt_congestion_run12.png``
    * - 13
-     - d54f648
-     - global route with antenna repair; detailed route running at this commit
-     - -0.34 after the tree (slow, one corner)
-     - --
-     - +0.10 slow, after the tree
+     - 3217024
+     - final database; GDS stage stopped on Metal2 density (32.5%)
+     - +1.34 routed, extracted (-0.34 after the tree)
+     - 0.00
+     - -0.45 slow, -0.19 fast, routed (memory inputs)
      - 3 after 25 rounds
-     - --
-     - --
-     - ``grt_13_anchors.rst``, ``images/5_1_grt_congestion_run13a.png``
+     - 0 router violations; 3 antenna nets
+     - 1,623,727 (routed, 51.86%)
+     - ``grt_13_anchors.rst``, ``images/6_final_layout_run13.png``, ``reports/6_final_*_run13.txt``

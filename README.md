@@ -8,35 +8,38 @@ second-order phase loop, re-estimates every channel by LMS, and sends the
 decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 
-The design is not signed off. The flow runs from RTL through the clock trees
-and global routing on the full chip; detailed routing, the GDS of the routed
-die and the sign-off run on it are open.
+The design is not signed off. The flow runs from RTL to a detailed-routed
+die on the full chip (run 13): detailed routing ends with no router
+violation. Hold at the memories' inputs, three antenna nets, the Metal2
+fill density of the GDS and the spare-cell distance of 16 cells are open,
+and so is every check listed in `signoff/pending`.
 
-![global-route overflow of run 11 after 25 rounds: pads dark, SRAM strips grey, overflow yellow to red. It lies over the receive pair rx0 and rx1, where Metal2 and Metal4 are blocked, and at the pad pins](runs/images/5_1_grt_congestion.png)
+![routed layout of run 13: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run13.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/runs.rst`), at
-this commit unless a commit is given. "Open" means the target is not yet met
+Figures come from the runs named in the last column (`runs/runs.rst`).
+Run 13 ran the flow files of commit 3217024 from synthesis to the final
+database. "Open" means the target is not yet met
 or not yet measured; nothing here is signed off.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | after the clock tree: WNS -0.03 ns, TNS -0.03 ns (placement parasitics) | open: routed timing not run | run 11, `4_cts` |
-| Hold at slow and fast corners, 50 ps uncertainty | after the clock tree: +0.10 ns at both | open: routed timing not run | run 11, `4_cts` |
-| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.66 ns at the slow corner (0.47 typical, 0.34 fast) | met at the slow corner, before routing | run 11, `flow/clock_report.tcl` |
-| Clock-pin edge 150 ps at the typical corner | 0.119 ns worst (`smp_clk`); registers of `core_clk` 2.22 to 2.75 ns at the typical corner | met before routing | run 11, `runs/reports/4_cts_clock_run11.txt` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | routed, extracted: WNS +1.34 ns slow, +2.65 typical, +2.79 fast; TNS 0 | met in `func` by the flow's own report; sign-off `slack` open | run 13, `runs/reports/6_final_timing_run13.txt` |
+| Hold at slow and fast corners, 50 ps uncertainty | routed, extracted: -0.45 ns slow, -0.27 typical, -0.19 fast, at the memories' data inputs | open: needs a hold ECO on the routed database | run 13 |
+| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.556 ns at the slow corner, mean to mean (0.364 typical, 0.245 fast); 0.75 ns after the tree with estimated wires | met at the slow corner; too little for the memories' 0.96 ns hold time | run 13, `runs/reports/6_final_clock_run13.txt` |
+| Clock-pin edge 150 ps at the typical corner | 0.044 ns worst | met, routed | run 13, `runs/reports/6_final_clock_run13.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
-| About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 11 |
-| Utilization 52% at RTL freeze | core sized for 52% with the growth after the tree (1.25); measured after routing: open | open | run 11 |
-| Die area | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | goal of the specification | run 11, `2_floorplan` |
-| Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; flush simulation passes on the tree database | stitched; routed shift timing open | run 10, `tests/scan/run.sh` |
+| About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 13 |
+| Utilization 52% at RTL freeze | 51.86% routed: 1,623,727 um2 of cells without fill and decap, 1,801,229 um2 of macros, core 6,604,489 um2 | met | run 13, `flow/checks/utilization.py` |
+| Die area | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | goal of the specification | run 13, `2_floorplan` |
+| Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; flush simulation passed on run 10's tree database | stitched; routed shift timing open | run 13, `tests/scan/run.sh` (run 10) |
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles | met on RTL | bench `+test=bist` |
-| Static IR drop under 2% at 1.25 times MMSE power | not measured (needs the routed, extracted die) | open | -- |
+| Static IR drop under 2% at 1.25 times MMSE power | see the sign-off run | open | run 13 |
 | Supply EM under 70% of the LEF DC limit | not measured | open | -- |
-| Spare cells within 150 um of every cell | 106.4 um worst after legalization (stand-in of run 8) | met on the stand-in | `flow/checks/spare_distance.py` |
-| Antenna, decap, filler, DRC, LVS, density | decap and antenna repair at global route; DRC, LVS on the routed die open | open | run 11 |
+| Spare cells within 150 um of every cell | 16 cells farther, worst 322.4 um (a repair buffer in an east gap) | open | run 13, `flow/checks/spare_distance.py` |
+| Antenna, decap, filler, DRC, LVS, density | detailed route 0 violations; 3 antenna nets left after two repair rounds; GDS stage stops on Metal2 density 32.5% (kit minimum 35%), so DRC and LVS have no GDS | open | run 13, `runs/reports/6_final_route_run13.txt` |
 
 | Verification figure | Value | Run |
 |---|---|---|
@@ -53,8 +56,8 @@ or not yet measured; nothing here is signed off.
 | Command | Result |
 |---|---|
 | `make ci` | The CI checks (`tests/ci.sh`): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; the flow through scan stitching with its checks; the flow's own checks with their bad inputs; `signoff --early` on the placed database |
-| `make place` | Synthesis, floorplan, global placement, scan stitching and detailed placement |
-| `make cts`, `make grt`, `make route`, `make final` | Clock trees and repair, global route with antenna repair and decap, detailed route, filler and the final database |
+| `make place` | Synthesis, floorplan, column anchors, global placement, scan stitching and detailed placement |
+| `make cts`, `make grt`, `make route`, `make final` | Clock trees and repair, global route with band buffers, antenna repair and decap, detailed route with antenna repair, filler and the final database |
 | `make gds` | The GDS with seal ring and fill |
 | `make reports` | Timing and clocks at three corners with extracted parasitics, utilization, spare distance, decap gaps and pictures |
 | `make pinout` | `doc/pinout.rst` from the database |
@@ -94,33 +97,35 @@ Closed at this commit:
 
 - Specification, model, full RTL at LANES = 2, bench, constraints for
   `func`, `shift` and `bist`.
-- Flow under make with content hashes, from synthesis through global route:
-  scan stitching, spare groups, clock trees with the memories' early branch
-  and balanced gated subtrees, setup and hold repair at both corners, global
-  route, antenna repair, decap.
-- GDS stage with the kit's seal ring and a tiled fill, checked on a stand-in
-  of the placed die (density deck passes every layer); pinout generator.
+- Flow under make with content hashes, from synthesis to the final
+  database: column anchors, scan stitching, spare groups, clock trees with
+  the memories' early branch and balanced gated subtrees, setup and hold
+  repair at both corners, global route with band buffers and the margin
+  outside the pads closed (3 of overflow), antenna repair, decap, detailed
+  route with no router violation, filler.
+- Utilization at freeze 51.86% on the routed die (target 52%).
+- Routed setup in `func` at all three corners with extracted parasitics, in
+  the flow's own one-corner-a-session report; clock-pin edges.
 - The flow's own checks (utilization, decap gaps, spare distance, clock
-  report, GDS stage, pinout), each seen to fail on a bad input in CI.
-- Sign-off checks that pass on the tree database: bench, gatesim, coverage,
-  size, equiv, rtl, structure, crossings, placement, macros, grid, goals.
-
-The whole sign-off run of this commit (`runs/reports/signoff_run11_cts.txt`)
-reads the clock-tree database of run 11 as its final layout: 14 checks pass;
-every check that needs routed wires, extraction or a GDS fails and has its
-row in `signoff/pending`; mutants stay open there too.
+  report, GDS stage, pinout, congestion picture), each seen to fail on a bad
+  input.
 
 Open (each with its row in `signoff/pending`):
 
-- Global routing ends with 6,390 of overflow after 25 rounds (run 11): over
-  the receive pair rx0 and rx1, whose channel meets the sample port's path
-  from the west pads, and in the gcells of the pad pins. Detailed routing of run 11 is not finished at
-  this commit. Setup read -3.9 ns with global-route parasitics in the flow's
-  two-corner session; it is judged one corner a session once routed.
-- Every check that needs the routed, extracted die: routing, antenna,
-  power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-  constrained, exceptions, and the record of `runs/signoff.csv`.
-- IR drop in `bist` mode (review finding B4) needs its own run.
+- Hold at the memories' data inputs: -0.45 ns at the slow corner on the
+  routed die. The memories' hold time is 0.96 ns at the slow corner. The
+  memory tree led the registers by 0.75 ns after the tree with the flow's
+  wire estimates and by 0.56 ns once extracted, since the extracted clock
+  wires are faster than the estimate (register latency 3.4 ns estimated,
+  2.2 ns extracted). This needs a hold ECO on the routed database, or
+  wire estimates calibrated to the extraction before the tree.
+- Three antenna nets after two repair rounds at detailed route.
+- Metal2 fill: 32.5% global density against the kit's 35%, so the GDS stage
+  stops and DRC and LVS have no GDS.
+- Spare cells: 16 cells, repair buffers in the columns' closed gaps, lie
+  farther than 150 um from a spare group (worst 322 um).
+- Every sign-off check that needs the GDS or that the whole run of run 13
+  fails; IR drop in `bist` mode (review finding B4).
 - Cell count: 89,188 against the plan's 31,000.
 - Mutants: 25 of 30 over all modules; the five survivors change no
   functional output (`signoff/pending`).
