@@ -106,9 +106,9 @@ First round
        driving only the pad.
      - Sign-off timing of ``sym_*`` in ``func``; bench assertion that the
        outputs change only at the ``sym_clk`` fall
-     - assertion passes; routed, extracted (run 13, one corner a session)
-       setup +2.35 ns and hold +16.58 ns at the slow corner; sign-off
-       timing open (``signoff/pending``)
+     - assertion passes; routed (run 13), sign-off ``clocks`` fails on the
+       port's skew (0.68 ns) and ``slack`` fails elsewhere; the flow's own
+       routed report rests on a broken extraction: open
    * - B3
      - The pivot-reciprocal chain was longer than the bin interval.
      - serious
@@ -128,11 +128,10 @@ First round
      - Placed gate -0.43 ns; routed +0.15 ns before late steps; macro clock
        advance of at least 0.5 ns.
      - Placed and routed timing at the slow corner; read-path slack
-     - routed, extracted (run 13, slow, one corner a session): WNS
-       +1.34 ns, on the read path (``u_sram_ch4`` ``A_DOUT[0]``), with the
-       memories 0.556 ns early; the lead is too small for the memories'
-       0.96 ns hold time, and hold at their data inputs reads -0.45 ns:
-       open
+     - routed (run 13): sign-off ``slack`` reads setup -4.14 ns at the
+       slow corner on unbuffered routed nets and hold -0.13 ns at the
+       memories' data inputs; the flow's own extracted report (+1.34 ns)
+       rests on a broken extraction: open
 
 Second round
 ------------

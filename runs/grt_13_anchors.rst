@@ -86,7 +86,15 @@ repair then took two rounds: 101 nets, 169 diodes; 10 nets, 14 diodes; 3
 nets are left. Signal wire: 8.44 m (Metal2 1.98, Metal3 2.99, Metal4 1.93,
 Metal5 1.54 m). Excerpts: ``reports/6_final_route_run13.txt``.
 
-.. list-table:: Routed timing, ``func``, extracted parasitics, one corner a session (``reports/6_final_timing_run13.txt``)
+Sign-off's ``slack`` on the same database reads setup -4.14 ns at the slow
+corner (316 endpoints) and hold -0.13 ns (``reports/signoff_run13.txt``),
+with a register clock latency near 3.4 ns. The flow's own extraction is
+wrong on this database: it gives ``u_core.mem_rdata[746]``, routed over
+2.78 mm, 0.01 to 0.02 pF, where sign-off's SPEF gives 0.66 pF. The figures
+below and in ``reports/6_final_timing_run13.txt`` and
+``reports/6_final_clock_run13.txt`` are void until it is mended.
+
+.. list-table:: The flow's own routed timing, ``func``, its extraction, one corner a session (``reports/6_final_timing_run13.txt``)
    :header-rows: 1
 
    * - Corner
@@ -102,13 +110,10 @@ Metal5 1.54 m). Excerpts: ``reports/6_final_route_run13.txt``.
      - +2.79 ns
      - -0.19 ns
 
-Setup gains 1.7 ns over the tree's figure: the extracted clock and signal
-wires are faster than the flow's estimate (register latency 2.19 ns mean at
-the slow corner, against 3.46 ns after the tree). The memory tree keeps
-less of its lead: 0.556 ns mean to mean at the slow corner, 0.75 ns after
-the tree. The memories' hold time at the slow corner is 0.96 ns, so the
-data inputs of the slices whose registers are clocked early miss hold by up
-to 0.45 ns (``u_sram_rx2.din_q[39]`` to ``A_DIN[39]``).
+With that extraction the clock latencies fall to 2.19 ns (3.46 ns after
+the tree), which is how the flow's report came to read +1.34 ns of setup.
+Sign-off's hold misses lie at the memories' data inputs, whose hold time is
+0.96 ns at the slow corner.
 
 The GDS stage stops on Metal2's global density, 32.5% against the kit's
 35% (drawn 15.4%, fill 17.2%). Spare distance fails for 16 cells: repair

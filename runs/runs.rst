@@ -144,9 +144,9 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
    * - 13
      - 3217024
      - final database; GDS stage stopped on Metal2 density (32.5%)
-     - +1.34 routed, extracted (-0.34 after the tree)
-     - 0.00
-     - -0.45 slow, -0.19 fast, routed (memory inputs)
+     - -4.14 routed (sign-off ``slack``); -0.34 after the tree
+     - --
+     - -0.13 slow, -0.10 fast, routed (sign-off ``slack``)
      - 3 after 25 rounds
      - 0 router violations; 3 antenna nets
      - 1,623,727 (routed, 51.86%)

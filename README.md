@@ -25,10 +25,10 @@ or not yet measured; nothing here is signed off.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | routed, extracted: WNS +1.34 ns slow, +2.65 typical, +2.79 fast; TNS 0 | met in `func` by the flow's own report; sign-off `slack` open | run 13, `runs/reports/6_final_timing_run13.txt` |
-| Hold at slow and fast corners, 50 ps uncertainty | routed, extracted: -0.45 ns slow, -0.27 typical, -0.19 fast, at the memories' data inputs | open: needs a hold ECO on the routed database | run 13 |
-| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.556 ns at the slow corner, mean to mean (0.364 typical, 0.245 fast); 0.75 ns after the tree with estimated wires | met at the slow corner; too little for the memories' 0.96 ns hold time | run 13, `runs/reports/6_final_clock_run13.txt` |
-| Clock-pin edge 150 ps at the typical corner | 0.044 ns worst | met, routed | run 13, `runs/reports/6_final_clock_run13.txt` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: `func` slow -4.14 ns, 316 endpoints, on nets that detailed routing lengthened and no post-route repair buffered; the flow's own extracted report (+1.34 ns) is void, see State | open | run 13, `signoff/pending` |
+| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: `func` -0.13 ns slow (49 endpoints), -0.10 ns fast (113), at the memories' data inputs | open: needs a post-route repair | run 13, `signoff/pending` |
+| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.75 ns after the tree with estimated wires; the routed figure of the flow's own report is void (see State) | open | run 13, `runs/reports/6_final_clock_run13.txt` |
+| Clock-pin edge 150 ps at the typical corner | 0.119 ns after the tree (run 11); sign-off `clocks` passes every item but the symbol port's skew | open: port skew | run 13, `runs/reports/6_final_clock_run13.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
 | About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 13 |
@@ -36,7 +36,7 @@ or not yet measured; nothing here is signed off.
 | Die area | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | goal of the specification | run 13, `2_floorplan` |
 | Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; flush simulation passed on run 10's tree database | stitched; routed shift timing open | run 13, `tests/scan/run.sh` (run 10) |
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles | met on RTL | bench `+test=bist` |
-| Static IR drop under 2% at 1.25 times MMSE power | see the sign-off run | open | run 13 |
+| Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir` passes on the routed die, fed at the supply pads | met in `func` | run 13, `signoff/pending` |
 | Supply EM under 70% of the LEF DC limit | not measured | open | -- |
 | Spare cells within 150 um of every cell | 16 cells farther, worst 322.4 um (a repair buffer in an east gap) | open | run 13, `flow/checks/spare_distance.py` |
 | Antenna, decap, filler, DRC, LVS, density | detailed route 0 violations; 3 antenna nets left after two repair rounds; GDS stage stops on Metal2 density 32.5% (kit minimum 35%), so DRC and LVS have no GDS | open | run 13, `runs/reports/6_final_route_run13.txt` |
@@ -104,28 +104,41 @@ Closed at this commit:
   outside the pads closed (3 of overflow), antenna repair, decap, detailed
   route with no router violation, filler.
 - Utilization at freeze 51.86% on the routed die (target 52%).
-- Routed setup in `func` at all three corners with extracted parasitics, in
-  the flow's own one-corner-a-session report; clock-pin edges.
+- Sign-off checks that pass on run 13's routed die: lock, design, bench,
+  size, structure, coverage, equiv, rtl, gatesim, placement, grid, macros,
+  parasitics, corners, power, ir, sdc, constrained, exceptions (their
+  pending rows are gone).
 - The flow's own checks (utilization, decap gaps, spare distance, clock
   report, GDS stage, pinout, congestion picture), each seen to fail on a bad
   input.
 
 Open (each with its row in `signoff/pending`):
 
-- Hold at the memories' data inputs: -0.45 ns at the slow corner on the
-  routed die. The memories' hold time is 0.96 ns at the slow corner. The
-  memory tree led the registers by 0.75 ns after the tree with the flow's
-  wire estimates and by 0.56 ns once extracted, since the extracted clock
-  wires are faster than the estimate (register latency 3.4 ns estimated,
-  2.2 ns extracted). This needs a hold ECO on the routed database, or
-  wire estimates calibrated to the extraction before the tree.
+- Setup and hold on the routed die (sign-off `slack`): `func` slow setup
+  -4.14 ns over 316 endpoints, on nets that detailed routing lengthened
+  (`u_sram_wk1.rdata[42]` drives 2.78 mm, 656 fF) and that no post-route
+  repair buffered; hold -0.13 ns at the memories' data inputs; in `shift`
+  mode the sample port's inputs and the reset's recovery. Electrical
+  (slew, capacitance, fanout) misses on the same nets. A post-route repair
+  stage on the routed database is the next step.
+- The flow's own extracted reports (`flow/timing_report.tcl`,
+  `flow/clock_report.tcl`) are void on the routed die: their extraction
+  gives `u_core.mem_rdata[746]`, routed over 2.78 mm, 0.01 to 0.02 pF,
+  where sign-off's SPEF gives 0.66 pF; they read +1.34 ns of setup where
+  sign-off reads -4.14 ns. Their routed figures in `runs/` (timing, memory
+  advance, clock-pin edge) stand for nothing until the extraction is
+  mended.
+- Port skew of `core_clk` at the symbol port's registers: 0.68 ns against
+  0.5 ns (sign-off `clocks`).
+- The scan chain passes the sample reset synchroniser's first stage into a
+  lockup latch (sign-off `crossings`).
 - Three antenna nets after two repair rounds at detailed route.
 - Metal2 fill: 32.5% global density against the kit's 35%, so the GDS stage
   stops and DRC and LVS have no GDS.
 - Spare cells: 16 cells, repair buffers in the columns' closed gaps, lie
   farther than 150 um from a spare group (worst 322 um).
-- Every sign-off check that needs the GDS or that the whole run of run 13
-  fails; IR drop in `bist` mode (review finding B4).
+- DRC and LVS, which need the GDS; IR drop in `bist` mode (review finding
+  B4).
 - Cell count: 89,188 against the plan's 31,000.
 - Mutants: 25 of 30 over all modules; the five survivors change no
   functional output (`signoff/pending`).
