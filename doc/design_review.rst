@@ -121,7 +121,8 @@ First round
      - The signed window is the MMSE phase of the sustained workload; the
        drop in ``bist`` mode is reported beside it.
      - Sign-off ``ir``; own IR run in ``bist`` mode
-     - open: both need the routed, extracted die
+     - sign-off ``ir`` passes on run 13's routed die: 0.41% at the MMSE
+       window's 63.47 mW; the run in ``bist`` mode is open
    * - B5
      - The setup-margin budget contradicted itself; the read path was short.
      - serious

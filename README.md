@@ -9,10 +9,12 @@ decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 
 The design is not signed off. The flow runs from RTL to a detailed-routed
-die on the full chip (run 13): detailed routing ends with no router
-violation. Hold at the memories' inputs, three antenna nets, the Metal2
-fill density of the GDS and the spare-cell distance of 16 cells are open,
-and so is every check listed in `signoff/pending`.
+die on the full chip (run 13), and sign-off's `routing` check passes on it:
+no router marker, open, short or wire outside the die. Setup and hold,
+electrical limits, three antenna nets, the symbol port's clock skew, one
+scan-chain crossing, the Metal2 fill density of the GDS (so DRC and LVS)
+and the spare-cell distance of 16 cells are open, each listed in
+`signoff/pending`.
 
 ![routed layout of run 13: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run13.png)
 
@@ -36,10 +38,10 @@ or not yet measured; nothing here is signed off.
 | Die area | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | goal of the specification | run 13, `2_floorplan` |
 | Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; flush simulation passed on run 10's tree database | stitched; routed shift timing open | run 13, `tests/scan/run.sh` (run 10) |
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles | met on RTL | bench `+test=bist` |
-| Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir` passes on the routed die, fed at the supply pads | met in `func` | run 13, `signoff/pending` |
+| Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.41% (4.9 mV) at the workload's 63.47 mW, fed at the supply pads; a static drop scales with the current, so 0.51% at 1.25 times | met in `func` | run 13, `signoff/pending` |
 | Supply EM under 70% of the LEF DC limit | not measured | open | -- |
 | Spare cells within 150 um of every cell | 16 cells farther, worst 322.4 um (a repair buffer in an east gap) | open | run 13, `flow/checks/spare_distance.py` |
-| Antenna, decap, filler, DRC, LVS, density | detailed route 0 violations; 3 antenna nets left after two repair rounds; GDS stage stops on Metal2 density 32.5% (kit minimum 35%), so DRC and LVS have no GDS | open | run 13, `runs/reports/6_final_route_run13.txt` |
+| Antenna, decap, filler, DRC, LVS, density | sign-off `routing` passes (8.44 m of signal wire); 3 antenna nets left after two repair rounds; GDS stage stops on Metal2 density 32.5% (kit minimum 35%), so DRC and LVS have no GDS | open | run 13, `runs/reports/6_final_route_run13.txt` |
 
 | Verification figure | Value | Run |
 |---|---|---|
@@ -106,8 +108,10 @@ Closed at this commit:
 - Utilization at freeze 51.86% on the routed die (target 52%).
 - Sign-off checks that pass on run 13's routed die: lock, design, bench,
   size, structure, coverage, equiv, rtl, gatesim, placement, grid, macros,
-  parasitics, corners, power, ir, sdc, constrained, exceptions (their
-  pending rows are gone).
+  goals, routing, parasitics, corners, power, ir, sdc, constrained,
+  exceptions and record (`runs/signoff.csv`, written by `signoff run
+  --record`). Their pending rows are gone; the verdict of that run is in
+  `runs/reports/signoff_run13.txt`.
 - The flow's own checks (utilization, decap gaps, spare distance, clock
   report, GDS stage, pinout, congestion picture), each seen to fail on a bad
   input.
@@ -138,7 +142,7 @@ Open (each with its row in `signoff/pending`):
 - Spare cells: 16 cells, repair buffers in the columns' closed gaps, lie
   farther than 150 um from a spare group (worst 322 um).
 - DRC and LVS, which need the GDS; IR drop in `bist` mode (review finding
-  B4).
+  B4); the `bist` workload's power is not run.
 - Cell count: 89,188 against the plan's 31,000.
 - Mutants: 25 of 30 over all modules; the five survivors change no
   functional output (`signoff/pending`).
