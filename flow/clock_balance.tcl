@@ -441,3 +441,178 @@ proc kmeans_labels {places parts} {
   }
   return $labels
 }
+
+# Loads split into groups of at most max_fanout by recursive bisection
+# along the wider side; returns a list of lists of iterms.
+proc bisect_loads {iterms max_fanout} {
+  if {[llength $iterms] <= $max_fanout} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  set entries {}
+  foreach iterm $iterms {
+    lassign [iterm_xy_um $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    lappend entries [list $x $y $iterm]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set index 1
+  if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
+    set index 0
+  }
+  set sorted [lsort -real -index $index $entries]
+  # halves that are whole multiples of the group size where possible
+  set groups [expr {([llength $iterms] + $max_fanout - 1) / $max_fanout}]
+  set first [expr {($groups / 2) * $max_fanout}]
+  set low {}
+  set high {}
+  foreach entry [lrange $sorted 0 [expr {$first - 1}]] {
+    lappend low [lindex $entry 2]
+  }
+  foreach entry [lrange $sorted $first end] {
+    lappend high [lindex $entry 2]
+  }
+  return [concat [bisect_loads $low $max_fanout] [bisect_loads $high $max_fanout]]
+}
+
+# The tree builder leaves out the buffers of short H-tree levels, so that a
+# subtree root drives all 32 buffers of its last level; the kit's fanout
+# limit of 8 binds clock nets too. Each tree-buffer net with more loads
+# gets one buffer per group of at most max_fanout loads, at the group's
+# centroid. Returns the number of buffers added.
+proc split_wide_clock_nets {block max_fanout master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set jobs {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] > $max_fanout} {
+      lappend jobs [list $net $loads]
+    }
+  }
+  set added 0
+  foreach job $jobs {
+    lassign $job net loads
+    set part 0
+    foreach group [bisect_loads $loads $max_fanout] {
+      set name "[$net getName]_split$part"
+      incr part
+      set buffer [odb::dbInst_create $block $master $name]
+      set leaf [odb::dbNet_create $block "${name}_net"]
+      $leaf setSigType CLOCK
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $group {
+        lassign [iterm_xy_um $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $group]}]] \
+        [ord::microns_to_dbu [expr {$sum_y / [llength $group]}]]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    puts "balance: [$net getName] with [llength $loads] loads split into $part groups"
+  }
+  return $added
+}
+
+# The registers that launch a port's outputs are judged as a group (port
+# skew). Each one that lies more than tolerance_ns from the group's mean
+# arrival is moved, with its own far-pin buffer if it has one, to the
+# main-tree net that lands it nearest the mean.
+proc balance_port_registers {first_net ports tolerance_ns wire_ns_per_mm max_distance_mm} {
+  set block [ord::get_db_block]
+  set clock_pins [all_fanin -to [get_ports $ports] -flat -startpoints_only]
+  set jobs {}
+  set arrivals {}
+  foreach pin $clock_pins {
+    set name [get_full_name $pin]
+    if {![regexp {^(.*)/CLK$} $name -> inst_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst == "NULL"} {
+      error "balance_port_registers: no instance $inst_name"
+    }
+    set clock [$inst findITerm CLK]
+    set arrival [arrival_of $clock]
+    lappend arrivals $arrival
+    # a far-pin buffer that drives this register alone moves with it
+    set input $clock
+    set driver [net_driver [$clock getNet]]
+    if {$driver ne "" && [string match *_clkbuf [[$driver getInst] getName]] \
+          && [llength [[$clock getNet] getITerms]] == 2} {
+      set input [[$driver getInst] findITerm A]
+    }
+    lappend jobs [list $inst $clock $input $arrival]
+  }
+  if {[llength $jobs] == 0} {
+    error "balance_port_registers: no registers launch $ports"
+  }
+  set target [list_mean $arrivals]
+  lassign [main_tree $first_net] nets roots registers
+  set candidates {}
+  foreach entry $nets {
+    lassign $entry net driver loads
+    lassign [iterm_xy_um $driver] x y
+    lappend candidates [list $net [arrival_of $driver] $x $y $loads]
+  }
+  set moved 0
+  foreach job $jobs {
+    lassign $job inst clock input arrival
+    if {abs($arrival - $target) <= $tolerance_ns} {
+      continue
+    }
+    set delay [expr {$arrival - [arrival_of $input]}]
+    set goal [expr {$target - $delay}]
+    lassign [iterm_xy_um $input] input_x input_y
+    set best ""
+    set best_miss [expr {abs($arrival - $target)}]
+    set index 0
+    foreach candidate $candidates {
+      lassign $candidate net net_arrival x y loads
+      set distance_mm [expr {(abs($x - $input_x) + abs($y - $input_y)) / 1000.0}]
+      if {$loads < 8 && $distance_mm <= $max_distance_mm} {
+        set miss [expr {abs($net_arrival + $wire_ns_per_mm * $distance_mm - $goal)}]
+        if {$miss < $best_miss} {
+          set best_miss $miss
+          set best $index
+        }
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      puts [format "balance: port register %s at %.3f ns (mean %.3f) has no better net within %.1f mm" \
+        [$inst getName] $arrival $target $max_distance_mm]
+      continue
+    }
+    set net [lindex $candidates $best 0]
+    lset candidates $best 4 [expr {[lindex $candidates $best 4] + 1}]
+    $input disconnect
+    $input connect $net
+    incr moved
+    puts [format "balance: port register %s at %.3f ns moved to %s, estimated miss %.3f ns" \
+      [$inst getName] $arrival [$net getName] $best_miss]
+  }
+  puts [format "balance: %d port registers at %.3f ns mean, %d moved" [llength $jobs] $target $moved]
+  return $moved
+}

@@ -100,6 +100,8 @@ clock_tree_synthesis \
 # own, and repeaters on clock wires over 600 um: the tree's own leaves left
 # 0.5 ns edges on both. Trunk segments (300 um) are left alone; at 250 um
 # the repeaters added 1 ns of insertion delay.
+set split_buffers [split_wide_clock_nets $block 8 sg13g2_buf_8]
+puts "cts: $split_buffers buffers on clock nets with more than 8 loads"
 set sram_buffers [sram_leaf_buffers $block]
 set spare_buffers [spare_flop_clock_buffers $block]
 puts "cts: $sram_buffers memory clock buffers, $spare_buffers spare flop clock buffers"
@@ -132,6 +134,14 @@ foreach pass {1 2 3} {
 remove_idle_tree_buffers $first_net
 set far_buffers [far_clock_pin_buffers $block $clock_far_pin_um]
 puts "cts: $far_buffers buffers beside registers far from their clock driver"
+estimate_parasitics -placement
+
+# Step 6b: the symbol port's registers as one group (port skew), then the
+# fanout limit again, since the moves load their new nets
+balance_port_registers $first_net $sym_port_outputs $port_skew_tolerance_ns \
+  $balance_wire_ns_per_mm $balance_max_distance_mm
+set split_buffers [split_wide_clock_nets $block 8 sg13g2_buf_8]
+puts "cts: $split_buffers more buffers on clock nets with more than 8 loads"
 estimate_parasitics -placement
 report_register_spread balanced
 sram_report_advance $sram_pins

@@ -57,6 +57,18 @@ def is_synchronizer(inst):
     return any("_sync" in name for name in names)
 
 
+def end_off_synchronizer(order):
+    """The order with its last non-synchronizer flop moved to the end."""
+    if not is_synchronizer(order[-1]):
+        return order
+    candidates = [index for index, inst in enumerate(order) if not is_synchronizer(inst)]
+    if not candidates:
+        fail(f"a scan piece of {len(order)} flops holds only synchronizers, so it must end on one")
+    order = list(order)
+    order.append(order.pop(candidates[-1]))
+    return order
+
+
 def serpentine(flops, start, row_height):
     """Order flops in bands from north to south, each band run against the one before."""
     if not flops:
@@ -225,20 +237,19 @@ def main():
         chain["flops"] = main_flops[start:start + count]
         start += count
 
-    # order by placement, with no chain ending on a synchronizer
+    # order by placement; no piece ends on a synchronizer, since a piece's last
+    # flop drives a lockup latch's D or the scan_out pad, and a first stage
+    # must feed its second stage alone
     for chain in chains:
         point = centre(chain["in_pad"])
         pieces = []
         for key, flops in chain["segments"]:
             piece = untangle(serpentine(flops, point, row_height), point, None)
-            pieces.append((key, piece))
+            pieces.append((key, end_off_synchronizer(piece)))
             point = centre(piece[-1])
         order = serpentine(chain["flops"], point, row_height)
         order = untangle(order, point, centre(chain["out_pad"]))
-        if is_synchronizer(order[-1]):
-            last = max(index for index, inst in enumerate(order) if not is_synchronizer(inst))
-            order.append(order.pop(last))
-        pieces.append((main_group, order))
+        pieces.append((main_group, end_off_synchronizer(order)))
         chain["pieces"] = pieces
 
     # stitch: scan_in pad, segments each closed by a lockup latch, main flops, scan_out pad

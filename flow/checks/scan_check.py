@@ -232,6 +232,10 @@ def main():
         between = []
         for inst, kind in elements:
             if kind == "latch":
+                # the latch's D is a data pin: a first stage ahead of it feeds two cells
+                if previous is not None and not between and is_first_stage(previous):
+                    problem(f"chain {index}: a segment ends on a synchronizer's first stage "
+                            f"{name_of(previous)} ahead of lockup {inst.getName()}")
                 between.append(inst)
                 lockups += 1
                 reset = inst.findITerm("RESET_B").getNet()
