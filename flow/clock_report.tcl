@@ -1,6 +1,7 @@
 # Insertion delay and skew per clock and per branch, at one corner a session.
 # Environment: FLOW_OUT, FLOW_INPUT (database), CORNER (slow, typ or fast),
-# PARASITICS (placement, global_routing or extracted), REPORT (output file).
+# PARASITICS (placement, global_routing or extracted, which reads SPEF),
+# REPORT (output file).
 #
 # Branches: core_clk at the registers, core_clk at the memory clock pins,
 # smp_clk at the registers. The memories must lead the registers' mean by
@@ -43,8 +44,12 @@ switch $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extracted {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    # the corner's SPEF from flow/extract_final.tcl; extraction without a
+    # SPEF read leaves the timer with no wire capacitance
+    if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
+      error "clock_report: extracted parasitics need SPEF set to an existing file"
+    }
+    read_spef $::env(SPEF)
   }
   default {error "clock_report: unknown parasitics $::env(PARASITICS)"}
 }

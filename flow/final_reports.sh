@@ -22,23 +22,29 @@ run() {
   fi
 }
 
-# Step 1: timing and clocks, one corner a session, side by side
+# Step 1: extraction, one SPEF per corner
+run extraction env FLOW_OUT="$out" FLOW_INPUT=6_final.odb SPEF_DIR="$reports" \
+  openroad -exit -no_splash -threads 4 flow/extract_final.tcl
+
+# Step 2: timing and clocks, one corner a session, side by side
 for corner in slow typ fast; do
   run "timing_$corner" env FLOW_OUT="$out" FLOW_INPUT=6_final.odb CORNER=$corner \
-    PARASITICS=extracted REPORT="$reports/timing_$corner.rpt" SIGNOFF_MODE=func \
+    PARASITICS=extracted SPEF="$reports/6_final_$corner.spef" \
+    REPORT="$reports/timing_$corner.rpt" SIGNOFF_MODE=func \
     openroad -exit -no_splash -threads 2 flow/timing_report.tcl &
   run "clock_$corner" env FLOW_OUT="$out" FLOW_INPUT=6_final.odb CORNER=$corner \
-    PARASITICS=extracted REPORT="$reports/clock_$corner.rpt" SIGNOFF_MODE=func \
+    PARASITICS=extracted SPEF="$reports/6_final_$corner.spef" \
+    REPORT="$reports/clock_$corner.rpt" SIGNOFF_MODE=func \
     openroad -exit -no_splash -threads 2 flow/clock_report.tcl &
 done
 wait
 
-# Step 2: the flow's own checks
+# Step 3: the flow's own checks
 run utilization "${python[@]}" flow/checks/utilization.py "$out/6_final.odb" --target 52
 run spare_distance "${python[@]}" flow/checks/spare_distance.py "$out/6_final.odb"
 run decap_gaps "${python[@]}" flow/checks/decap_gaps.py "$out/5_1_grt.odb"
 
-# Step 3: pictures
+# Step 4: pictures
 run congestion_map "${python[@]}" flow/congestion_map.py "$out/5_1_grt.odb" \
   "$out/5_1_grt_congestion.rpt" "$reports/5_1_grt_congestion.png"
 run layout_image env FLOW_OUT="$out" IMAGE_STAGE=6_final klayout -zz -r flow/layout_image.py

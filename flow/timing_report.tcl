@@ -38,8 +38,12 @@ switch $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extracted {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    # the corner's SPEF from flow/extract_final.tcl; extraction without a
+    # SPEF read leaves the timer with no wire capacitance
+    if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
+      error "timing_report: extracted parasitics need SPEF set to an existing file"
+    }
+    read_spef $::env(SPEF)
   }
   default {error "timing_report: unknown parasitics $::env(PARASITICS)"}
 }
