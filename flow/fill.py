@@ -76,6 +76,22 @@ def rectangle(name, layer, width, height, space):
                    [(layer, space / 2, space / 2, space / 2 + width, space / 2 + height)])
 
 
+class FreeFill:
+    """Fill cut straight from the free region: a grid of gaps at the kit's
+    least filler spacing cuts it into pieces no wider than the kit's widest
+    filler; an opening by half the least filler width drops what is too
+    narrow, and pieces under the least filler area go. Narrow free strips
+    beside routing, which no fixed footprint fits, take fill this way."""
+
+    def __init__(self, name, layer, most_width, least_width, least_area, space):
+        self.name = name
+        self.layer = layer
+        self.most_width = most_width
+        self.least_width = least_width
+        self.least_area = least_area
+        self.space = space
+
+
 def variants(rules):
     result = {}
 
@@ -111,7 +127,9 @@ def variants(rules):
             ("kit", [rectangle(f"{name}", layer, width, height, rules["MFil_space"]),
                      rectangle(f"{name}_square", layer, square, square, rules["MFil_space"])]),
             ("dense", [rectangle(f"{name}_dense", layer, width, height, least_space),
-                       rectangle(f"{name}_dense_square", layer, square, square, least_space)])]
+                       rectangle(f"{name}_dense_square", layer, square, square, least_space)]),
+            ("free", FreeFill(f"{name}_free", layer, rules["MFil_a2"], max(rules["MFil_a1"], 1.0),
+                              rules["MFil_a"], least_space))]
 
     # TopMetal1 and TopMetal2: the kit's filler rectangle, lying on
     # TopMetal1 and upright on TopMetal2, or the widest filler square; then
@@ -151,6 +169,12 @@ def check_patterns(group_variants, rules):
     faults = []
     for group, choices in group_variants.items():
         for _, pattern_list in choices:
+            if isinstance(pattern_list, FreeFill):
+                least_width, most_width, least_space, least_area = limits[pattern_list.layer]
+                if pattern_list.least_width < least_width or pattern_list.most_width > most_width \
+                        or pattern_list.space < least_space or pattern_list.least_area < least_area:
+                    faults.append(f"{pattern_list.name} sizes outside the kit's filler rules")
+                continue
             for pattern in pattern_list:
                 for layer, x1, y1, x2, y2 in pattern.shapes:
                     least_width, most_width, least_space, least_area = limits[layer]
@@ -224,6 +248,42 @@ def place(target, fill_cells, regions):
     for instance in target.each_inst():
         counts[instance.cell_index] += instance.size()
     return [counts[cell_index] for cell_index, _ in fill_cells]
+
+
+def place_free(layout, target, free_fill, regions, layer_index, units):
+    """Pieces of the free regions in one cell; returns their count and area."""
+    pitch = units(free_fill.most_width + free_fill.space)
+    gap = units(free_fill.space)
+    half = units(free_fill.least_width) // 2
+    least_area = units(free_fill.least_area) * units(1.0)
+    cell = layout.create_cell(free_fill.name)
+    shapes = cell.shapes(layer_index(free_fill.layer))
+    count = 0
+    area = 0
+    for region in regions:
+        box = region.bbox()
+        # the grid's gaps are fixed to the origin, so that pieces of two
+        # tiles meet only inside one grid square
+        gaps = pya.Region()
+        x = (box.left // pitch) * pitch - gap
+        while x < box.right:
+            gaps.insert(pya.Box(x, box.bottom - pitch, x + gap, box.top + pitch))
+            x += pitch
+        y = (box.bottom // pitch) * pitch - gap
+        while y < box.top:
+            gaps.insert(pya.Box(box.left - pitch, y, box.right + pitch, y + gap))
+            y += pitch
+        pieces = (region - gaps).sized(-half, -half, 2).sized(half, half, 2)
+        pieces = pieces - gaps
+        for polygon in pieces.each():
+            polygon_area = polygon.area()
+            if polygon_area < least_area:
+                continue
+            shapes.insert(polygon)
+            count += 1
+            area += polygon_area
+    target.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
+    return count, area
 
 
 def fill_top(layout, top, lef_paths, kit_tech, threads, say):
@@ -333,18 +393,27 @@ def fill_top(layout, top, lef_paths, kit_tech, threads, say):
         chosen = None
         for variant, patterns in group_variants[group]:
             trial = layout.create_cell(f"fde_fill_trial_{group}")
+            if isinstance(patterns, FreeFill):
+                count, area = place_free(layout, trial, patterns, regions, layer_index, units)
+                counts = [count]
+                added = {layer: 0.0 for layer in drawn[group]}
+                added[patterns.layer.split(".")[0]] += area
+                patterns = [patterns]
+            else:
+                counts = None
             fill_cells = []
-            for pattern in patterns:
+            for pattern in (patterns if counts is None else []):
                 cell = layout.cell(pattern.name) or layout.create_cell(pattern.name)
                 if cell.is_empty():
                     for layer, x1, y1, x2, y2 in pattern.shapes:
                         cell.shapes(layer_index(layer)).insert(pya.Box(units(x1), units(y1), units(x2), units(y2)))
                 fill_cells.append((cell.cell_index(), pya.Box(0, 0, units(pattern.pitch_x), units(pattern.pitch_y))))
-            counts = place(trial, fill_cells, regions)
-            added = {layer: 0.0 for layer in drawn[group]}
-            for count, pattern in zip(counts, patterns):
-                for layer, x1, y1, x2, y2 in pattern.shapes:
-                    added[layer.split(".")[0]] += count * units(x2 - x1) * units(y2 - y1)
+            if counts is None:
+                counts = place(trial, fill_cells, regions)
+                added = {layer: 0.0 for layer in drawn[group]}
+                for count, pattern in zip(counts, patterns):
+                    for layer, x1, y1, x2, y2 in pattern.shapes:
+                        added[layer.split(".")[0]] += count * units(x2 - x1) * units(y2 - y1)
             result = {layer: ((drawn[group][layer] + added[layer]) / chip_area, drawn[group][layer] / chip_area,
                               added[layer] / chip_area) for layer in drawn[group]}
             low_enough = all(total <= limits[layer][1] - DENSITY_MARGIN for layer, (total, _, _) in result.items())
