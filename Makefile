@@ -21,7 +21,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
 OPENROAD_LATE := openroad -exit -no_splash -threads $(LATE_THREADS)
 LOAD := flow/load.tcl flow/settings.tcl constraints/fde_chip.sdc
 
-.PHONY: synth floorplan global-place scan place images spares cts grt route final gds pinout reports flow-ci check-floorplan check-ci clean-flow
+.PHONY: synth floorplan global-place scan place images spares cts grt route eco final gds pinout reports flow-ci check-floorplan check-ci clean-flow
 
 synth:
 	mkdir -p $(FLOW_OUT)
@@ -102,12 +102,20 @@ route: grt
 	  --outputs $(FLOW_OUT)/5_2_route.odb \
 	  -- env FLOW_INPUT=5_1_grt.odb CLOCK_TREE_BUILT=1 openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/route.tcl
 
+# post-route repair on extracted parasitics, and the touched nets routed again
+eco: route
+	$(STAGE) 5_3_eco --env SIGNOFF_MODE \
+	  --inputs $(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/eco_settings.tcl flow/extract.tcl \
+	    flow/grt_settings.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/5_3_eco.odb \
+	  -- env FLOW_INPUT=5_2_route.odb CLOCK_TREE_BUILT=1 openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl
+
 # filler and the final database
-final: route
+final: eco
 	$(STAGE) 6_final --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/5_2_route.odb flow/final.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/5_3_eco.odb flow/final.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v \
-	  -- env FLOW_INPUT=5_2_route.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
+	  -- env FLOW_INPUT=5_3_eco.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
 
 # GDS: the final DEF with the kit's cell views, the kit's seal ring and the
 # tiled fill in the top cell; sign-off's drc runs the density rules on it

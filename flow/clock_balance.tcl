@@ -541,19 +541,18 @@ proc split_wide_clock_nets {block max_fanout master_name} {
 # main-tree net that lands it nearest the mean.
 proc balance_port_registers {first_net ports tolerance_ns wire_ns_per_mm max_distance_mm} {
   set block [ord::get_db_block]
-  set clock_pins [all_fanin -to [get_ports $ports] -flat -startpoints_only]
+  set cells [get_fanin -to [get_ports $ports] -flat -only_cells -startpoints_only]
   set jobs {}
   set arrivals {}
-  foreach pin $clock_pins {
-    set name [get_full_name $pin]
-    if {![regexp {^(.*)/CLK$} $name -> inst_name]} {
-      continue
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst == "NULL"} {
-      error "balance_port_registers: no instance $inst_name"
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst == "NULL" || $inst eq ""} {
+      error "balance_port_registers: no instance [get_full_name $cell]"
     }
     set clock [$inst findITerm CLK]
+    if {$clock == "NULL"} {
+      continue
+    }
     set arrival [arrival_of $clock]
     lappend arrivals $arrival
     # a far-pin buffer that drives this register alone moves with it

@@ -5,9 +5,9 @@ usage: openroad -python flow/spares.py INPUT.odb OUTPUT.odb [--pitch 160] [--rad
 A group holds two NAND2, two NOR2, one INV, one MUX2 and one free flop, with
 every input on a tie cell. Groups go on a square grid over the rows planned
 for standard cells (rows less macros and every placement blockage). A
-coverage pass then adds a group wherever a placed standard cell, or a planned
-stretch of row, is still farther than the radius from every group; a cell
-that the legalizer left under a soft blockage gets its group there. The
+coverage pass then adds a group wherever a placed standard cell, or a legal
+stretch of row (soft-blocked gaps included, where later buffers land), is
+still farther than the radius from every group. The
 radius stays below the 150 um rule so that the legalizer's moves keep the
 rule. The stage that runs this script legalizes the groups
 (detailed_placement) and joins their supply pins (global_connect). The
@@ -223,7 +223,10 @@ for inst in block.getInsts():
 if not samples:
     fail("no placed standard cell")
 sample_step = round(SAMPLE_STEP_UM * dbu)
-for row, low, high in planned.segments:
+# every legal stretch, the soft-blocked gaps between memories included:
+# repair and band buffers land there after placement (run 13: 16 cells up
+# to 322 um from a group)
+for row, low, high in legal.segments:
     centre_y = (row.getBBox().yMin() + row.getBBox().yMax()) // 2
     for x in range(low + sample_step // 2, high, sample_step):
         samples.add((x, centre_y))

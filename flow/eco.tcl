@@ -1,0 +1,207 @@
+# Post-route repair on the routed database. Detailed routing lengthens nets
+# that placement judged short (a slice's input crossed 3.4 mm through the
+# far mouth of its pin channel in run 13), so slew, capacitance, setup and
+# hold are repaired again on extracted parasitics, and only the touched
+# nets are routed again.
+source flow/load_corners.tcl
+source flow/grt_settings.tcl
+source flow/extract.tcl
+source flow/eco_settings.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set eco_dir $out/5_3_eco
+file mkdir $eco_dir
+
+# Drivers of signal nets with more loads than the kit's limit, counted on
+# the database: the timer's own fanout count stops the session here.
+proc fanout_violations {limit} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The figures that decide the round, at both corners.
+proc eco_summary {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  puts [format "eco: %s: slew %d, capacitance %d violations, %d nets over 8 loads" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [fanout_violations 8]]
+}
+
+# A signature of each net: its pins with their cells and places. A net
+# whose signature changes is routed again.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Step 1: extracted parasitics at both corners. The resizer takes these
+# for the nets it keeps; estimated parasitics loaded with them stop it
+# (EST-0104).
+global_route -start_incremental
+extract_and_read $eco_dir before {slow fast}
+eco_summary "before repair"
+
+# Step 2: what the repair may change. Every instance's cell is noted, so
+# that only new and resized cells move in legalization.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [net_signatures $block]
+
+# Step 3: decap out of the rows, so that new and larger cells find room;
+# it goes back in every gap after legalization
+set decap_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $decap_cells} {
+    dict unset masters [$inst getName]
+    odb::dbInst_destroy $inst
+    incr decap_removed
+  }
+}
+puts "eco: $decap_removed decap cells taken out"
+
+# Step 4: electrical repair, with the constant test nets freed as in the
+# clock-tree stage, then setup and hold with scan_en free and the symbol
+# port left to the one-corner reports
+foreach port {scan_mode scan_en bist_mode} {
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
+  unset_case_analysis [get_ports $port]
+  unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+read_sdc constraints/fde_chip.sdc
+eco_summary "after repair_design"
+
+set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
+set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
+repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
+  -sequence "unbuffer,sizeup,swap,split,clone"
+repair_timing -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
+read_sdc constraints/fde_chip.sdc
+eco_summary "after repair_timing"
+
+# Step 5: legal rows for new and resized cells only; every other cell is
+# locked where it stands
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# the padding is a preference for new cells; the placement check that
+# follows holds the rows' legality, and cells that routing's antenna repair
+# placed keep none
+set_placement_padding -global -left 0 -right 0
+puts "eco: [llength $locked] cells held, [expr {[llength [$block getInsts]] - [llength $locked]}] placed"
+
+# Step 6: decap back into every row gap of four sites or more
+filler_placement [concat $decap_cells $fill_cells]
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+global_connect
+check_placement -verbose
+
+# Step 7: the wires of every net whose pins changed go; the incremental
+# global route gives those nets new guides
+set after [net_signatures $block]
+set destroyed 0
+set changed 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  incr changed
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed nets changed, $destroyed routed wires removed"
+global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
+
+# Step 8: the detailed router takes the guides as the route stage does:
+# congestion flags off
+set released 0
+foreach net [$block getNets] {
+  set flagged {}
+  foreach guide [$net getGuides] {
+    if {[$guide isCongested]} {
+      lappend flagged $guide
+    }
+  }
+  foreach guide $flagged {
+    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+    $copy setIsJumper [$guide isJumper]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    incr released
+  }
+}
+puts "eco: congestion flag taken off $released guides"
+
+# Step 9: detailed route of the changed nets and the router's repair of any
+# violation, then antennas, two rounds at most
+set route_args [list \
+  -output_drc $out/5_3_eco_drc.rpt \
+  -or_seed 42 \
+  -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] > 0 && $round < 2} {
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file $out/5_3_eco_antennas.rpt
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# Step 10: save, then the figures on the new wires
+write_db $out/5_3_eco.odb
+extract_and_read $eco_dir after {slow fast}
+eco_summary "after the round"
+report_design_area
+file delete {*}[glob -nocomplain $eco_dir/*.spef]

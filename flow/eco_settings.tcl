@@ -1,0 +1,11 @@
+# settings of the post-route repair stage
+
+# Margins of the post-route repair, in percent of the Liberty limits and in
+# ns. The repair's estimates of the nets it rebuilds come from global
+# routes, so it keeps a margin against the extraction that follows.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin_ns 0.1
+# sign-off's hold misses of run 13 sat at the memories' data inputs at both
+# corners, so hold is repaired with the same margin as at the clock tree
+set eco_hold_margin_ns 0.1
