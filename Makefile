@@ -105,10 +105,12 @@ route: grt
 # post-route repair on extracted parasitics, and the touched nets routed again
 eco: route
 	$(STAGE) 5_3_eco --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/eco_settings.tcl flow/extract.tcl \
+	  --inputs $(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/eco_settings.tcl flow/extract.tcl flow/extract_final.tcl \
 	    flow/grt_settings.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_3_eco.odb \
-	  -- env FLOW_INPUT=5_2_route.odb CLOCK_TREE_BUILT=1 openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl
+	  -- sh -c "env FLOW_INPUT=5_2_route.odb SPEF_DIR=$(FLOW_OUT)/5_3_eco $(OPENROAD_LATE) flow/extract_final.tcl && \
+	     env FLOW_INPUT=5_2_route.odb CLOCK_TREE_BUILT=1 \
+	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
 
 # filler and the final database
 final: eco

@@ -259,6 +259,12 @@ The clock-tree stage (``flow/cts.tcl``) builds the trees in these steps.
        leaves of at most 8 sinks within 60 um, repeaters every 300 um
      - the kit's fanout limit of 8 binds clock nets too; repeaters every
        100 um cost 0.12 ns each
+   * - Wide nets
+     - a tree-buffer net with more than 8 loads gets one ``sg13g2_buf_8``
+       for each group of at most 8 loads (recursive bisection by place);
+       again after the balance
+     - TritonCTS leaves out the buffers of short H-tree levels, and a gated
+       subtree's root then drove the 32 buffers of its last level
    * - Leaf buffers
      - one ``sg13g2_buf_8`` beside each memory's clock pins, one
        ``sg13g2_buf_2`` beside each spare flop and beside each register over
@@ -272,6 +278,13 @@ The clock-tree stage (``flow/cts.tcl``) builds the trees in these steps.
      - TritonCTS hangs every gate at the main tree's leaves and inserted no
        delay buffer to balance them; gated registers arrived up to 1.3 ns
        after ungated ones
+   * - Port registers
+     - each register that launches ``sym_data``, ``sym_valid``,
+       ``sym_start`` or ``sym_err`` and lies more than 0.12 ns from the
+       group's mean arrival moves, with its own leaf buffer, to the
+       main-tree net within 0.5 mm that lands it nearest the mean
+     - sign-off holds a port's registers to 0.5 ns of skew; they lie along
+       1.6 mm of the east edge, on leaves of unrelated depth
    * - Repair
      - ``repair_design``; setup repair by sizing, pin swaps and cloning, then
        a round that may also split loads; hold repair at the fast corner with
@@ -390,7 +403,9 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
        ``3_place_density.png``, ``3_place_layout.png``
    * - ``make spares``
      - spare groups (two NAND2, two NOR2, INV, MUX2, a free flop, tie cells)
-       on a 160 um grid and wherever a cell is over 120 um from a group
+       on a 160 um grid and wherever a cell, or any legal stretch of row
+       (the soft-blocked gaps between memories too), is over 120 um from a
+       group
      - ``3_3_spares.odb``
    * - ``make cts``
      - the clock trees (section Clock trees), setup and hold repair at the
@@ -404,6 +419,14 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
    * - ``make route``
      - detailed route, antenna check and up to two repair rounds, 10 threads
      - ``5_2_route.odb``
+   * - ``make eco``
+     - post-route repair: extraction in a session of its own, one SPEF per
+       corner; ``repair_design``, setup repair and hold repair on the
+       extracted parasitics; decap out, new and resized cells legalized
+       with every other cell locked, decap back; the wires of nets whose
+       pins changed removed; incremental global route, detailed route and
+       up to two antenna rounds, 10 threads
+     - ``5_3_eco.odb``
    * - ``make final``
      - filler, port pins on Metal5, the final database, DEF and netlist
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
@@ -411,7 +434,10 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
      - the GDS with the kit's cell views, seal ring and tiled fill
      - ``6_final.gds``
    * - ``make reports``
-     - timing and clocks at the three corners with extracted parasitics,
+     - one SPEF per corner from a session of its own
+       (``flow/extract_final.tcl``; the capacitance unit scaled 1.12 at the
+       slow corner and 0.88 at the fast, as sign-off's SPEFs are), then
+       timing and clocks at the three corners on those SPEFs,
        utilization, spare distance, decap gaps, congestion and layout
        pictures
      - ``reports/``

@@ -10,7 +10,6 @@ source flow/eco_settings.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set eco_dir $out/5_3_eco
-file mkdir $eco_dir
 
 # Drivers of signal nets with more loads than the kit's limit, counted on
 # the database: the timer's own fanout count stops the session here.
@@ -57,11 +56,20 @@ proc net_signatures {block} {
   return $signatures
 }
 
-# Step 1: extracted parasitics at both corners. The resizer takes these
+# Step 1: extracted parasitics at both corners, from SPEFs that
+# flow/extract_final.tcl wrote in a session of its own: extraction rewrites
+# the router's patches in the database it reads, and the detailed router
+# then refuses those wires (DRT-1010). The resizer takes these parasitics
 # for the nets it keeps; estimated parasitics loaded with them stop it
 # (EST-0104).
 global_route -start_incremental
-extract_and_read $eco_dir before {slow fast}
+foreach corner {slow fast} {
+  set spef $eco_dir/5_2_route_$corner.spef
+  if {![file exists $spef]} {
+    error "eco: no SPEF $spef; flow/extract_final.tcl writes it"
+  }
+  read_spef -corner $corner $spef
+}
 eco_summary "before repair"
 
 # Step 2: what the repair may change. Every instance's cell is noted, so
@@ -162,24 +170,29 @@ puts "eco: $changed nets changed, $destroyed routed wires removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
 
 # Step 8: the detailed router takes the guides as the route stage does:
-# congestion flags off
-set released 0
-foreach net [$block getNets] {
-  set flagged {}
-  foreach guide [$net getGuides] {
-    if {[$guide isCongested]} {
-      lappend flagged $guide
+# congestion flags off. The incremental global route and each antenna
+# repair's reroutes set them again (DRT-0352 after the first antenna round
+# on run 13's database), so this runs before every detailed route.
+proc release_congested_guides {block} {
+  set released 0
+  foreach net [$block getNets] {
+    set flagged {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend flagged $guide
+      }
+    }
+    foreach guide $flagged {
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr released
     }
   }
-  foreach guide $flagged {
-    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-    $copy setIsJumper [$guide isJumper]
-    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-    odb::dbGuide_destroy $guide
-    incr released
-  }
+  puts "eco: congestion flag taken off $released guides"
 }
-puts "eco: congestion flag taken off $released guides"
+release_congested_guides $block
 
 # Step 9: detailed route of the changed nets and the router's repair of any
 # violation, then antennas, two rounds at most
@@ -191,6 +204,7 @@ detailed_route {*}$route_args
 set round 0
 while {[check_antennas] > 0 && $round < 2} {
   repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
+  release_congested_guides $block
   detailed_route {*}$route_args
   incr round
 }
@@ -199,7 +213,8 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# Step 10: save, then the figures on the new wires
+# Step 10: save, then the figures on the new wires; the extraction comes
+# after the save, since it rewrites the router's patches
 write_db $out/5_3_eco.odb
 extract_and_read $eco_dir after {slow fast}
 eco_summary "after the round"
