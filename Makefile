@@ -109,7 +109,18 @@ eco: route
 	    flow/grt_settings.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_3_eco.odb \
 	  -- sh -c "env FLOW_INPUT=5_2_route.odb SPEF_DIR=$(FLOW_OUT)/5_3_eco $(OPENROAD_LATE) flow/extract_final.tcl && \
-	     env FLOW_INPUT=5_2_route.odb CLOCK_TREE_BUILT=1 \
+	     env FLOW_INPUT=5_2_route.odb ECO_STAGE=5_3_eco CLOCK_TREE_BUILT=1 \
+	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
+
+# a second round: the first round's new nets, estimated without wires there,
+# are judged on their own extracted wires
+eco2: eco
+	$(STAGE) 5_4_eco --env SIGNOFF_MODE \
+	  --inputs $(FLOW_OUT)/5_3_eco.odb flow/eco.tcl flow/eco_settings.tcl flow/extract.tcl flow/extract_final.tcl \
+	    flow/grt_settings.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/5_4_eco.odb \
+	  -- sh -c "env FLOW_INPUT=5_3_eco.odb SPEF_DIR=$(FLOW_OUT)/5_4_eco $(OPENROAD_LATE) flow/extract_final.tcl && \
+	     env FLOW_INPUT=5_3_eco.odb ECO_STAGE=5_4_eco CLOCK_TREE_BUILT=1 \
 	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
 
 # filler and the final database

@@ -9,7 +9,12 @@ source flow/extract.tcl
 source flow/eco_settings.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
-set eco_dir $out/5_3_eco
+# ECO_STAGE names the round (5_3_eco, 5_4_eco): its output database and
+# its folder, where flow/extract_final.tcl has written the SPEFs of the
+# input database
+set stage $::env(ECO_STAGE)
+set input_stem [file rootname $::env(FLOW_INPUT)]
+set eco_dir $out/$stage
 
 # Drivers of signal nets with more loads than the kit's limit, counted on
 # the database: the timer's own fanout count stops the session here.
@@ -64,7 +69,7 @@ proc net_signatures {block} {
 # (EST-0104).
 global_route -start_incremental
 foreach corner {slow fast} {
-  set spef $eco_dir/5_2_route_$corner.spef
+  set spef $eco_dir/${input_stem}_$corner.spef
   if {![file exists $spef]} {
     error "eco: no SPEF $spef; flow/extract_final.tcl writes it"
   }
@@ -197,7 +202,7 @@ release_congested_guides $block
 # Step 9: detailed route of the changed nets and the router's repair of any
 # violation, then antennas, two rounds at most
 set route_args [list \
-  -output_drc $out/5_3_eco_drc.rpt \
+  -output_drc $out/${stage}_drc.rpt \
   -or_seed 42 \
   -verbose 1]
 detailed_route {*}$route_args
@@ -208,14 +213,14 @@ while {[check_antennas] > 0 && $round < 2} {
   detailed_route {*}$route_args
   incr round
 }
-check_antennas -report_file $out/5_3_eco_antennas.rpt
+check_antennas -report_file $out/${stage}_antennas.rpt
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
 # Step 10: save, then the figures on the new wires; the extraction comes
 # after the save, since it rewrites the router's patches
-write_db $out/5_3_eco.odb
+write_db $out/$stage.odb
 extract_and_read $eco_dir after {slow fast}
 eco_summary "after the round"
 report_design_area

@@ -275,6 +275,13 @@ def place_free(layout, target, free_fill, regions, layer_index, units):
             y += pitch
         pieces = (region - gaps).sized(-half, -half, 2).sized(half, half, 2)
         pieces = pieces - gaps
+        # the opening leaves necks where two squares meet corner to corner,
+        # and notches inside a piece (the kit's deck flagged both on run 13):
+        # a piece with either is dropped whole
+        faults = pieces.width_check(2 * half).polygons()
+        faults += pieces.notch_check(gap).polygons()
+        faults += pieces.space_check(gap).polygons()
+        pieces = pieces.not_interacting(faults)
         for polygon in pieces.each():
             polygon_area = polygon.area()
             if polygon_area < least_area:
