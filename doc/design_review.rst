@@ -106,9 +106,9 @@ First round
        driving only the pad.
      - Sign-off timing of ``sym_*`` in ``func``; bench assertion that the
        outputs change only at the ``sym_clk`` fall
-     - assertion passes; routed (run 13), sign-off ``clocks`` fails on the
-       port's skew (0.68 ns) and ``slack`` fails elsewhere; the flow's own
-       routed report rests on a broken extraction: open
+     - assertion passes; routed (run 14), sign-off ``clocks`` fails on the
+       port's skew (0.64 ns against 0.5 ns), and ``slack`` fails
+       ``bist_done``'s bound, not the symbol port: open
    * - B3
      - The pivot-reciprocal chain was longer than the bin interval.
      - serious
@@ -122,17 +122,18 @@ First round
        drop in ``bist`` mode is reported beside it.
      - Sign-off ``ir``; own IR run in ``bist`` mode
      - sign-off ``ir`` passes on run 13's routed die: 0.41% at the MMSE
-       window's 63.47 mW; the run in ``bist`` mode is open
+       window's 63.47 mW; run 14's ``ir`` gave no verdict (machine
+       stopped); the run in ``bist`` mode is open
    * - B5
      - The setup-margin budget contradicted itself; the read path was short.
      - serious
      - Placed gate -0.43 ns; routed +0.15 ns before late steps; macro clock
        advance of at least 0.5 ns.
      - Placed and routed timing at the slow corner; read-path slack
-     - routed (run 13): sign-off ``slack`` reads setup -4.14 ns at the
-       slow corner on unbuffered routed nets and hold -0.13 ns at the
-       memories' data inputs; the flow's own extracted report (+1.34 ns)
-       rests on a broken extraction: open
+     - routed (run 14), one post-route repair round: sign-off ``slack``
+       reads setup -2.152 ns at the slow corner and hold -0.011 ns at
+       the fast one; the memory advance is 0.650 ns at the slow corner
+       with extracted wires (met); setup: open
 
 Second round
 ------------

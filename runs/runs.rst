@@ -151,3 +151,13 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 0 router violations; 3 antenna nets
      - 1,623,727 (routed, 51.86%)
      - ``grt_13_anchors.rst``, ``images/6_final_layout_run13.png``, ``reports/6_final_*_run13.txt``
+   * - 14
+     - 4c523e4 (post-route repair of 6f7b0c2)
+     - GDS with fill; whole sign-off run stopped by a machine shutdown before drc, lvs, routing and ir reported
+     - -2.15 routed (sign-off ``slack``, first repair round); -1.43 after a second round (flow's extracted report); -0.58 after the tree
+     - -413.9 (first round, flow's extracted report)
+     - -0.011 fast, routed (sign-off ``slack``)
+     - 1 after 25 rounds
+     - 0 router violations; antenna passes (sign-off)
+     - --
+     - ``eco_14.rst``, ``images/6_final_layout_run14.png``, ``reports/*_run14.txt``

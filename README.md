@@ -8,29 +8,32 @@ second-order phase loop, re-estimates every channel by LMS, and sends the
 decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 
-The design is not signed off. The flow runs from RTL to a detailed-routed
-die on the full chip (run 13), and sign-off's `routing` check passes on it:
-no router marker, open, short or wire outside the die. Setup and hold,
-electrical limits, three antenna nets, the symbol port's clock skew, one
-scan-chain crossing, the Metal2 fill density of the GDS (so DRC and LVS)
-and the spare-cell distance of 16 cells are open, each listed in
-`signoff/pending`.
+The design is not signed off. The flow runs from RTL to a GDS with seal
+ring and fill on the full chip (run 14): detailed route, a post-route
+repair round on extracted parasitics, filler, and fill that meets every
+global density rule. A whole sign-off run on run 14 passed 19 checks,
+among them antenna, crossings, gatesim, equiv, power and sdc, before the
+machine stopped it during drc, lvs, routing and ir. Setup and hold,
+electrical limits, the symbol port's clock skew, DRC (windowed fill
+density), IR drop in `bist` mode and the mutant bar are open, each listed
+in `signoff/pending`.
 
-![routed layout of run 13: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run13.png)
+![routed layout of run 14: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run14.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/runs.rst`).
-Run 13 ran the flow files of commit 3217024 from synthesis to the final
-database. "Open" means the target is not yet met
+Run 14 ran the flow files of commit 4c523e4 from synthesis to the GDS;
+its post-route repair ran `flow/eco.tcl` of commit 6f7b0c2
+(`runs/eco_14.rst`). "Open" means the target is not yet met
 or not yet measured; nothing here is signed off.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: `func` slow -4.14 ns, 316 endpoints, on nets that detailed routing lengthened and no post-route repair buffered; the flow's own extracted report (+1.34 ns) is void, see State | open | run 13, `signoff/pending` |
-| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: `func` -0.13 ns slow (49 endpoints), -0.10 ns fast (113), at the memories' data inputs | open: needs a post-route repair | run 13, `signoff/pending` |
-| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.75 ns after the tree with estimated wires; the routed figure of the flow's own report is void (see State) | open | run 13, `runs/reports/6_final_clock_run13.txt` |
-| Clock-pin edge 150 ps at the typical corner | 0.119 ns after the tree (run 11); sign-off `clocks` passes every item but the symbol port's skew | open: port skew | run 13, `runs/reports/6_final_clock_run13.txt` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed, one post-route repair round: `func` slow -2.152 ns, 484 endpoints; a second round reads -1.43 ns in the flow's extracted report | open | run 14, `runs/reports/signoff_run14.txt` |
+| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: `func` fast -0.011 ns (3 endpoints at BIST data inputs); `shift` -2.71 ns at `scan_in[3]` | open | run 14, `signoff/pending` |
+| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.650 ns at the slow corner, routed, read with the extracted SPEF | met | run 14, `runs/reports/6_final_clock_run14.txt` |
+| Clock-pin edge 150 ps at the typical corner | 0.145 ns routed (extracted SPEF); sign-off `clocks` passes every item but the symbol port's skew (0.64 ns against 0.5 ns) | open: port skew | run 14, `runs/reports/6_final_clock_run14.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
 | About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 13 |
@@ -40,15 +43,15 @@ or not yet measured; nothing here is signed off.
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles | met on RTL | bench `+test=bist` |
 | Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.41% (4.9 mV) at the workload's 63.47 mW, fed at the supply pads; a static drop scales with the current, so 0.51% at 1.25 times | met in `func` | run 13, `signoff/pending` |
 | Supply EM under 70% of the LEF DC limit | not measured | open | -- |
-| Spare cells within 150 um of every cell | 16 cells farther, worst 322.4 um (a repair buffer in an east gap) | open | run 13, `flow/checks/spare_distance.py` |
-| Antenna, decap, filler, DRC, LVS, density | sign-off `routing` passes (8.44 m of signal wire); 3 antenna nets left after two repair rounds; GDS stage stops on Metal2 density 32.5% (kit minimum 35%), so DRC and LVS have no GDS | open | run 13, `runs/reports/6_final_route_run13.txt` |
+| Spare cells within 150 um of every cell | worst 115.2 um | met | run 14, `flow/checks/spare_distance.py` |
+| Antenna, decap, filler, DRC, LVS, density | sign-off `antenna` passes; the GDS stage passes every global density rule (Metal2 39.1%); sign-off drc and lvs gave no verdict on run 14 (machine stopped); the deck failed the windowed fill density MxFil.h on run 13's die | open | run 14, `runs/eco_14.rst` |
 
 | Verification figure | Value | Run |
 |---|---|---|
 | Bench runs passing on RTL | 12 of 12 (16 items) | sign-off `bench` |
-| Gate-level runs, synthesized and tree netlists, three random starts and all ones | 24 of 24 items | sign-off `gatesim`, database `4_cts` of run 11 (`runs/reports/signoff_run11_cts.txt`) |
-| Final netlist against synthesized netlist, and against the RTL | equiv 6 of 6, rtl 7 of 7 | sign-off, database `4_cts` of run 11 (`runs/reports/signoff_run11_cts.txt`) |
-| Crossings, listed schemes | 11 of 11 | sign-off `crossings`, database `4_cts` of run 11 (`runs/reports/signoff_run11_cts.txt`) |
+| Gate-level runs, synthesized and final netlists, three random starts and all ones | 24 of 24 items | sign-off `gatesim`, run 14 (`runs/reports/signoff_run14.txt`) |
+| Final netlist against synthesized netlist | equiv passes | sign-off `equiv`, run 14 (`runs/reports/signoff_run14.txt`) |
+| Crossings, listed schemes | 11 of 11 | sign-off `crossings`, run 14 (`runs/reports/signoff_run14.txt`) |
 | Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage` |
 | Mutants caught, all modules | 25 of 30 (bar 26): listed miss in `signoff/pending` | sign-off `mutants`, default seed |
 | Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh` |
@@ -59,7 +62,9 @@ or not yet measured; nothing here is signed off.
 |---|---|
 | `make ci` | The CI checks (`tests/ci.sh`): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; the flow through scan stitching with its checks; the flow's own checks with their bad inputs; `signoff --early` on the placed database |
 | `make place` | Synthesis, floorplan, column anchors, global placement, scan stitching and detailed placement |
-| `make cts`, `make grt`, `make route`, `make final` | Clock trees and repair, global route with band buffers, antenna repair and decap, detailed route with antenna repair, filler and the final database |
+| `make cts`, `make grt`, `make route` | Clock trees and repair, global route with band buffers, antenna repair and decap, detailed route with antenna repair |
+| `make eco`, `make eco2` | Post-route repair on extracted parasitics (one round, and a second on the first round's database) with incremental routing |
+| `make final` | Filler and the final database |
 | `make gds` | The GDS with seal ring and fill |
 | `make reports` | Timing and clocks at three corners with extracted parasitics, utilization, spare distance, decap gaps and pictures |
 | `make pinout` | `doc/pinout.rst` from the database |
@@ -99,50 +104,47 @@ Closed at this commit:
 
 - Specification, model, full RTL at LANES = 2, bench, constraints for
   `func`, `shift` and `bist`.
-- Flow under make with content hashes, from synthesis to the final
-  database: column anchors, scan stitching, spare groups, clock trees with
-  the memories' early branch and balanced gated subtrees, setup and hold
-  repair at both corners, global route with band buffers and the margin
-  outside the pads closed (3 of overflow), antenna repair, decap, detailed
-  route with no router violation, filler.
-- Utilization at freeze 51.86% on the routed die (target 52%).
-- Sign-off checks that pass on run 13's routed die: lock, design, bench,
-  size, structure, coverage, equiv, rtl, gatesim, placement, grid, macros,
-  goals, routing, parasitics, corners, power, ir, sdc, constrained,
-  exceptions and record (`runs/signoff.csv`, written by `signoff run
-  --record`). Their pending rows are gone; the verdict of that run is in
-  `runs/reports/signoff_run13.txt`.
+- Flow under make with content hashes, from synthesis to the GDS: column
+  anchors, scan stitching that ends no piece on a synchronizer, spare
+  groups, clock trees with the memories' early branch, split wide tree
+  nets and balanced symbol-port registers, setup and hold repair at both
+  corners, global route (1 gcell of overflow), antenna repair, decap,
+  detailed route with no router violation, post-route repair on extracted
+  parasitics, filler, seal ring and fill that passes every global density
+  rule.
+- The routed reports read one extracted SPEF per corner
+  (`flow/extract_final.tcl`); on run 13 they read -4.35 ns where sign-off
+  read -4.14 ns, on the same path.
+- Utilization at freeze 51.86% on run 13's routed die (target 52%).
+- Sign-off checks that pass on run 14: lock, design, size, bench,
+  structure, coverage, antenna, crossings, equiv, placement, parasitics,
+  corners, gatesim, grid, constrained, sdc, exceptions, macros and power
+  (`runs/reports/signoff_run14.txt`).
 - The flow's own checks (utilization, decap gaps, spare distance, clock
   report, GDS stage, pinout, congestion picture), each seen to fail on a bad
   input.
 
 Open (each with its row in `signoff/pending`):
 
-- Setup and hold on the routed die (sign-off `slack`): `func` slow setup
-  -4.14 ns over 316 endpoints, on nets that detailed routing lengthened
-  (`u_sram_wk1.rdata[42]` drives 2.78 mm, 656 fF) and that no post-route
-  repair buffered; hold -0.13 ns at the memories' data inputs; in `shift`
-  mode the sample port's inputs and the reset's recovery. Electrical
-  (slew, capacitance, fanout) misses on the same nets. A post-route repair
-  stage on the routed database is the next step.
-- The flow's own extracted reports (`flow/timing_report.tcl`,
-  `flow/clock_report.tcl`) are void on the routed die: their extraction
-  gives `u_core.mem_rdata[746]`, routed over 2.78 mm, 0.01 to 0.02 pF,
-  where sign-off's SPEF gives 0.66 pF; they read +1.34 ns of setup where
-  sign-off reads -4.14 ns. Their routed figures in `runs/` (timing, memory
-  advance, clock-pin edge) stand for nothing until the extraction is
-  mended.
-- Port skew of `core_clk` at the symbol port's registers: 0.68 ns against
+- Setup on the routed die: one repair round leaves `func` slow -2.152 ns
+  (sign-off, run 14), because the nets that the round builds are judged
+  without wires; a second round reads -1.43 ns in the flow's extracted
+  report.
+- Hold: `func` fast -0.011 ns at three BIST data inputs; `shift` -2.71 ns
+  from `scan_in[3]` into the sample FIFO, which no shift-mode hold repair
+  covers.
+- `shift` mode: the sample port's inputs miss the crossing bound by
+  4.98 ns. The constraints now hold them and `rst_n` at the tester's fixed
+  levels; no run has read that yet.
+- Electrical: 254 slew pins and 161 capacitance pins at the slow corner, on
+  the repair round's new nets.
+- Port skew of `core_clk` at the symbol port's registers: 0.64 ns against
   0.5 ns (sign-off `clocks`).
-- The scan chain passes the sample reset synchroniser's first stage into a
-  lockup latch (sign-off `crossings`).
-- Three antenna nets after two repair rounds at detailed route.
-- Metal2 fill: 32.5% global density against the kit's 35%, so the GDS stage
-  stops and DRC and LVS have no GDS.
-- Spare cells: 16 cells, repair buffers in the columns' closed gaps, lie
-  farther than 150 um from a spare group (worst 322 um).
-- DRC and LVS, which need the GDS; IR drop in `bist` mode (review finding
-  B4); the `bist` workload's power is not run.
+- DRC and LVS on run 14's GDS gave no verdict. The deck failed the
+  windowed minimum fill density (MxFil.h) on Metal2 to Metal5 near the
+  memory columns on run 13's die.
+- IR drop in `bist` mode (review finding B4); the `bist` workload's power
+  is not run.
 - Cell count: 89,188 against the plan's 31,000.
 - Mutants: 25 of 30 over all modules; the five survivors change no
   functional output (`signoff/pending`).
