@@ -69,6 +69,17 @@ if {$mode ne "shift"} {
   }
 }
 
+# In scan shift and capture the tester holds the sample port and rst_n at
+# fixed levels: the sample domain runs on core_clk, and scan patterns, not
+# the functional crossing, cover these inputs.
+if {$mode eq "shift"} {
+  hold_test_pin smp_valid 0
+  foreach index {0 1 2 3 4 5 6 7} {
+    hold_test_pin smp_data\[$index\] 0
+  }
+  hold_test_pin rst_n 1
+}
+
 # The test clock mux passes smp_clk in functional use and core_clk in scan.
 # Its case analysis alone still leaves both clocks on the sample domain in
 # the timer's clock network, so the arc of the unused input is cut.
