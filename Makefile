@@ -21,7 +21,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
 OPENROAD_LATE := openroad -exit -no_splash -threads $(LATE_THREADS)
 LOAD := flow/load.tcl flow/settings.tcl constraints/fde_chip.sdc
 
-.PHONY: synth floorplan global-place scan place images spares cts grt route eco final gds pinout reports flow-ci check-floorplan check-ci clean-flow
+.PHONY: synth floorplan global-place scan place images spares cts shift-hold grt route eco final gds pinout reports flow-ci check-floorplan check-ci clean-flow
 
 synth:
 	mkdir -p $(FLOW_OUT)
@@ -88,12 +88,19 @@ cts: spares
 	  --outputs $(FLOW_OUT)/4_cts.odb \
 	  -- env FLOW_INPUT=3_3_spares.odb $(OPENROAD_LATE) flow/cts.tcl
 
+# hold repair in scan shift and capture, with the shift-mode constraints
+shift-hold: cts
+	$(STAGE) 4_1_shift_hold \
+	  --inputs $(FLOW_OUT)/4_cts.odb flow/shift_hold.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/4_1_shift_hold.odb \
+	  -- env FLOW_INPUT=4_cts.odb CLOCK_TREE_BUILT=1 SIGNOFF_MODE=shift $(OPENROAD_LATE) flow/shift_hold.tcl
+
 # global route, antenna repair and decap
-grt: cts
+grt: shift-hold
 	$(STAGE) 5_1_grt --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/4_cts.odb flow/grt.tcl flow/grt_settings.tcl flow/detour_drivers.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/4_1_shift_hold.odb flow/grt.tcl flow/grt_settings.tcl flow/detour_drivers.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_1_grt.odb \
-	  -- env FLOW_INPUT=4_cts.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/grt.tcl
+	  -- env FLOW_INPUT=4_1_shift_hold.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/grt.tcl
 
 # detailed route and antenna repair of the routed wires
 route: grt

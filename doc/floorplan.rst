@@ -279,12 +279,13 @@ The clock-tree stage (``flow/cts.tcl``) builds the trees in these steps.
        delay buffer to balance them; gated registers arrived up to 1.3 ns
        after ungated ones
    * - Port registers
-     - each register that launches ``sym_data``, ``sym_valid``,
-       ``sym_start`` or ``sym_err`` and lies more than 0.12 ns from the
-       group's mean arrival moves, with its own leaf buffer, to the
-       main-tree net within 0.5 mm that lands it nearest the mean
+     - the 11 registers that launch ``sym_data``, ``sym_valid``,
+       ``sym_start`` and ``sym_err`` hang on two ``sg13g2_buf_8`` leaf
+       buffers of their own, split by bisection, both on the one main-tree
+       net within 0.5 mm whose arrival lands them nearest the group's mean
      - sign-off holds a port's registers to 0.5 ns of skew; they lie along
-       1.6 mm of the east edge, on leaves of unrelated depth
+       1.6 mm of the east edge, and on leaves of unrelated depth 0.12 ns of
+       spread at placement became 0.64 ns routed (run 14)
    * - Repair
      - ``repair_design``; setup repair by sizing, pin swaps and cloning, then
        a round that may also split loads; hold repair at the fast corner with
@@ -318,9 +319,9 @@ derates. Every input is driven by ``sg13g2_buf_4``, every output carries
      - sample port 2 to 9 ns from ``smp_clk``; symbol port 0 to 14 ns to
        ``sym_clk``
    * - ``shift``
-     - ``scan_mode`` 1; ``scan_en``, ``scan_in`` and ``bist_mode`` free
-     - sample port as ``func``; scan inputs 1 to 10 ns, scan outputs 0 to
-       10 ns, from ``core_clk``
+     - ``scan_mode`` 1; ``smp_valid`` and ``smp_data`` 0, ``rst_n`` 1 (the
+       tester holds them); ``scan_en``, ``scan_in`` and ``bist_mode`` free
+     - scan inputs 1 to 10 ns, scan outputs 0 to 10 ns, from ``core_clk``
    * - ``bist``
      - ``scan_mode`` 0, ``bist_mode`` 1, ``scan_en`` 0, ``scan_in`` 0
      - as ``func``
@@ -340,13 +341,12 @@ clocks on the sample domain in the timer's clock network.
    * - ``set_max_delay -ignore_clock_latency 8.695`` and
        ``set_false_path -hold``, ``smp_clk`` to ``core_clk``
      - all
-     - FIFO write pointer (Gray) and storage into two-flop synchronizers; in
-       ``shift`` the sample inputs into the domain now on ``core_clk``
+     - FIFO write pointer (Gray) and storage into two-flop synchronizers
    * - the same, ``core_clk`` to ``smp_clk``
      - ``func``, ``bist``
      - FIFO read pointer (Gray) back to the write side
    * - the same, from ``rst_n``
-     - all
+     - ``func``, ``bist``
      - asserts asynchronously, deasserts through each domain's synchronizer
    * - the same, from ``bist_mode``
      - ``shift``
@@ -411,6 +411,12 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
      - the clock trees (section Clock trees), setup and hold repair at the
        slow and fast corners, 8 threads
      - ``4_cts.odb``
+   * - ``make shift-hold``
+     - hold repair at the slow and fast corners with the ``shift``
+       constraints (0.1 ns margin): the scan inputs' paths into each
+       chain's first flop, and the sample domain on ``core_clk``, which the
+       ``func`` repairs never see; only the new buffers move
+     - ``4_1_shift_hold.odb``
    * - ``make grt``
      - drivers of strip-crossing nets to the column edges, global route
        (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15 held back; 25
@@ -422,7 +428,8 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
    * - ``make eco``
      - post-route repair: extraction in a session of its own, one SPEF per
        corner; ``repair_design``, setup repair and hold repair on the
-       extracted parasitics; decap out, new and resized cells legalized
+       extracted parasitics, with the nets that the repair builds or
+       changes estimated on incremental global routes; decap out, new and resized cells legalized
        with every other cell locked, decap back; the wires of nets whose
        pins changed removed; incremental global route, detailed route and
        up to two antenna rounds, 10 threads

@@ -536,82 +536,95 @@ proc split_wide_clock_nets {block max_fanout master_name} {
 }
 
 # The registers that launch a port's outputs are judged as a group (port
-# skew). Each one that lies more than tolerance_ns from the group's mean
-# arrival is moved, with its own far-pin buffer if it has one, to the
-# main-tree net that lands it nearest the mean.
-proc balance_port_registers {first_net ports tolerance_ns wire_ns_per_mm max_distance_mm} {
+# skew). They get leaf buffers of their own, at most max_fanout registers
+# each, all on one main-tree net, so that routing cannot spread them: with
+# each register on its own tree net, 0.12 ns of spread at placement became
+# 0.64 ns routed (run 14). The net is the one with room whose arrival, plus
+# the wire to the group's centre and one buffer, lands nearest the group's
+# mean. Far-pin buffers left idle are removed afterwards.
+proc group_port_registers {first_net ports max_fanout master_name buffer_ns wire_ns_per_mm max_distance_mm} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
   set cells [get_fanin -to [get_ports $ports] -flat -only_cells -startpoints_only]
-  set jobs {}
+  set clocks {}
   set arrivals {}
+  set sum_x 0.0
+  set sum_y 0.0
   foreach cell $cells {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst == "NULL" || $inst eq ""} {
-      error "balance_port_registers: no instance [get_full_name $cell]"
+      error "group_port_registers: no instance [get_full_name $cell]"
     }
     set clock [$inst findITerm CLK]
     if {$clock == "NULL"} {
       continue
     }
-    set arrival [arrival_of $clock]
-    lappend arrivals $arrival
-    # a far-pin buffer that drives this register alone moves with it
-    set input $clock
-    set driver [net_driver [$clock getNet]]
-    if {$driver ne "" && [string match *_clkbuf [[$driver getInst] getName]] \
-          && [llength [[$clock getNet] getITerms]] == 2} {
-      set input [[$driver getInst] findITerm A]
-    }
-    lappend jobs [list $inst $clock $input $arrival]
+    lappend clocks $clock
+    lappend arrivals [arrival_of $clock]
+    lassign [iterm_xy_um $clock] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  if {[llength $jobs] == 0} {
-    error "balance_port_registers: no registers launch $ports"
+  if {[llength $clocks] == 0} {
+    error "group_port_registers: no registers launch $ports"
   }
+  set count [llength $clocks]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
   set target [list_mean $arrivals]
+  set groups [bisect_loads $clocks $max_fanout]
+
+  # Step 1: the feeding net
   lassign [main_tree $first_net] nets roots registers
-  set candidates {}
+  set best ""
+  set best_miss ""
   foreach entry $nets {
     lassign $entry net driver loads
+    if {$loads + [llength $groups] > $max_fanout} {
+      continue
+    }
     lassign [iterm_xy_um $driver] x y
-    lappend candidates [list $net [arrival_of $driver] $x $y $loads]
-  }
-  set moved 0
-  foreach job $jobs {
-    lassign $job inst clock input arrival
-    if {abs($arrival - $target) <= $tolerance_ns} {
+    set distance_mm [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
+    if {$distance_mm > $max_distance_mm} {
       continue
     }
-    set delay [expr {$arrival - [arrival_of $input]}]
-    set goal [expr {$target - $delay}]
-    lassign [iterm_xy_um $input] input_x input_y
-    set best ""
-    set best_miss [expr {abs($arrival - $target)}]
-    set index 0
-    foreach candidate $candidates {
-      lassign $candidate net net_arrival x y loads
-      set distance_mm [expr {(abs($x - $input_x) + abs($y - $input_y)) / 1000.0}]
-      if {$loads < 8 && $distance_mm <= $max_distance_mm} {
-        set miss [expr {abs($net_arrival + $wire_ns_per_mm * $distance_mm - $goal)}]
-        if {$miss < $best_miss} {
-          set best_miss $miss
-          set best $index
-        }
-      }
-      incr index
+    set landing [expr {[arrival_of $driver] + $wire_ns_per_mm * $distance_mm + $buffer_ns}]
+    set miss [expr {abs($landing - $target)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $net
+      set best_miss $miss
     }
-    if {$best eq ""} {
-      puts [format "balance: port register %s at %.3f ns (mean %.3f) has no better net within %.1f mm" \
-        [$inst getName] $arrival $target $max_distance_mm]
-      continue
-    }
-    set net [lindex $candidates $best 0]
-    lset candidates $best 4 [expr {[lindex $candidates $best 4] + 1}]
-    $input disconnect
-    $input connect $net
-    incr moved
-    puts [format "balance: port register %s at %.3f ns moved to %s, estimated miss %.3f ns" \
-      [$inst getName] $arrival [$net getName] $best_miss]
   }
-  puts [format "balance: %d port registers at %.3f ns mean, %d moved" [llength $jobs] $target $moved]
-  return $moved
+  if {$best eq ""} {
+    error [format "group_port_registers: no main-tree net with room within %.1f mm of (%.0f, %.0f) um" \
+      $max_distance_mm $centre_x $centre_y]
+  }
+
+  # Step 2: one leaf buffer per group, at the group's centroid
+  set part 0
+  foreach group $groups {
+    set name "port_clk_leaf$part"
+    incr part
+    set buffer [odb::dbInst_create $block $master $name]
+    set leaf [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    set gx 0.0
+    set gy 0.0
+    foreach iterm $group {
+      lassign [iterm_xy_um $iterm] x y
+      set gx [expr {$gx + $x}]
+      set gy [expr {$gy + $y}]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation [ord::microns_to_dbu [expr {$gx / [llength $group]}]] \
+      [ord::microns_to_dbu [expr {$gy / [llength $group]}]]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "balance: %d port registers (mean %.3f ns) on %d leaf buffers from %s, estimated miss %.3f ns" \
+    $count $target $part [$best getName] $best_miss]
+  remove_idle_tree_buffers $first_net
+  return $part
 }

@@ -75,6 +75,11 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef
 }
+# Nets that the repair builds or changes get the incremental global
+# router's estimate; every other net keeps its extracted parasitics. With
+# no source set, repair_design built nets with no wire at all (a buf_1 on
+# 0.66 pF of routed wire in run 14).
+est::set_parasitics_src global_routing
 eco_summary "before repair"
 
 # Step 2: what the repair may change. Every instance's cell is noted, so

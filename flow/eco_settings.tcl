@@ -1,8 +1,9 @@
 # settings of the post-route repair stage
 
 # Margins of the post-route repair, in percent of the Liberty limits and in
-# ns. The repair's estimates of the nets it rebuilds come from global
-# routes, so it keeps a margin against the extraction that follows.
+# ns. The repair's estimates of the nets it builds or changes come from
+# incremental global routes, so it keeps a margin against the extraction
+# that follows.
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin_ns 0.1

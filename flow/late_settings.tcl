@@ -17,11 +17,12 @@ set balance_wire_ns_per_mm 0.3
 # A root moves only where that gains 0.08 ns or more over its current net.
 set balance_damping_ns 0.08
 
-# The symbol port's registers are balanced as a group: sign-off allows
-# 0.5 ns of port skew, and a register more than this from the group's mean
-# moves to a better main-tree net.
+# The symbol port's registers share leaf buffers: sign-off allows 0.5 ns
+# of port skew. The leaf buffer's delay is counted when the feeding net is
+# chosen; a buf_8 driving 6 registers takes about 0.15 ns at the slow
+# corner.
 set sym_port_outputs {sym_data[*] sym_valid sym_start sym_err}
-set port_skew_tolerance_ns 0.12
+set port_leaf_buffer_ns 0.15
 
 # Clock gates over this many registers are split by place before the tree.
 # At 400 the registers' 5% to 95% spread was 0.45 ns, at 150 0.42 ns.
