@@ -39,7 +39,7 @@ or not yet measured; nothing here is signed off.
 | About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 13 |
 | Utilization 52% at RTL freeze | 51.86% routed: 1,623,727 um2 of cells without fill and decap, 1,801,229 um2 of macros, core 6,604,489 um2 | met | run 13, `flow/checks/utilization.py` |
 | Die area | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | goal of the specification | run 13, `2_floorplan` |
-| Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; flush simulation passed on run 10's tree database | stitched; routed shift timing open | run 13, `tests/scan/run.sh` (run 10) |
+| Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; test time 97.3 ms for 1,000 patterns, L = V x (N + 1) + N (Survey of Partial Scan Methodologies, slide 4); flush simulation passed on run 10's tree database | stitched; routed shift timing open | run 15 chain report, `doc/scan.rst`, `tests/scan/run.sh` (run 10) |
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles | met on RTL | bench `+test=bist` |
 | Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.41% (4.9 mV) at the workload's 63.47 mW, fed at the supply pads; a static drop scales with the current, so 0.51% at 1.25 times | met in `func` | run 13, `signoff/pending` |
 | Supply EM under 70% of the LEF DC limit | not measured | open | -- |
@@ -62,7 +62,7 @@ or not yet measured; nothing here is signed off.
 |---|---|
 | `make ci` | The CI checks (`tests/ci.sh`): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; the flow through scan stitching with its checks; the flow's own checks with their bad inputs; `signoff --early` on the placed database |
 | `make place` | Synthesis, floorplan, column anchors, global placement, scan stitching and detailed placement |
-| `make cts`, `make grt`, `make route` | Clock trees and repair, global route with band buffers, antenna repair and decap, detailed route with antenna repair |
+| `make cts`, `make shift-hold`, `make grt`, `make route` | Clock trees and repair, hold repair with the `shift` constraints, global route with band buffers, antenna repair and decap, detailed route with antenna repair |
 | `make eco`, `make eco2` | Post-route repair on extracted parasitics (one round, and a second on the first round's database) with incremental routing |
 | `make final` | Filler and the final database |
 | `make gds` | The GDS with seal ring and fill |
