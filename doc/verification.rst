@@ -189,9 +189,11 @@ Each check runs in every run. The outputs are sampled at every falling edge of
        core cycles after its last byte.
    * - Memory BIST
      - After ``bist_mode`` rises, ``bist_done`` rises within 5,304 core
-       cycles and stays high. ``bist_fail`` stays low. ``sym_valid``,
-       ``sym_start``, ``sym_err`` and ``sym_data`` stay low until the next
-       reset.
+       cycles and stays high. It rises no sooner than 5,120 cycles, the
+       operations of March C-. In the first 4 cycles the pins still show the
+       earlier test, and ``bist_done`` is not judged there. ``bist_fail``
+       stays low. ``sym_valid``, ``sym_start``, ``sym_err`` and ``sym_data``
+       stay low until the next reset.
    * - Reset access
      - The ``reset`` run must hold a 200 ns reset that is followed by a packet
        whose first byte is driven exactly 3 ``smp_clk`` cycles after reset
@@ -301,8 +303,14 @@ Runs
      - L2, contract item 4
    * - ``bist``
      - Made by the bench: ``bist_mode`` high after reset, and a sample packet
-       sent during BIST, which must give no frame.
-     - memory BIST rules of the interface chapter
+       sent during BIST, which must give no frame. After the first test,
+       ``bist_mode`` falls for 8 cycles and rises again seven times. Each of
+       the next six tests is cut by ``bist_mode`` falling 1 to 6 cycles
+       before its ``bist_done`` would rise, so that one cut lands in the last
+       cycle of the test's end sequence. The seventh test runs to its end.
+       Every test must run in full.
+     - memory BIST rules of the interface chapter; restart of the
+       architecture chapter, Test
    * - ``scan``
      - Made by the bench: ``scan_mode`` high and ``scan_en`` low from time 0,
        the power-on reset and two resets of 200 ns or more. With the
@@ -414,14 +422,18 @@ built outside the repository, was run with one fault at a time: a wrong word,
 a late frame, a missing or doubled ``sym_start``, a gap, a wrong ``sym_err``
 level, a short frame, an output change at a ``sym_clk`` rise, short and long
 ``sym_clk`` phases, a late ``sym_clk`` start, an output high in reset, a
-missing and an extra frame, a late or missing ``bist_done`` rise, ``bist_fail``
+missing and an extra frame, a late, early or missing ``bist_done`` rise, ``bist_fail``
 outside ``bist_done``, a failing, slow or unstable BIST, a reset that the
 scan bypass inverts, an unknown output (Icarus), and broken case files. The capacity limits and the sweep's own check
 were seen to fail in a copy of the bench with small limits and a misplaced
 sweep. The scan access check failed with a window of 4 to 6 cycles (the rise
 came at 7) and on the RTL mutant that inverts the ``smp_clk`` domain's reset
 bypass. The block length failed in ``cp_edges`` when the bench ignored CP,
-and in ``framing`` when the bytes after a complete block moved T_last.
+and in ``framing`` when the bytes after a complete block moved T_last. The
+lower bound of the BIST time failed in the ``bist`` run on the RTL mutant that
+inverts the drain flag of ``fde_mbist`` at an element change: after the cut 3
+cycles before the end, the restarted test raised ``bist_done`` after 516
+cycles.
 
 Mutants
 -------
@@ -437,13 +449,13 @@ mutants``) runs all twelve runs on each mutant.
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
    * - default seed
-     - 25 of 30, one more proved equivalent
+     - 26 of 30, one more proved equivalent
      - 16 of 20
    * - ``--seed 2``
      - 24 of 30
      - 15 of 20
 
-Four cases answer survivors of earlier draws. The ``discard`` case's
+Five cases answer survivors of earlier draws. The ``discard`` case's
 configuration packet three bytes too long fails the mutant that misses its
 length, which then applies the packet's last four bytes and leaves the block
 unmarked. The ``doppler`` case's changes while block 1 is in flight fail the
@@ -452,24 +464,52 @@ last frame differs in 376 to 384 of its 384 words when block 1 takes the new
 update shift, loop gains, noise variance or training count. The ``scan`` run fails the mutant that
 inverts the reset bypass of the ``smp_clk`` domain. The extra bytes of
 ``framing`` and the U of 0 in ``ucp`` reach the framer's tail state and the
-rule that a U of 0 is taken as 1.
+rule that a U of 0 is taken as 1. The restarts of the ``bist`` run fail the
+mutant that inverts the drain flag of ``fde_mbist`` at an element change. The
+flag then toggles at every element change while the test runs. A test cut in
+the last cycle of its end sequence leaves the drain count at 1, and with the
+flag high that count raises ``bist_done`` 516 cycles into the restarted test.
 
-These survivors of the default draw change no output in ``func`` mode, and
-``signoff/pending`` lists those among all modules:
+These survivors of the default draw change no output that the interface
+chapter fixes. Those among all modules:
 
-- ``fde_mbist``: the drain flag inverted at an element change. The flag is
-  then high only while the test runs, which already blocks a restart.
-- ``fde_clock_gate``: the test enable of a phase-loop gate stuck low. It acts
-  only in ``scan_mode``, where the registers behind the gate are seen only
-  through the scan chains that the layout flow inserts.
-- ``fde_decide``: a write-data bit of the channel update's ``wk0`` read
-  request. A read ignores write data, and only ``scan_mode`` passes the
-  data-in register to the capture register.
-- ``fde_chan_update``: the condition of the write address stuck true. Both
-  lanes hold the same bin in all 9,216 write cycles of the ``workload`` run,
-  so the address never changes.
-- ``fde_xform``: lane 1 valid in the slot of the decision half of ``wk1``.
-  That result is neither written nor counted in the peak.
+- ``fde_clock_gate``: the test enable of user 0's phase-loop gate stuck low.
+  With ``scan_mode`` low the gate is unchanged. In ``scan_mode`` the mutant
+  stops user 0's phase and frequency registers from loading in cycles without
+  a loop update. These registers reach the pins only through the slicer's
+  decisions, and in ``scan_mode`` the decisions reach ``sym_data`` only
+  through the disabled memories' data-in registers, whose data the interface
+  chapter gives no function. A ``scan_mode`` run of three full blocks, outside
+  the bench list, showed every output equal in every cycle with and without
+  the mutant. The scan chains that the layout flow inserts observe the
+  registers.
+- ``fde_decide``: bit 21 of the ``wk0`` write data while the slice pass
+  drives no ``wk0`` request. With ``scan_mode`` low, the channel update only
+  reads ``wk0``, a read ignores write data, and the data-in register reloads
+  with the next enabled request before any write. In ``scan_mode`` the read
+  capture register loads the data-in register, so the bit reaches the
+  operands of the slice pass and the channel update, and from there only the
+  ``scan_mode`` data above. The same three-block run showed no output change.
+- ``fde_chan_update``: the condition of the write address cut down to its
+  hydrophone compare. The mutant is equivalent. Products 2k and 2k + 1 share
+  user and bin and run in one cycle on lanes 0 and 1, so both lanes always
+  write a channel memory together: lane 0 the even hydrophone, lane 1 the odd
+  one. Lane 1 carries only odd hydrophones. The design and the mutant
+  therefore both take the address from lane 1 in every write cycle, and the
+  request carries the write address only in write cycles. No workload gives
+  the two lanes different bins, since the schedule puts both on one bin in
+  each cycle.
+- ``fde_xform``: lane 1 valid in memory 1's slots while its element 1 is
+  inactive, which holds the decision half of ``wk1`` in the pair transforms.
+  The mutant is equivalent at the pins. The extra result lands only in lane
+  halves of inactive elements, which the write mask and the peak leave out.
+  Memory 0 takes lane results only in its own slots, where lane 1 shows
+  memory 0's operation or, with that element inactive too, a value that is
+  neither written nor counted in the peak. The extra valid reaches the
+  channel update only with a zero tag, which selects no sum and no update.
+  The channel update's operations reload every lane register that they use,
+  with the accumulator cleared. With ``scan_mode`` high every lane register
+  loads in every cycle, so only the valid bits differ.
 - ``fde_framer`` (control, four survivors): the zero fill of a short packet's
   receive bank. A marked block's frame is all zero and makes no update, so
   the fill's only trace is a later start of processing, which the interface

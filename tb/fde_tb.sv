@@ -30,6 +30,13 @@ module fde_tb;
   localparam int SYM_CLK_START_CYCLES = 4;
   localparam int FRAME_LEAD_CYCLES = 32;
   localparam longint BIST_CYCLES = 5300;
+  // March C- makes 10 operations on each of 512 words, one a cycle, so no test ends sooner
+  localparam longint BIST_MIN_CYCLES = 5120;
+  // cuts of the bist run, in cycles before bist_done would rise; they span the synchronizer
+  localparam int BIST_CUT_FIRST = 1;
+  localparam int BIST_CUT_LAST = 6;
+  // bist_mode stays low between tests for longer than its synchronizer takes
+  localparam int BIST_GAP_CYCLES = 8;
   localparam int BLOCK_BYTES = 16 * 512;
   localparam int SCAN_PACKET_BYTES = 17;
 
@@ -348,6 +355,36 @@ module fde_tb;
     if (!scan_accepted)
       fail($sformatf("scan_mode: bist_done did not rise %0d to %0d core cycles after a packet whose tag came at the second core_clk edge after reset",
                      SCAN_RISE_MIN, SCAN_RISE_MAX));
+  endtask
+
+  // A second rising edge of bist_mode restarts the test (the architecture chapter, Test). A
+  // test cut in one of its last cycles leaves its end sequence part run, and no part of it
+  // may carry into the restarted test, so the cut moves through each of those cycles and
+  // every restart must run in full. The last test runs to its end.
+  task automatic bist_restarts();
+    longint test_cycles;
+    longint cut_edge;
+    while (!bist_finished && failures == 0)
+      @(negedge core_clk);
+    test_cycles = bist_cycles;
+    bist_level_after(BIST_GAP_CYCLES, 1'b0);
+    for (int cut = BIST_CUT_FIRST; cut <= BIST_CUT_LAST; cut++) begin
+      bist_level_after(BIST_GAP_CYCLES, 1'b1);
+      cut_edge = core_edges + test_cycles - cut;
+      while (core_edges < cut_edge)
+        @(negedge core_clk);
+      bist_level_after(0, 1'b0);
+    end
+    bist_level_after(BIST_GAP_CYCLES, 1'b1);
+    while (!bist_finished && failures == 0)
+      @(negedge core_clk);
+  endtask
+
+  // bist_mode moves 1 ns after a falling edge, away from the monitor's sampling edge
+  task automatic bist_level_after(input int cycles, input bit level);
+    repeat (cycles) @(negedge core_clk);
+    #1;
+    bist_mode = level;
   endtask
 
   task automatic parse_stimulus();
@@ -963,10 +1000,14 @@ module fde_tb;
     if (!bist_mode)
       return;
     if (!bist_finished) begin
-      if (bist_done) begin
+      // until the synchronized edge starts the new test, bist_done still shows the earlier one
+      if (bist_done && core_edges - bist_start_edge > BIST_SYNC_CYCLES) begin
         bist_finished = 1'b1;
         bist_cycles = core_edges - bist_start_edge;
         $display("bench: bist_done after %0d core cycles, bist_fail %0d", bist_cycles, bist_fail);
+        if (bist_cycles < BIST_MIN_CYCLES)
+          fail($sformatf("bist_done rose %0d core cycles after bist_mode rose, before the %0d operations of March C-",
+                         bist_cycles, BIST_MIN_CYCLES));
       end else if (core_edges - bist_start_edge > BIST_CYCLES + BIST_SYNC_CYCLES) begin
         fail($sformatf("bist_done is low %0d core cycles after bist_mode rose", BIST_CYCLES + BIST_SYNC_CYCLES));
         bist_finished = 1'b1;
@@ -1064,6 +1105,8 @@ module fde_tb;
     run_stream();
     if (test_name == "scan")
       scan_access();
+    if (test_name == "bist")
+      bist_restarts();
 
     // wait for every expected frame, and long enough that a discarded block's frame would show
     wait (next_frame >= frame_count && !in_frame);

@@ -15,7 +15,7 @@ global density rule. A whole sign-off run on run 14 passed 19 checks,
 among them antenna, crossings, gatesim, equiv, power and sdc, before the
 machine stopped it during drc, lvs, routing and ir. Setup and hold,
 electrical limits, the symbol port's clock skew, DRC (windowed fill
-density), IR drop in `bist` mode and the mutant bar are open, each listed
+density), and IR drop in `bist` mode are open, each listed
 in `signoff/pending`.
 
 ![routed layout of run 14: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run14.png)
@@ -53,7 +53,7 @@ or not yet measured; nothing here is signed off.
 | Final netlist against synthesized netlist | equiv passes | sign-off `equiv`, run 14 (`runs/reports/signoff_run14.txt`) |
 | Crossings, listed schemes | 11 of 11 | sign-off `crossings`, run 14 (`runs/reports/signoff_run14.txt`) |
 | Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage` |
-| Mutants caught, all modules | 25 of 30 (bar 26): listed miss in `signoff/pending` | sign-off `mutants`, default seed |
+| Mutants caught, all modules | 26 of 30 (bar 85%): the four survivors are two that change no output and two that show only in scan-mode data, whose value the interface does not define (`doc/verification.rst`) | sign-off `mutants`, default seed, on the bench of this commit |
 | Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh` |
 
 ## Commands
@@ -146,7 +146,5 @@ Open (each with its row in `signoff/pending`):
 - IR drop in `bist` mode (review finding B4); the `bist` workload's power
   is not run.
 - Cell count: 89,188 against the plan's 31,000.
-- Mutants: 25 of 30 over all modules; the five survivors change no
-  functional output (`signoff/pending`).
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
