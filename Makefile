@@ -174,6 +174,19 @@ flow-ci: scan
 clean-flow:
 	rm -rf $(FLOW_OUT)
 
+# static IR drop in memory BIST: the bench's bist run on the database's own
+# netlist gives the activity of the BIST window, and flow/ir_bist.tcl the
+# power and the drop of VDD and VSS at the typical corner
+IR_BIST_INPUT ?= 6_final.odb
+IR_BIST_OUT ?= build/ir_bist
+IR_BIST_LIMIT_PCT ?= 2.0
+.PHONY: ir-bist
+ir-bist:
+	env THREADS=$(THREADS) flow/ir_bist_sim.sh $(FLOW_OUT)/$(basename $(IR_BIST_INPUT)).v $(IR_BIST_OUT)/sim
+	env FLOW_INPUT=$(IR_BIST_INPUT) IR_VCD=$(IR_BIST_OUT)/sim/bist.vcd IR_VCD_SCOPE=ir_bist_window/bench/dut \
+	  IR_OUT=$(IR_BIST_OUT) IR_LIMIT_PCT=$(IR_BIST_LIMIT_PCT) SIGNOFF_MODE=bist \
+	  $(OPENROAD) flow/ir_bist.tcl
+
 # the checks of every landing, as CI runs them
 .PHONY: ci
 ci:
