@@ -20,6 +20,15 @@ TILE_BORDER_UM = 6.0
 # Global density aimed at: at least this far above the kit's minimum and
 # below its maximum, where a pattern choice allows it.
 DENSITY_MARGIN = 0.05
+# The kit's windowed minimum (MFil.h: 25% of Metal1 to Metal5 in any
+# 800 um window, stepped by 400 um) binds where routing is dense and the
+# fixed patterns find no room: on run 15's routed die the centre column
+# held 17.7% of Metal3 with the kit pattern. Windows under this density
+# take the free-form fill in their 400 um cells.
+WINDOW_UM = 800.0
+WINDOW_STEP_UM = 400.0
+WINDOW_TARGET = 0.30
+ZONED_GROUPS = ("Metal2", "Metal3", "Metal4", "Metal5")
 
 
 # step 1: the kit's tables
@@ -220,6 +229,16 @@ class FreeRegions(pya.TileOutputReceiver):
             self.regions.append(region)
 
 
+class CellAreas(pya.TileOutputReceiver):
+    """Area of each tile, by its column and row."""
+
+    def __init__(self):
+        self.areas = {}
+
+    def put(self, ix, iy, tile, area, dbu, clip):
+        self.areas[(ix, iy)] = self.areas.get((ix, iy), 0) + area
+
+
 class AreaSum(pya.TileOutputReceiver):
     def __init__(self):
         self.total = 0.0
@@ -291,6 +310,85 @@ def place_free(layout, target, free_fill, regions, layer_index, units):
             area += polygon_area
     target.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
     return count, area
+
+
+# Layer area (drawn and one fill cell) in each 400 um cell of the chip.
+def cell_areas(layout, top, fill_cell, drawn_layer, fill_layer, chip_box, threads):
+    dbu = layout.dbu
+    processor = pya.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.tile_size(WINDOW_STEP_UM, WINDOW_STEP_UM)
+    processor.tile_origin(chip_box.left * dbu, chip_box.bottom * dbu)
+    processor.frame = chip_box.to_dtype(dbu)
+    processor.input("drawn", layout.begin_shapes(top, drawn_layer))
+    processor.input("fill", layout.begin_shapes(fill_cell, fill_layer))
+    receiver = CellAreas()
+    processor.output("areas", receiver)
+    processor.queue("_output(areas, ((drawn + fill) & _tile).area)")
+    processor.execute("fill windows")
+    return receiver.areas
+
+
+# Windows of WINDOW_UM stepped by WINDOW_STEP_UM over the chip, each as the
+# 400 um cells it covers; a window at the chip's edge is cut to the chip.
+def windows(chip_box, dbu):
+    step = int(round(WINDOW_STEP_UM / dbu))
+    span = int(round(WINDOW_UM / WINDOW_STEP_UM))
+    columns = (chip_box.width() + step - 1) // step
+    rows = (chip_box.height() + step - 1) // step
+    result = []
+    for wx in range(max(columns - span + 1, 1)):
+        for wy in range(max(rows - span + 1, 1)):
+            cells = [(cx, cy) for cx in range(wx, min(wx + span, columns))
+                     for cy in range(wy, min(wy + span, rows))]
+            box = pya.Box(chip_box.left + wx * step, chip_box.bottom + wy * step,
+                          min(chip_box.left + (wx + span) * step, chip_box.right),
+                          min(chip_box.bottom + (wy + span) * step, chip_box.top))
+            result.append((cells, box.area()))
+    return result
+
+
+def lowest_window(areas, chip_windows):
+    return min(sum(areas.get(cell, 0) for cell in cells) / area for cells, area in chip_windows)
+
+
+# The chosen fill of a metal group is kept where every 800 um window meets
+# WINDOW_TARGET; the cells of a window under it take the free-form fill in
+# place of the patterns. Returns the fill cell that replaces the trial, its
+# fill area, the lowest window before and after, and the cells changed.
+def zone_free_fill(layout, top, trial, free_fill, regions, metal, layer_index, units, chip_box, threads):
+    dbu = layout.dbu
+    step = int(round(WINDOW_STEP_UM / dbu))
+    drawn_layer = layer_index(f"{metal}.drawing")
+    fill_layer = layer_index(f"{metal}.filler")
+    chip_windows = windows(chip_box, dbu)
+    areas = cell_areas(layout, top, trial, drawn_layer, fill_layer, chip_box, threads)
+    before = lowest_window(areas, chip_windows)
+    marked = set()
+    for cells, area in chip_windows:
+        if sum(areas.get(cell, 0) for cell in cells) / area < WINDOW_TARGET:
+            marked.update(cells)
+    if not marked:
+        return trial, 0, before, before, 0
+
+    def cell_of(box):
+        centre = box.center()
+        return ((centre.x - chip_box.left) // step, (centre.y - chip_box.bottom) // step)
+
+    # the patterns outside the marked cells go to a new cell, which then
+    # takes the free-form fill of the marked cells
+    zoned = layout.create_cell(f"fde_fill_zoned_{metal}")
+    for instance in trial.each_inst():
+        if cell_of(instance.bbox()) not in marked:
+            zoned.insert(instance.cell_inst)
+    layout.delete_cell(trial.cell_index())
+    zone_regions = [region for region in regions if cell_of(region.bbox()) in marked]
+    place_free(layout, zoned, free_fill, zone_regions, layer_index, units)
+    after_areas = cell_areas(layout, top, zoned, drawn_layer, fill_layer, chip_box, threads)
+    after = lowest_window(after_areas, chip_windows)
+    fill_area = pya.Region(zoned.begin_shapes_rec(fill_layer)).area()
+    return zoned, fill_area, before, after, len(marked)
 
 
 def fill_top(layout, top, lef_paths, kit_tech, threads, say):
@@ -434,11 +532,21 @@ def fill_top(layout, top, lef_paths, kit_tech, threads, say):
             if high_enough:
                 break
         trial, variant, counts, patterns, result = chosen
+        zoning = ""
+        if group in ZONED_GROUPS and variant != "free":
+            free_fill = [found for name, found in group_variants[group] if name == "free"][0]
+            trial, fill_area, before, after, marked = zone_free_fill(
+                layout, top, trial, free_fill, regions, group, layer_index, units, chip.bbox(), threads)
+            if marked:
+                drawn_ratio = drawn[group][group] / chip_area
+                result = {group: (drawn_ratio + fill_area / chip_area, drawn_ratio, fill_area / chip_area)}
+                variant = f"{variant} with free-form fill in {marked} cells of 400 um"
+            zoning = f"; lowest 800 um window {100 * before:.1f}% before zoning, {100 * after:.1f}% after"
         top.move_instances(trial)
         layout.delete_cell(trial.cell_index())
         placed = ", ".join(f"{count} x {pattern.name}" for count, pattern in zip(counts, patterns))
         statistics.append(f"fill {group}: {variant} patterns, {placed}; tiling {region_seconds[group]:.1f} s, "
-                          f"placement {time.time() - started:.1f} s")
+                          f"placement {time.time() - started:.1f} s{zoning}")
         densities.update(result)
     # the patterns of variants not kept
     for cell in list(layout.each_cell()):
