@@ -269,6 +269,40 @@ def place(target, fill_cells, regions):
     return [counts[cell_index] for cell_index, _ in fill_cells]
 
 
+# Grid offsets of the free-form fill's passes, in parts of the grid pitch.
+# A strip of free region that a gap line runs along is cut into two strips
+# too narrow to keep; a later pass with a shifted grid takes what the
+# earlier ones left. On run 15's routed die one grid kept half of the free
+# region that is 2 um wide or more; four passes raised the centre column's
+# Metal2 fill from 7.9% to 10.7%, and four more added nothing.
+FREE_PASS_OFFSETS = ((0.0, 0.0), (0.5, 0.5), (0.5, 0.0), (0.0, 0.5))
+
+
+def free_pieces(region, pitch, gap, half, offset_x, offset_y):
+    """Pieces of one region cut by a grid of gaps; pieces with a neck,
+    a notch or a space under the gap are dropped whole."""
+    box = region.bbox()
+    gaps = pya.Region()
+    # the grid's gaps are fixed to the origin, so that pieces of two tiles
+    # meet only inside one grid square
+    x = ((box.left - offset_x) // pitch) * pitch + offset_x - gap
+    while x < box.right:
+        gaps.insert(pya.Box(x, box.bottom - pitch, x + gap, box.top + pitch))
+        x += pitch
+    y = ((box.bottom - offset_y) // pitch) * pitch + offset_y - gap
+    while y < box.top:
+        gaps.insert(pya.Box(box.left - pitch, y, box.right + pitch, y + gap))
+        y += pitch
+    pieces = (region - gaps).sized(-half, -half, 2).sized(half, half, 2)
+    pieces = pieces - gaps
+    # the opening leaves necks where two squares meet corner to corner, and
+    # notches inside a piece (the kit's deck flagged both on run 13)
+    faults = pieces.width_check(2 * half).polygons()
+    faults += pieces.notch_check(gap).polygons()
+    faults += pieces.space_check(gap).polygons()
+    return pieces.not_interacting(faults)
+
+
 def place_free(layout, target, free_fill, regions, layer_index, units):
     """Pieces of the free regions in one cell; returns their count and area."""
     pitch = units(free_fill.most_width + free_fill.space)
@@ -279,35 +313,35 @@ def place_free(layout, target, free_fill, regions, layer_index, units):
     shapes = cell.shapes(layer_index(free_fill.layer))
     count = 0
     area = 0
+    tile = units(TILE_UM)
     for region in regions:
-        box = region.bbox()
-        # the grid's gaps are fixed to the origin, so that pieces of two
-        # tiles meet only inside one grid square
-        gaps = pya.Region()
-        x = (box.left // pitch) * pitch - gap
-        while x < box.right:
-            gaps.insert(pya.Box(x, box.bottom - pitch, x + gap, box.top + pitch))
-            x += pitch
-        y = (box.bottom // pitch) * pitch - gap
-        while y < box.top:
-            gaps.insert(pya.Box(box.left - pitch, y, box.right + pitch, y + gap))
-            y += pitch
-        pieces = (region - gaps).sized(-half, -half, 2).sized(half, half, 2)
-        pieces = pieces - gaps
-        # the opening leaves necks where two squares meet corner to corner,
-        # and notches inside a piece (the kit's deck flagged both on run 13):
-        # a piece with either is dropped whole
-        faults = pieces.width_check(2 * half).polygons()
-        faults += pieces.notch_check(gap).polygons()
-        faults += pieces.space_check(gap).polygons()
-        pieces = pieces.not_interacting(faults)
-        for polygon in pieces.each():
-            polygon_area = polygon.area()
-            if polygon_area < least_area:
-                continue
-            shapes.insert(polygon)
-            count += 1
-            area += polygon_area
+        remaining = region
+        # The tiling run's regions are cut at the tile's edges. Pieces of
+        # the first pass on both sides of an edge lie in one grid square and
+        # merge into one piece; a later pass's grid differs, so its pieces
+        # keep the filler spacing from the tile's edges.
+        centre = region.bbox().center()
+        tile_x = (centre.x // tile) * tile
+        tile_y = (centre.y // tile) * tile
+        inner = pya.Region(pya.Box(tile_x, tile_y, tile_x + tile, tile_y + tile).enlarged(-(gap + 1), -(gap + 1)))
+        for number, (offset_x, offset_y) in enumerate(FREE_PASS_OFFSETS):
+            if number == 1:
+                remaining = remaining & inner
+            if remaining.is_empty():
+                break
+            pieces = free_pieces(remaining, pitch, gap, half,
+                                 int(offset_x * pitch), int(offset_y * pitch))
+            kept = pya.Region()
+            for polygon in pieces.each():
+                polygon_area = polygon.area()
+                if polygon_area < least_area:
+                    continue
+                shapes.insert(polygon)
+                kept.insert(polygon)
+                count += 1
+                area += polygon_area
+            # a later pass keeps the filler spacing from these pieces
+            remaining = remaining - kept.sized(gap + 1, gap + 1, 3)
     target.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
     return count, area
 
