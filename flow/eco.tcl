@@ -75,11 +75,14 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef
 }
-# Nets that the repair builds or changes get the incremental global
-# router's estimate; every other net keeps its extracted parasitics. With
-# no source set, repair_design built nets with no wire at all (a buf_1 on
-# 0.66 pF of routed wire in run 14).
-est::set_parasitics_src global_routing
+# Nets that repair_design builds or changes get the placement estimate
+# (Steiner trees at the platform's wire values); every other net keeps its
+# extracted parasitics. With no source set, repair_design built nets with
+# no wire at all (a buf_1 on 0.66 pF of routed wire in run 14). The global
+# routing source stops repair_design on a routed net whose guides reach
+# only part of its pins (RSZ-0074 on run 15). repair_timing sets its own
+# source on a routed design.
+est::set_parasitics_src placement
 eco_summary "before repair"
 
 # Step 2: what the repair may change. Every instance's cell is noted, so

@@ -2,8 +2,8 @@
 
 # Margins of the post-route repair, in percent of the Liberty limits and in
 # ns. The repair's estimates of the nets it builds or changes come from
-# incremental global routes, so it keeps a margin against the extraction
-# that follows.
+# Steiner trees and incremental global routes, so it keeps a margin against
+# the extraction that follows.
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin_ns 0.1
