@@ -75,14 +75,6 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef
 }
-# Nets that repair_design builds or changes get the placement estimate
-# (Steiner trees at the platform's wire values); every other net keeps its
-# extracted parasitics. With no source set, repair_design built nets with
-# no wire at all (a buf_1 on 0.66 pF of routed wire in run 14). The global
-# routing source stops repair_design on a routed net whose guides reach
-# only part of its pins (RSZ-0074 on run 15). repair_timing sets its own
-# source on a routed design.
-est::set_parasitics_src placement
 eco_summary "before repair"
 
 # Step 2: what the repair may change. Every instance's cell is noted, so
@@ -105,18 +97,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $decap_removed decap cells taken out"
 
-# Step 4: electrical repair, with the constant test nets freed as in the
-# clock-tree stage, then setup and hold with scan_en free and the symbol
-# port left to the one-corner reports
-foreach port {scan_mode scan_en bist_mode} {
-  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
-  unset_case_analysis [get_ports $port]
-  unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
-}
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-read_sdc constraints/fde_chip.sdc
-eco_summary "after repair_design"
-
+# Step 4: setup and hold with scan_en free and the symbol port left to the
+# one-corner reports. repair_timing reroutes the nets it changes with the
+# incremental global router; nets that repair_design had built before it
+# have no routes there, and it stopped on them (GRT-0703 on run 15), so
+# timing repair comes first.
 set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
@@ -127,6 +112,23 @@ repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
 repair_timing -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
 read_sdc constraints/fde_chip.sdc
 eco_summary "after repair_timing"
+
+# Step 4b: electrical repair, with the constant test nets freed as in the
+# clock-tree stage. The nets that repair_design builds or changes get the
+# placement estimate (Steiner trees at the platform's wire values), every
+# other net keeps its extracted parasitics: with no source set it built
+# nets with no wire at all (a buf_1 on 0.66 pF of routed wire in run 14),
+# and the global routing source stopped it on a routed net whose guides
+# reach only part of its pins (RSZ-0074 on run 15).
+foreach port {scan_mode scan_en bist_mode} {
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
+  unset_case_analysis [get_ports $port]
+  unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
+}
+est::set_parasitics_src placement
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+read_sdc constraints/fde_chip.sdc
+eco_summary "after repair_design"
 
 # Step 5: legal rows for new and resized cells only; every other cell is
 # locked where it stands
