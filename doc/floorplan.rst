@@ -427,7 +427,9 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
      - ``5_2_route.odb``
    * - ``make eco``
      - post-route repair: extraction in a session of its own, one SPEF per
-       corner; setup repair, hold repair and then ``repair_design`` on
+       corner; fresh global routes of every net, since legalization after
+       the route stage's antenna repair moves pins off their guides; setup
+       repair, hold repair and then ``repair_design`` on
        the extracted parasitics, with the nets that ``repair_design``
        builds or changes estimated on Steiner trees; decap out, new and resized cells legalized
        with every other cell locked, decap back; the wires of nets whose

@@ -67,7 +67,6 @@ proc net_signatures {block} {
 # then refuses those wires (DRT-1010). The resizer takes these parasitics
 # for the nets it keeps; estimated parasitics loaded with them stop it
 # (EST-0104).
-global_route -start_incremental
 foreach corner {slow fast} {
   set spef $eco_dir/${input_stem}_$corner.spef
   if {![file exists $spef]} {
@@ -76,6 +75,30 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 eco_summary "before repair"
+
+# Step 1b: fresh global routes of every net, as the global-route stage
+# makes them. The resizer reroutes the nets it changes on the global
+# router's routes, and the routed database's guides no longer reach every
+# pin: legalization after the route stage's antenna repair moved cells off
+# them, and repair stopped there (RSZ-0074 on run 15). The detailed wires of
+# unchanged nets stay; only changed nets are routed again on these guides.
+foreach {layer adjustment} $grt_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $signal_layers
+pin_access
+global_route -congestion_iterations $grt_rounds -allow_congestion
+global_route -start_incremental
+
+# A repair step that the router stops is reported and the round goes on
+# with what that step did.
+proc eco_step {label script} {
+  if {[catch {uplevel 1 $script} message]} {
+    puts "eco: WARNING: $label stopped: $message"
+    return 0
+  }
+  return 1
+}
 
 # Step 2: what the repair may change. Every instance's cell is noted, so
 # that only new and resized cells move in legalization.
@@ -106,10 +129,16 @@ set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
 set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
-repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering
-repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
-  -sequence "unbuffer,sizeup,swap,split,clone"
-repair_timing -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
+eco_step "setup repair by sizing" {
+  repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering
+}
+eco_step "setup repair with load splitting" {
+  repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
+    -sequence "unbuffer,sizeup,swap,split,clone"
+}
+eco_step "hold repair" {
+  repair_timing -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
+}
 read_sdc constraints/fde_chip.sdc
 eco_summary "after repair_timing"
 
@@ -126,7 +155,9 @@ foreach port {scan_mode scan_en bist_mode} {
   unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
 }
 est::set_parasitics_src placement
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+eco_step "electrical repair" {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
 read_sdc constraints/fde_chip.sdc
 eco_summary "after repair_design"
 
