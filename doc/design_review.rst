@@ -122,8 +122,10 @@ First round
        drop in ``bist`` mode is reported beside it.
      - Sign-off ``ir``; own IR run in ``bist`` mode
      - sign-off ``ir`` passes on run 13's routed die: 0.41% at the MMSE
-       window's 63.47 mW; run 14's ``ir`` gave no verdict (machine
-       stopped); the run in ``bist`` mode is open
+       window's 63.47 mW; ``make ir-bist`` on run 15's detailed-routed
+       database: 135.98 mW in the BIST window (94.28 mW in the 12 SRAMs),
+       VDD drop 0.818% (1.023% at 1.25 times), VSS 0.432%, against 2%:
+       met
    * - B5
      - The setup-margin budget contradicted itself; the read path was short.
      - serious

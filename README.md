@@ -15,7 +15,7 @@ global density rule. A whole sign-off run on run 14 passed 19 checks,
 among them antenna, crossings, gatesim, equiv, power and sdc, before the
 machine stopped it during drc, lvs, routing and ir. Setup and hold,
 electrical limits, the symbol port's clock skew, DRC (windowed fill
-density), and IR drop in `bist` mode are open, each listed
+density), are open, each listed
 in `signoff/pending`.
 
 ![routed layout of run 14: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run14.png)
@@ -41,7 +41,8 @@ or not yet measured; nothing here is signed off.
 | Die area | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | goal of the specification | run 13, `2_floorplan` |
 | Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; test time 97.3 ms for 1,000 patterns, L = V x (N + 1) + N (Survey of Partial Scan Methodologies, slide 4); flush simulation passed on run 10's tree database | stitched; routed shift timing open | run 15 chain report, `doc/scan.rst`, `tests/scan/run.sh` (run 10) |
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles | met on RTL | bench `+test=bist` |
-| Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.41% (4.9 mV) at the workload's 63.47 mW, fed at the supply pads; a static drop scales with the current, so 0.51% at 1.25 times | met in `func` | run 13, `signoff/pending` |
+| Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.41% (4.9 mV) at the workload's 63.47 mW, fed at the supply pads; a static drop scales with the current, so 0.51% at 1.25 times | met in `func` | run 13 |
+| Static IR drop in `bist` mode, reported beside it | `make ir-bist`: 0.818% on VDD (9.82 mV), 0.432% on VSS at the BIST window's 135.98 mW, 94.28 mW of it in the 12 SRAMs; 1.023% at 1.25 times | met | run 15 routed database, `runs/reports/ir_bist_run15.txt`, `runs/images/ir_bist_vdd_run15.png` |
 | Supply EM under 70% of the LEF DC limit | not measured | open | -- |
 | Spare cells within 150 um of every cell | worst 115.2 um | met | run 14, `flow/checks/spare_distance.py` |
 | Antenna, decap, filler, DRC, LVS, density | sign-off `antenna` passes; the GDS stage passes every global density rule (Metal2 39.1%); sign-off drc and lvs gave no verdict on run 14 (machine stopped); the deck failed the windowed fill density MxFil.h on run 13's die | open | run 14, `runs/eco_14.rst` |
@@ -68,6 +69,7 @@ or not yet measured; nothing here is signed off.
 | `make gds` | The GDS with seal ring and fill |
 | `make reports` | Timing and clocks at three corners with extracted parasitics, utilization, spare distance, decap gaps and pictures |
 | `make pinout` | `doc/pinout.rst` from the database |
+| `make ir-bist` | Static IR drop of memory BIST: the bench's `bist` run on the database's netlist for the activity, the drop of VDD and VSS fed at the supply pads (`IR_BIST_INPUT`, default `6_final.odb`) |
 | `signoff run signoff/fde_chip.toml` | The whole sign-off run; `-D flow=build/NAME` runs it on another flow folder |
 
 `signoff` (version 1.6d) is the project's sign-off tool and must be on the
@@ -143,8 +145,6 @@ Open (each with its row in `signoff/pending`):
 - DRC and LVS on run 14's GDS gave no verdict. The deck failed the
   windowed minimum fill density (MxFil.h) on Metal2 to Metal5 near the
   memory columns on run 13's die.
-- IR drop in `bist` mode (review finding B4); the `bist` workload's power
-  is not run.
 - Cell count: 89,188 against the plan's 31,000.
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
