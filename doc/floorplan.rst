@@ -453,6 +453,17 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
    * - ``make pinout``
      - the pinout table from the final database
      - ``doc/pinout.rst``
+   * - ``make ir-bist``
+     - static IR drop of memory BIST at the typical corner: the bench's
+       ``bist`` run on the database's netlist (Verilator, cells from the
+       typical Liberty) writes the activity of the first March C- test;
+       extracted parasitics on a routed database; ``report_power`` with
+       the SRAMs apart; ``analyze_power_grid`` on VDD and VSS at the kit's
+       resistances, fed at the supply pads, with the pads' own current left
+       out. It fails under 95% of pins annotated, on an SRAM without
+       activity, and over the limit (2%). ``flow/ir_map.py`` draws a
+       voltage file as a picture
+     - ``build/ir_bist/ir_bist.rpt``
    * - ``make flow-ci``
      - the stages to global placement, then ``flow/checks/floorplan_check.py``
        and ``flow/checks/ci_check.tcl`` in every mode
