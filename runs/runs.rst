@@ -161,3 +161,13 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 0 router violations; antenna passes (sign-off)
      - --
      - ``eco_14.rst``, ``images/6_final_layout_run14.png``, ``reports/*_run14.txt``
+   * - 15
+     - cf0322f to the detailed route, a5cb6a4 from the post-route repair
+     - GDS with zoned fill; sign-off timing group only
+     - -2.009 routed (sign-off ``slack``); -0.58 after the tree; -3.09 at global route
+     - -180.24 (flow's extracted report)
+     - -0.047 fast, routed (sign-off ``slack``)
+     - 0 after 25 rounds
+     - 0 router violations after the repair round
+     - --
+     - ``close_15.rst``, ``images/6_final_layout_run15.png``, ``reports/*_run15*.txt``

@@ -9,31 +9,32 @@ decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 
 The design is not signed off. The flow runs from RTL to a GDS with seal
-ring and fill on the full chip (run 14): detailed route, a post-route
-repair round on extracted parasitics, filler, and fill that meets every
-global density rule. A whole sign-off run on run 14 passed 19 checks,
-among them antenna, crossings, gatesim, equiv, power and sdc, before the
-machine stopped it during drc, lvs, routing and ir. Setup and hold,
-electrical limits, the symbol port's clock skew, DRC (windowed fill
-density), are open, each listed
-in `signoff/pending`.
+ring and zoned fill on the full chip (run 15): clock trees with the
+symbol port's own leaves, shift-mode hold repair, detailed route with no
+router violation, one post-route repair round on extracted parasitics,
+filler. Sign-off's timing group on run 15 passes parasitics, corners,
+sdc, constrained and exceptions; slack, clocks and electrical are open.
+The last whole sign-off run (run 14) passed 19 checks before the machine
+stopped it; drc and lvs have no verdict on a GDS of run 14 or 15. Each
+open item is listed in `signoff/pending`.
 
-![routed layout of run 14: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run14.png)
+![routed layout of run 15: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run15.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/runs.rst`).
-Run 14 ran the flow files of commit 4c523e4 from synthesis to the GDS;
-its post-route repair ran `flow/eco.tcl` of commit 6f7b0c2
+Run 15 ran the flow files of commit cf0322f from synthesis to the
+detailed route and those of commit a5cb6a4 from the post-route repair to
+the GDS (`runs/close_15.rst`). Run 14 ran commit 4c523e4
 (`runs/eco_14.rst`). "Open" means the target is not yet met
 or not yet measured; nothing here is signed off.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed, one post-route repair round: `func` slow -2.152 ns, 484 endpoints; a second round reads -1.43 ns in the flow's extracted report | open | run 14, `runs/reports/signoff_run14.txt` |
-| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: `func` fast -0.011 ns (3 endpoints at BIST data inputs); `shift` -2.71 ns at `scan_in[3]` | open | run 14, `signoff/pending` |
-| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.650 ns at the slow corner, routed, read with the extracted SPEF | met | run 14, `runs/reports/6_final_clock_run14.txt` |
-| Clock-pin edge 150 ps at the typical corner | 0.145 ns routed (extracted SPEF); sign-off `clocks` passes every item but the symbol port's skew (0.64 ns against 0.5 ns) | open: port skew | run 14, `runs/reports/6_final_clock_run14.txt` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed, one post-route repair round: `func` slow -2.009 ns, 269 endpoints | open | run 15, `runs/reports/signoff_run15_timing.txt` |
+| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: `func` -0.047 ns fast (3 endpoints at u_sram_ch1's data input); `shift` -0.47 ns slow at `scan_en` into the sample domain | open | run 15, `signoff/pending` |
+| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.713 ns at the slow corner, routed, extracted SPEF | met | run 15, `runs/reports/6_final_clock_run15.txt` |
+| Clock-pin edge 150 ps at the typical corner | 0.154 ns routed (extracted SPEF), at the symbol port's leaf; sign-off `clocks` passes the port skew and fails this edge (152.9 ps) | open | run 15, `runs/reports/signoff_run15_timing.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
 | About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 13 |
@@ -44,8 +45,8 @@ or not yet measured; nothing here is signed off.
 | Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.41% (4.9 mV) at the workload's 63.47 mW, fed at the supply pads; a static drop scales with the current, so 0.51% at 1.25 times | met in `func` | run 13 |
 | Static IR drop in `bist` mode, reported beside it | `make ir-bist`: 0.818% on VDD (9.82 mV), 0.432% on VSS at the BIST window's 135.98 mW, 94.28 mW of it in the 12 SRAMs; 1.023% at 1.25 times | met | run 15 routed database, `runs/reports/ir_bist_run15.txt`, `runs/images/ir_bist_vdd_run15.png` |
 | Supply EM under 70% of the LEF DC limit | not measured | open | -- |
-| Spare cells within 150 um of every cell | worst 115.2 um | met | run 14, `flow/checks/spare_distance.py` |
-| Antenna, decap, filler, DRC, LVS, density | sign-off `antenna` passes; the GDS stage passes every global density rule (Metal2 39.1%); sign-off drc and lvs gave no verdict on run 14 (machine stopped); the deck failed the windowed fill density MxFil.h on run 13's die | open | run 14, `runs/eco_14.rst` |
+| Spare cells within 150 um of every cell | passes on the final database | met | run 15, `flow/checks/spare_distance.py` |
+| Antenna, decap, filler, DRC, LVS, density | no router or antenna violation after the repair round; the GDS stage passes every global density rule; zoned fill lifts the lowest Metal3 to Metal5 windows to 26.1%, 31.0% and 37.9%; Metal2 stays near 24% to 25% in the centre column; drc and lvs not run on run 15 | open | run 15, `runs/close_15.rst` |
 
 | Verification figure | Value | Run |
 |---|---|---|
@@ -118,6 +119,13 @@ Closed at this commit:
   (`flow/extract_final.tcl`); on run 13 they read -4.35 ns where sign-off
   read -4.14 ns, on the same path.
 - Utilization at freeze 51.86% on run 13's routed die (target 52%).
+- Symbol-port skew: the port skew item of sign-off `clocks` passes on
+  run 15.
+- Shift mode: the sample port and `rst_n` held at the tester's levels;
+  shift-mode hold repair after the clock tree (11 endpoints, 31 buffers).
+- Memory BIST IR drop (review finding B4): 0.818% on VDD at 135.98 mW
+  (`make ir-bist`, run 15 routed database).
+- Mutants: 26 of 30 on the default draw (bar 85%).
 - Sign-off checks that pass on run 14: lock, design, size, bench,
   structure, coverage, antenna, crossings, equiv, placement, parasitics,
   corners, gatesim, grid, constrained, sdc, exceptions, macros and power
@@ -128,23 +136,25 @@ Closed at this commit:
 
 Open (each with its row in `signoff/pending`):
 
-- Setup on the routed die: one repair round leaves `func` slow -2.152 ns
-  (sign-off, run 14), because the nets that the round builds are judged
-  without wires; a second round reads -1.43 ns in the flow's extracted
-  report.
-- Hold: `func` fast -0.011 ns at three BIST data inputs; `shift` -2.71 ns
-  from `scan_in[3]` into the sample FIFO, which no shift-mode hold repair
-  covers.
-- `shift` mode: the sample port's inputs miss the crossing bound by
-  4.98 ns. The constraints now hold them and `rst_n` at the tester's fixed
-  levels; no run has read that yet.
-- Electrical: 254 slew pins and 161 capacitance pins at the slow corner, on
-  the repair round's new nets.
-- Port skew of `core_clk` at the symbol port's registers: 0.64 ns against
-  0.5 ns (sign-off `clocks`).
-- DRC and LVS on run 14's GDS gave no verdict. The deck failed the
-  windowed minimum fill density (MxFil.h) on Metal2 to Metal5 near the
-  memory columns on run 13's die.
+- Setup on the routed die: `func` slow -2.009 ns over 269 endpoints
+  after one post-route repair round (sign-off, run 15). Both setup repair
+  steps stopped on their first pass where the resizer found no global
+  route to a pin (RSZ-0074); the stage reports the stop and goes on.
+- Hold: `func` fast -0.047 ns at one memory's data input; `shift` slow
+  -0.47 ns from `scan_en` into the sample domain's scan-enable pins.
+- `bist_done`'s output bound: -0.53 ns.
+- Electrical: 107 slew pins and 117 capacitance pins at the slow corner.
+- Clock edge: 152.9 ps at the symbol port's `sym_err` register (typical
+  corner) against 150 ps; its leaf buffer spans 1.6 mm of the east edge.
+  The port skew passes.
+- DRC and LVS have no verdict on a GDS of run 14 or 15. On run 15's
+  routed die the kit's density deck failed the windowed minimum on Metal2
+  (5 windows) and Metal3 (4 windows, since raised to 26.1% by the
+  four-grid fill) in the centre column.
+- The whole sign-off run on run 15 (the function groups, drc, lvs,
+  routing, ir and the record) is not run.
+- The congestion picture step fails where global routing leaves no
+  overflow, since the router then writes no report.
 - Cell count: 89,188 against the plan's 31,000.
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
