@@ -106,9 +106,10 @@ First round
        driving only the pad.
      - Sign-off timing of ``sym_*`` in ``func``; bench assertion that the
        outputs change only at the ``sym_clk`` fall
-     - assertion passes; routed (run 14), sign-off ``clocks`` fails on the
-       port's skew (0.64 ns against 0.5 ns), and ``slack`` fails
-       ``bist_done``'s bound, not the symbol port: open
+     - assertion passes; routed (run 15), sign-off ``clocks`` passes the
+       port's skew with the registers on leaf buffers of their own, fails
+       one clock edge at ``sym_err`` (152.9 ps against 150 ps), and
+       ``slack`` fails ``bist_done``'s bound, not the symbol port: open
    * - B3
      - The pivot-reciprocal chain was longer than the bin interval.
      - serious
@@ -132,9 +133,9 @@ First round
      - Placed gate -0.43 ns; routed +0.15 ns before late steps; macro clock
        advance of at least 0.5 ns.
      - Placed and routed timing at the slow corner; read-path slack
-     - routed (run 14), one post-route repair round: sign-off ``slack``
-       reads setup -2.152 ns at the slow corner and hold -0.011 ns at
-       the fast one; the memory advance is 0.650 ns at the slow corner
+     - routed (run 15), one post-route repair round: sign-off ``slack``
+       reads setup -2.009 ns at the slow corner and hold -0.047 ns at
+       the fast one; the memory advance is 0.713 ns at the slow corner
        with extracted wires (met); setup: open
 
 Second round
