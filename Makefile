@@ -21,7 +21,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
 OPENROAD_LATE := openroad -exit -no_splash -threads $(LATE_THREADS)
 LOAD := flow/load.tcl flow/settings.tcl constraints/fde_chip.sdc
 
-.PHONY: synth floorplan global-place scan place images spares cts shift-hold grt route eco final gds pinout reports flow-ci check-floorplan check-ci clean-flow
+.PHONY: synth floorplan global-place scan place images spares cts shift-hold grt route eco eco-shift final gds pinout reports flow-ci check-floorplan check-ci clean-flow
 
 synth:
 	mkdir -p $(FLOW_OUT)
@@ -98,7 +98,8 @@ shift-hold: cts
 # global route, antenna repair and decap
 grt: shift-hold
 	$(STAGE) 5_1_grt --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/4_1_shift_hold.odb flow/grt.tcl flow/grt_settings.tcl flow/detour_drivers.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/4_1_shift_hold.odb flow/grt.tcl flow/grt_settings.tcl flow/detour_drivers.tcl \
+    flow/repair_steps.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_1_grt.odb \
 	  -- env FLOW_INPUT=4_1_shift_hold.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/grt.tcl
 
@@ -113,7 +114,7 @@ route: grt
 eco: route
 	$(STAGE) 5_3_eco --env SIGNOFF_MODE \
 	  --inputs $(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/eco_settings.tcl flow/extract.tcl flow/extract_final.tcl \
-	    flow/grt_settings.tcl $(LOAD_LATE) \
+	    flow/grt_settings.tcl flow/repair_steps.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_3_eco.odb \
 	  -- sh -c "env FLOW_INPUT=5_2_route.odb SPEF_DIR=$(FLOW_OUT)/5_3_eco $(OPENROAD_LATE) flow/extract_final.tcl && \
 	     env FLOW_INPUT=5_2_route.odb ECO_STAGE=5_3_eco CLOCK_TREE_BUILT=1 \
@@ -124,18 +125,30 @@ eco: route
 eco2: eco
 	$(STAGE) 5_4_eco --env SIGNOFF_MODE \
 	  --inputs $(FLOW_OUT)/5_3_eco.odb flow/eco.tcl flow/eco_settings.tcl flow/extract.tcl flow/extract_final.tcl \
-	    flow/grt_settings.tcl $(LOAD_LATE) \
+	    flow/grt_settings.tcl flow/repair_steps.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_4_eco.odb \
 	  -- sh -c "env FLOW_INPUT=5_3_eco.odb SPEF_DIR=$(FLOW_OUT)/5_4_eco $(OPENROAD_LATE) flow/extract_final.tcl && \
 	     env FLOW_INPUT=5_3_eco.odb ECO_STAGE=5_4_eco CLOCK_TREE_BUILT=1 \
 	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
 
+# hold in scan shift on the routed wires: the shift-mode constraints time
+# scan_en into the sample domain on core_clk, which the func-mode round
+# does not
+eco-shift: eco
+	$(STAGE) 5_4_shift_eco \
+	  --inputs $(FLOW_OUT)/5_3_eco.odb flow/eco.tcl flow/eco_settings.tcl flow/extract.tcl flow/extract_final.tcl \
+	    flow/grt_settings.tcl flow/repair_steps.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/5_4_shift_eco.odb \
+	  -- sh -c "env FLOW_INPUT=5_3_eco.odb SPEF_DIR=$(FLOW_OUT)/5_4_shift_eco $(OPENROAD_LATE) flow/extract_final.tcl && \
+	     env FLOW_INPUT=5_3_eco.odb ECO_STAGE=5_4_shift_eco ECO_SCOPE=shift_hold SIGNOFF_MODE=shift CLOCK_TREE_BUILT=1 \
+	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
+
 # filler and the final database
-final: eco
+final: eco-shift
 	$(STAGE) 6_final --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/5_3_eco.odb flow/final.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/5_4_shift_eco.odb flow/final.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v \
-	  -- env FLOW_INPUT=5_3_eco.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
+	  -- env FLOW_INPUT=5_4_shift_eco.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
 
 # GDS: the final DEF with the kit's cell views, the kit's seal ring and the
 # tiled fill in the top cell; sign-off's drc runs the density rules on it

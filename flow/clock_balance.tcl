@@ -536,13 +536,13 @@ proc split_wide_clock_nets {block max_fanout master_name} {
 }
 
 # The registers that launch a port's outputs are judged as a group (port
-# skew). They get leaf buffers of their own, at most max_fanout registers
+# skew). They get leaf buffers of their own, at most group_size registers
 # each, all on one main-tree net, so that routing cannot spread them: with
 # each register on its own tree net, 0.12 ns of spread at placement became
 # 0.64 ns routed (run 14). The net is the one with room whose arrival, plus
 # the wire to the group's centre and one buffer, lands nearest the group's
 # mean. Far-pin buffers left idle are removed afterwards.
-proc group_port_registers {first_net ports max_fanout master_name buffer_ns wire_ns_per_mm max_distance_mm} {
+proc group_port_registers {first_net ports group_size max_fanout master_name buffer_ns wire_ns_per_mm max_distance_mm} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set cells [get_fanin -to [get_ports $ports] -flat -only_cells -startpoints_only]
@@ -572,7 +572,7 @@ proc group_port_registers {first_net ports max_fanout master_name buffer_ns wire
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
   set target [list_mean $arrivals]
-  set groups [bisect_loads $clocks $max_fanout]
+  set groups [bisect_loads $clocks $group_size]
 
   # Step 1: the feeding net
   lassign [main_tree $first_net] nets roots registers

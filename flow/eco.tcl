@@ -124,42 +124,67 @@ puts "eco: $decap_removed decap cells taken out"
 # one-corner reports. repair_timing reroutes the nets it changes with the
 # incremental global router; nets that repair_design had built before it
 # have no routes there, and it stopped on them (GRT-0703 on run 15), so
-# timing repair comes first.
-set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
-set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
-eco_step "setup repair by sizing" {
-  repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering
+# timing repair comes first. A round with ECO_SCOPE=shift_hold reads the
+# shift-mode constraints (SIGNOFF_MODE=shift) and repairs hold alone:
+# scan_en reaches the sample domain's scan-enable pins on core_clk only in
+# shift, and the func-mode round does not time it.
+source flow/repair_steps.tcl
+set eco_scope func
+if {[info exists ::env(ECO_SCOPE)]} {
+  set eco_scope $::env(ECO_SCOPE)
 }
-eco_step "setup repair with load splitting" {
-  repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
-    -sequence "unbuffer,sizeup,swap,split,clone"
+if {$eco_scope ni {func shift_hold}} {
+  error "eco: unknown ECO_SCOPE $eco_scope"
 }
-eco_step "hold repair" {
-  repair_timing -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
+if {$eco_scope eq "shift_hold" && $::env(SIGNOFF_MODE) ne "shift"} {
+  error "eco: ECO_SCOPE shift_hold needs SIGNOFF_MODE shift, not $::env(SIGNOFF_MODE)"
 }
-read_sdc constraints/fde_chip.sdc
-eco_summary "after repair_timing"
+if {$eco_scope eq "shift_hold"} {
+  eco_step "shift-mode hold repair" {
+    repair_timing_holding_nets "shift-mode hold repair" $repair_held_nets_max \
+      -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
+  }
+  eco_summary "after shift-mode hold repair"
+} else {
+  set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
+  set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
+  eco_step "setup repair by sizing" {
+    repair_timing_holding_nets "setup repair by sizing" $repair_held_nets_max \
+      -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering
+  }
+  eco_step "setup repair with load splitting" {
+    repair_timing_holding_nets "setup repair with load splitting" $repair_held_nets_max \
+      -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
+      -sequence "unbuffer,sizeup,swap,split,clone"
+  }
+  eco_step "hold repair" {
+    repair_timing_holding_nets "hold repair" $repair_held_nets_max \
+      -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
+  }
+  read_sdc constraints/fde_chip.sdc
+  eco_summary "after repair_timing"
 
-# Step 4b: electrical repair, with the constant test nets freed as in the
-# clock-tree stage. The nets that repair_design builds or changes get the
-# placement estimate (Steiner trees at the platform's wire values), every
-# other net keeps its extracted parasitics: with no source set it built
-# nets with no wire at all (a buf_1 on 0.66 pF of routed wire in run 14),
-# and the global routing source stopped it on a routed net whose guides
-# reach only part of its pins (RSZ-0074 on run 15).
-foreach port {scan_mode scan_en bist_mode} {
-  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
-  unset_case_analysis [get_ports $port]
-  unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
+  # Step 4b: electrical repair, with the constant test nets freed as in the
+  # clock-tree stage. The nets that repair_design builds or changes get the
+  # placement estimate (Steiner trees at the platform's wire values), every
+  # other net keeps its extracted parasitics: with no source set it built
+  # nets with no wire at all (a buf_1 on 0.66 pF of routed wire in run 14),
+  # and the global routing source stopped it on a routed net whose guides
+  # reach only part of its pins (RSZ-0074 on run 15).
+  foreach port {scan_mode scan_en bist_mode} {
+    set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
+    unset_case_analysis [get_ports $port]
+    unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
+  }
+  est::set_parasitics_src placement
+  eco_step "electrical repair" {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
+  read_sdc constraints/fde_chip.sdc
+  eco_summary "after repair_design"
 }
-est::set_parasitics_src placement
-eco_step "electrical repair" {
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-}
-read_sdc constraints/fde_chip.sdc
-eco_summary "after repair_design"
 
 # Step 5: legal rows for new and resized cells only; every other cell is
 # locked where it stands

@@ -85,6 +85,15 @@ def rectangle(name, layer, width, height, space):
                    [(layer, space / 2, space / 2, space / 2 + width, space / 2 + height)])
 
 
+# Least width of Metal1 to Metal5 filler. The kit's rule table gives 2.0 um
+# (MFil_a1); its decks check 1.0 um (M2Fil.a1 and its kin in the extra
+# rules; the main rules check only the filler's space to metal and its
+# widest extent). Centre-column windows of run 15 held Metal2 at 24 to 25%
+# against the 25% minimum, where routing leaves few free strips 2 um wide;
+# the free-form fill takes strips from 1.0 um on.
+DECK_METAL_FILLER_WIDTH_UM = 1.0
+
+
 class FreeFill:
     """Fill cut straight from the free region: a grid of gaps at the kit's
     least filler spacing cuts it into pieces no wider than the kit's widest
@@ -137,7 +146,7 @@ def variants(rules):
                      rectangle(f"{name}_square", layer, square, square, rules["MFil_space"])]),
             ("dense", [rectangle(f"{name}_dense", layer, width, height, least_space),
                        rectangle(f"{name}_dense_square", layer, square, square, least_space)]),
-            ("free", FreeFill(f"{name}_free", layer, rules["MFil_a2"], max(rules["MFil_a1"], 1.0),
+            ("free", FreeFill(f"{name}_free", layer, rules["MFil_a2"], DECK_METAL_FILLER_WIDTH_UM,
                               rules["MFil_a"], least_space))]
 
     # TopMetal1 and TopMetal2: the kit's filler rectangle, lying on
@@ -164,7 +173,8 @@ def variants(rules):
 
 # Every pattern is held to the kit's filler width, area and spacing rules
 # before it is used. Where the kit's table and its DRC deck's fixed values
-# differ, the stricter holds.
+# differ, the stricter holds, except the metal filler's least width (see
+# DECK_METAL_FILLER_WIDTH_UM).
 def check_patterns(group_variants, rules):
     limits = {
         "Activ.filler": (max(rules["AFil_a1"], 1.0), rules["AFil_a"], max(rules["AFil_b"], 0.42), 0.0),
@@ -173,7 +183,7 @@ def check_patterns(group_variants, rules):
         "TopMetal2.filler": (rules["TM2Fil_a"], rules["TM2Fil_a1"], rules["TM2Fil_b"], 0.0),
     }
     for number in range(1, 6):
-        limits[f"Metal{number}.filler"] = (max(rules["MFil_a1"], 1.0), rules["MFil_a2"],
+        limits[f"Metal{number}.filler"] = (DECK_METAL_FILLER_WIDTH_UM, rules["MFil_a2"],
                                            max(rules["MFil_b"], 0.42), rules["MFil_a"])
     faults = []
     for group, choices in group_variants.items():

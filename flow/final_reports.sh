@@ -11,16 +11,20 @@ mkdir -p "$reports"
 python=(openroad -python -exit -no_splash -threads 2)
 failed=0
 
+# Each step leaves its verdict in a status file, so that steps run in the
+# background count too.
 run() {
   local name=$1
   shift
   if "$@" > "$reports/$name.log" 2>&1; then
     echo "pass: $name"
+    echo pass > "$reports/$name.status"
   else
     echo "FAIL: $name, see $reports/$name.log"
-    failed=$((failed + 1))
+    echo fail > "$reports/$name.status"
   fi
 }
+rm -f "$reports"/*.status
 
 # Step 1: extraction, one SPEF per corner
 run extraction env FLOW_OUT="$out" FLOW_INPUT=6_final.odb SPEF_DIR="$reports" \
@@ -49,5 +53,12 @@ run congestion_map "${python[@]}" flow/congestion_map.py "$out/5_1_grt.odb" \
   "$out/5_1_grt_congestion.rpt" "$reports/5_1_grt_congestion.png"
 run layout_image env FLOW_OUT="$out" IMAGE_STAGE=6_final klayout -zz -r flow/layout_image.py
 
+# Step 5: the count; a step without a verdict failed
+for name in extraction timing_slow timing_typ timing_fast clock_slow clock_typ clock_fast \
+    utilization spare_distance decap_gaps congestion_map layout_image; do
+  if [ "$(cat "$reports/$name.status" 2>/dev/null)" != pass ]; then
+    failed=$((failed + 1))
+  fi
+done
 echo "final_reports: $failed failed"
 [ "$failed" -eq 0 ]

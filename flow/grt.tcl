@@ -44,11 +44,70 @@ pin_access
 file delete -force $out/5_1_grt_congestion.rpt
 global_route -congestion_iterations $grt_rounds -allow_congestion \
   -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+# The router writes the report only where overflow is left; an empty
+# report then records a finished route with none, and a missing one stays
+# an error for the congestion picture.
+proc touch_report {path} {
+  if {![file exists $path]} {
+    close [open $path w]
+  }
+}
+touch_report $out/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 puts "grt: after global route"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Step 1b: electrical, setup and hold repair on the global routes, as the
+# post-route round does on extracted wires. After the tree, placement
+# estimates read -0.58 ns and the global routes -3.09 ns (run 15), since
+# the routes detour round the memory columns; a repair on the placement
+# estimate cannot see that. Repair steps reroute the nets they change; new
+# and resized cells are then legalized and their nets routed again. The
+# constant test nets are freed for the electrical repair, scan_en for
+# timing repair, and the symbol port's setup is left to the one-corner
+# reports, as in the post-route round.
+source flow/repair_steps.tcl
+proc grt_legalize_and_reroute {label} {
+  global out
+  global_route -start_incremental
+  detailed_placement
+  file delete -force $out/5_1_grt_${label}_congestion.rpt
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out/5_1_grt_${label}_congestion.rpt
+  touch_report $out/5_1_grt_${label}_congestion.rpt
+  estimate_parasitics -global_routing
+}
+foreach port {scan_mode scan_en bist_mode} {
+  set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
+  unset_case_analysis [get_ports $port]
+  unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
+}
+if {[catch {repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin} message]} {
+  puts "grt: WARNING: electrical repair stopped: $message"
+}
+read_sdc constraints/fde_chip.sdc
+grt_legalize_and_reroute repair_design
+puts "grt: after electrical repair"
+report_worst_slack -max
+report_tns
+set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
+set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
+repair_timing_holding_nets "global-route setup repair" $repair_held_nets_max \
+  -setup -setup_margin $grt_setup_margin_ns -repair_tns 100
+repair_timing_holding_nets "global-route hold repair" $repair_held_nets_max \
+  -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
+read_sdc constraints/fde_chip.sdc
+grt_legalize_and_reroute repair_timing
+puts "grt: after timing repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts [format "grt: slew %d, capacitance %d violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # Step 2: antenna repair on the global routes, with the margin that cleared
 # the kit's deck on blocks of this size. Each round reroutes the touched

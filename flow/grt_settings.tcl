@@ -18,3 +18,10 @@ set grt_rounds 25
 # drivers moved out of a column sit this far inside the centre column
 set detour_margin_um 15.0
 
+# repair on the global routes: margins in percent of the Liberty limits and
+# in ns, kept against the lengthening that detailed routing adds
+set grt_slew_margin 10
+set grt_cap_margin 10
+set grt_setup_margin_ns 0.1
+# nets that a repair step may hold dont_touch after RSZ-0074 before it stops
+set repair_held_nets_max 20

@@ -23,6 +23,11 @@ set balance_damping_ns 0.08
 # corner.
 set sym_port_outputs {sym_data[*] sym_valid sym_start sym_err}
 set port_leaf_buffer_ns 0.15
+# At most this many registers hang on one leaf buffer. The registers sit by
+# their pads along 1.6 mm of the east edge; a leaf of 8 spanned most of it
+# and gave sym_err's clock pin a 152.9 ps edge at the typical corner (run
+# 15) against the 150 ps limit.
+set port_leaf_fanout 3
 
 # Clock gates over this many registers are split by place before the tree.
 # At 400 the registers' 5% to 95% spread was 0.45 ns, at 150 0.42 ns.
