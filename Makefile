@@ -188,17 +188,24 @@ clean-flow:
 	rm -rf $(FLOW_OUT)
 
 # static IR drop in memory BIST: the bench's bist run on the database's own
-# netlist gives the activity of the BIST window, and flow/ir_bist.tcl the
-# power and the drop of VDD and VSS at the typical corner
+# netlist gives the activity of the BIST window, flow/ir_bist.tcl the
+# power and the drop of VDD and VSS at the typical corner, and
+# flow/checks/supply_em.py the straps' and vias' currents against the
+# technology LEF's DC limit
 IR_BIST_INPUT ?= 6_final.odb
 IR_BIST_OUT ?= build/ir_bist
 IR_BIST_LIMIT_PCT ?= 2.0
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 .PHONY: ir-bist
 ir-bist:
 	env THREADS=$(THREADS) flow/ir_bist_sim.sh $(FLOW_OUT)/$(basename $(IR_BIST_INPUT)).v $(IR_BIST_OUT)/sim
 	env FLOW_INPUT=$(IR_BIST_INPUT) IR_VCD=$(IR_BIST_OUT)/sim/bist.vcd IR_VCD_SCOPE=ir_bist_window/bench/dut \
 	  IR_OUT=$(IR_BIST_OUT) IR_LIMIT_PCT=$(IR_BIST_LIMIT_PCT) SIGNOFF_MODE=bist \
 	  $(OPENROAD) flow/ir_bist.tcl
+	python3 flow/checks/supply_em.py $(TECH_LEF) \
+	  $(IR_BIST_OUT)/VDD.em.csv $(IR_BIST_OUT)/VDD.geometry.csv \
+	  $(IR_BIST_OUT)/VSS.em.csv $(IR_BIST_OUT)/VSS.geometry.csv > $(IR_BIST_OUT)/supply_em.rpt; \
+	  status=$$?; cat $(IR_BIST_OUT)/supply_em.rpt; exit $$status
 
 # the checks of every landing, as CI runs them
 .PHONY: ci

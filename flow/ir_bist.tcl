@@ -6,13 +6,16 @@
 #   FLOW_OUT, FLOW_INPUT  the flow's folder and database, as the stages take them
 #   IR_VCD                VCD of the window (flow/ir_bist_sim.sh)
 #   IR_VCD_SCOPE          the chip's scope in the VCD
-#   IR_OUT                folder for the report and the solver's files
+#   IR_OUT                folder for the report and the solver's files, with
+#                         each net's segment currents in NET.em.csv and its
+#                         shapes and vias in NET.geometry.csv
 #   IR_LIMIT_PCT          largest drop allowed, in % of the supply
 #   SIGNOFF_MODE          constraints' mode: bist, or func for a comparison
 # Ends nonzero, with a line that starts with IR_BIST FAIL, when a step cannot
 # run, the activity covers too few pins, or the drop exceeds the limit.
 
 source flow/settings.tcl
+source flow/supply_geometry.tcl
 
 proc fail {message} {
   puts "IR_BIST FAIL: $message"
@@ -295,11 +298,22 @@ foreach {net_name pad_master volts} $supplies {
   set pads [write_pad_sources $block $net_name $pad_master $bondpad_master $volts $vsrc]
   set voltage_file $ir_out/$net_name.voltage.csv
   file delete $voltage_file
+  set em_file $ir_out/$net_name.em.csv
+  file delete $em_file
   analyze_power_grid -net $net_name -vsrc $vsrc -voltage_file $voltage_file \
-    -error_file $ir_out/$net_name.error.txt
+    -error_file $ir_out/$net_name.error.txt -enable_em -em_outfile $em_file
   if {![file exists $voltage_file]} {
     fail "analyze_power_grid wrote no voltages for $net_name"
   }
+  if {![file exists $em_file]} {
+    fail "analyze_power_grid wrote no segment currents for $net_name"
+  }
+  # the EM file has neither widths nor cut counts: the shapes carry them
+  set geometry_file $ir_out/$net_name.geometry.csv
+  if {[catch {write_supply_geometry $block $net_name $geometry_file} shapes]} {
+    fail "the geometry of $net_name cannot be written: $shapes"
+  }
+  puts "$net_name: $shapes shapes and vias in $geometry_file"
   # worst drop over the net's nodes: the lowest VDD or the highest VSS
   set worst_v ""
   set csv [open $voltage_file r]
