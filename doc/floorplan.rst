@@ -419,9 +419,13 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
      - ``4_1_shift_hold.odb``
    * - ``make grt``
      - drivers of strip-crossing nets to the column edges, global route
-       (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15 held back; 25
-       rounds), antenna repair, decap in every gap of four sites or more
-     - ``5_1_grt.odb``, ``5_1_grt_congestion.rpt``
+       (Metal2 0.45, Metal3 0.35, Metal4 and Metal5 0.15 held back; 25
+       rounds); ``repair_design``, setup repair (0.1 ns margin) and hold
+       repair on the global routes, each followed by legalization and
+       incremental routes; antenna repair, decap in every gap of four
+       sites or more
+     - ``5_1_grt.odb``, ``5_1_grt_congestion.rpt`` (empty where no gcell
+       overflows)
    * - ``make route``
      - detailed route, antenna check and up to two repair rounds, 10 threads
      - ``5_2_route.odb``
@@ -434,10 +438,17 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
        builds or changes estimated on Steiner trees; decap out, new and resized cells legalized
        with every other cell locked, decap back; the wires of nets whose
        pins changed removed; incremental global route, detailed route and
-       up to two antenna rounds, 10 threads
+       up to two antenna rounds, 10 threads. A repair step that stops
+       with RSZ-0074 (a global route that reaches only part of its net's
+       pins) holds that net ``dont_touch`` and runs again, up to 20 nets
      - ``5_3_eco.odb``
+   * - ``make eco-shift``
+     - the same round on ``5_3_eco.odb`` with the ``shift`` constraints
+       and hold repair alone: ``scan_en`` reaches the sample domain's
+       scan-enable pins on ``core_clk`` only in ``shift``
+     - ``5_4_shift_eco.odb``
    * - ``make final``
-     - filler, port pins on Metal5, the final database, DEF and netlist
+     - on ``5_4_shift_eco.odb``: filler, port pins on Metal5, the final database, DEF and netlist
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
    * - ``make gds``
      - the GDS with the kit's cell views, seal ring and tiled fill
@@ -462,8 +473,11 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
        resistances, fed at the supply pads, with the pads' own current left
        out. It fails under 95% of pins annotated, on an SRAM without
        activity, and over the limit (2%). ``flow/ir_map.py`` draws a
-       voltage file as a picture
-     - ``build/ir_bist/ir_bist.rpt``
+       voltage file as a picture. The solver's segment currents and the
+       nets' shapes and vias (``flow/supply_geometry.tcl``) then go to
+       ``flow/checks/supply_em.py``, which fails any rail, strap or via
+       over 70% of the technology LEF's DC limit (cut layers per cut)
+     - ``build/ir_bist/ir_bist.rpt``, ``build/ir_bist/supply_em.rpt``
    * - ``make flow-ci``
      - the stages to global placement, then ``flow/checks/floorplan_check.py``
        and ``flow/checks/ci_check.tcl`` in every mode

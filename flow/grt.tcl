@@ -59,7 +59,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Step 1b: electrical, setup and hold repair on the global routes, as the
+# Step 1b: electrical and setup repair on the global routes, as the
 # post-route round does on extracted wires. After the tree, placement
 # estimates read -0.58 ns and the global routes -3.09 ns (run 15), since
 # the routes detour round the memory columns; a repair on the placement
@@ -67,7 +67,9 @@ report_tns
 # and resized cells are then legalized and their nets routed again. The
 # constant test nets are freed for the electrical repair, scan_en for
 # timing repair, and the symbol port's setup is left to the one-corner
-# reports, as in the post-route round.
+# reports, as in the post-route round. Hold is left to the post-route
+# round: each hold buffer reruns the global router over the whole die, and
+# run 16's first hold pass (1,508 endpoints) had not ended after 35 minutes.
 source flow/repair_steps.tcl
 proc grt_legalize_and_reroute {label} {
   global out
@@ -98,8 +100,6 @@ unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==outpu
 set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
 repair_timing_holding_nets "global-route setup repair" $repair_held_nets_max \
   -setup -setup_margin $grt_setup_margin_ns -repair_tns 100
-repair_timing_holding_nets "global-route hold repair" $repair_held_nets_max \
-  -hold -hold_margin $hold_margin_ns -max_buffer_percent 5
 read_sdc constraints/fde_chip.sdc
 grt_legalize_and_reroute repair_timing
 puts "grt: after timing repair"

@@ -64,13 +64,13 @@ or not yet measured; nothing here is signed off.
 |---|---|
 | `make ci` | The CI checks (`tests/ci.sh`): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; the flow through scan stitching with its checks; the flow's own checks with their bad inputs; `signoff --early` on the placed database |
 | `make place` | Synthesis, floorplan, column anchors, global placement, scan stitching and detailed placement |
-| `make cts`, `make shift-hold`, `make grt`, `make route` | Clock trees and repair, hold repair with the `shift` constraints, global route with band buffers, antenna repair and decap, detailed route with antenna repair |
-| `make eco`, `make eco2` | Post-route repair on extracted parasitics (one round, and a second on the first round's database) with incremental routing |
+| `make cts`, `make shift-hold`, `make grt`, `make route` | Clock trees and repair, hold repair with the `shift` constraints, global route with band buffers and repair on the global routes, antenna repair and decap, detailed route with antenna repair |
+| `make eco`, `make eco-shift` | Post-route repair on extracted parasitics with incremental routing, then a hold round with the `shift` constraints; `make eco2` runs a second `func` round instead |
 | `make final` | Filler and the final database |
 | `make gds` | The GDS with seal ring and fill |
 | `make reports` | Timing and clocks at three corners with extracted parasitics, utilization, spare distance, decap gaps and pictures |
 | `make pinout` | `doc/pinout.rst` from the database |
-| `make ir-bist` | Static IR drop of memory BIST: the bench's `bist` run on the database's netlist for the activity, the drop of VDD and VSS fed at the supply pads (`IR_BIST_INPUT`, default `6_final.odb`) |
+| `make ir-bist` | Static IR drop of memory BIST: the bench's `bist` run on the database's netlist for the activity, the drop of VDD and VSS fed at the supply pads (`IR_BIST_INPUT`, default `6_final.odb`); then supply electromigration of every rail, strap and via against 70% of the LEF DC limit |
 | `signoff run signoff/fde_chip.toml` | The whole sign-off run; `-D flow=build/NAME` runs it on another flow folder |
 
 `signoff` (version 1.6d) is the project's sign-off tool and must be on the
