@@ -15,6 +15,18 @@ set block [ord::get_db_block]
 set stage $::env(ECO_STAGE)
 set input_stem [file rootname $::env(FLOW_INPUT)]
 set eco_dir $out/$stage
+# ECO_SCOPE: func (default) repairs setup, hold and design rules in func
+# mode; shift_hold repairs hold alone with the shift-mode constraints
+set eco_scope func
+if {[info exists ::env(ECO_SCOPE)]} {
+  set eco_scope $::env(ECO_SCOPE)
+}
+if {$eco_scope ni {func shift_hold}} {
+  error "eco: unknown ECO_SCOPE $eco_scope"
+}
+if {$eco_scope eq "shift_hold" && $::env(SIGNOFF_MODE) ne "shift"} {
+  error "eco: ECO_SCOPE shift_hold needs SIGNOFF_MODE shift, not $::env(SIGNOFF_MODE)"
+}
 
 # Drivers of signal nets with more loads than the kit's limit, counted on
 # the database: the timer's own fanout count stops the session here.
@@ -76,6 +88,15 @@ foreach corner {slow fast} {
 }
 eco_summary "before repair"
 
+# a shift round with no hold miss at either corner leaves the database as
+# it is, without the router's passes
+if {$eco_scope eq "shift_hold" && [worst_slack -min] >= 0.0} {
+  puts "eco: no shift-mode hold miss; the database is written unchanged"
+  write_db $out/$stage.odb
+  file delete {*}[glob -nocomplain $eco_dir/*.spef]
+  exit 0
+}
+
 # Step 1b: fresh global routes of every net, as the global-route stage
 # makes them. The resizer reroutes the nets it changes on the global
 # router's routes, and the routed database's guides no longer reach every
@@ -129,16 +150,6 @@ puts "eco: $decap_removed decap cells taken out"
 # scan_en reaches the sample domain's scan-enable pins on core_clk only in
 # shift, and the func-mode round does not time it.
 source flow/repair_steps.tcl
-set eco_scope func
-if {[info exists ::env(ECO_SCOPE)]} {
-  set eco_scope $::env(ECO_SCOPE)
-}
-if {$eco_scope ni {func shift_hold}} {
-  error "eco: unknown ECO_SCOPE $eco_scope"
-}
-if {$eco_scope eq "shift_hold" && $::env(SIGNOFF_MODE) ne "shift"} {
-  error "eco: ECO_SCOPE shift_hold needs SIGNOFF_MODE shift, not $::env(SIGNOFF_MODE)"
-}
 if {$eco_scope eq "shift_hold"} {
   eco_step "shift-mode hold repair" {
     repair_timing_holding_nets "shift-mode hold repair" $repair_held_nets_max \
