@@ -101,7 +101,18 @@ set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
 repair_timing_holding_nets "global-route setup repair" $repair_held_nets_max \
   -setup -setup_margin $grt_setup_margin_ns -repair_tns 100
 read_sdc constraints/fde_chip.sdc
-grt_legalize_and_reroute repair_timing
+
+# Step 1c: legal rows for the repair's cells, then every net routed afresh.
+# The incremental route after the setup repair left overflow, and the
+# antenna repair's reroutes then spent 23 minutes in the maze rounds and
+# stopped the stage (GRT-0232, run 16). The repaired netlist is saved first.
+detailed_placement
+write_db $out/5_1_grt_repaired.odb
+file delete -force $out/5_1_grt_repaired_congestion.rpt
+global_route -congestion_iterations $grt_rounds -allow_congestion \
+  -congestion_report_file $out/5_1_grt_repaired_congestion.rpt
+touch_report $out/5_1_grt_repaired_congestion.rpt
+estimate_parasitics -global_routing
 puts "grt: after timing repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -114,19 +125,17 @@ puts [format "grt: slew %d, capacitance %d violations" \
 # nets; with thousands of gcells in overflow one round rerouted for over
 # three hours (run 11), so then the route stage repairs on the detailed
 # wires instead.
-# The router writes the report only where overflow is left.
+# Congestion that is left stops the repair's reroutes unless allowed.
 set overflow_lines 0
-if {[file exists $out/5_1_grt_congestion.rpt]} {
-  set report [open $out/5_1_grt_congestion.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "*overflow:*" $line]} {
-      incr overflow_lines
-    }
+set report [open $out/5_1_grt_repaired_congestion.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "*overflow:*" $line]} {
+    incr overflow_lines
   }
-  close $report
 }
+close $report
 if {$overflow_lines <= $grt_antenna_overflow_limit} {
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
   check_placement -verbose
 } else {
   puts "grt: $overflow_lines gcells in overflow; antenna repair left to the route stage"
