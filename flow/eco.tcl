@@ -150,7 +150,12 @@ puts "eco: $decap_removed decap cells taken out"
 # scan_en reaches the sample domain's scan-enable pins on core_clk only in
 # shift, and the func-mode round does not time it.
 source flow/repair_steps.tcl
+# Hold buffers' nets are estimated on Steiner trees: with the global
+# routing source each buffer reruns the global router over the whole die,
+# and the global-route stage's hold pass had not ended after 35 minutes
+# (run 16).
 if {$eco_scope eq "shift_hold"} {
+  est::set_parasitics_src placement
   eco_step "shift-mode hold repair" {
     repair_timing_holding_nets "shift-mode hold repair" $repair_held_nets_max \
       -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
@@ -170,6 +175,7 @@ if {$eco_scope eq "shift_hold"} {
       -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
       -sequence "unbuffer,sizeup,swap,split,clone"
   }
+  est::set_parasitics_src placement
   eco_step "hold repair" {
     repair_timing_holding_nets "hold repair" $repair_held_nets_max \
       -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
