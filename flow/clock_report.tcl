@@ -78,13 +78,20 @@ proc branch_pins {clock macros} {
 proc branch_figures {pins} {
   set arrivals {}
   set slews {}
+  set worst_pin ""
+  set worst_slew -1.0
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || [string match *INF* $arrival]} {
       error "clock_report: [get_full_name $pin] has no clock arrival"
     }
     lappend arrivals $arrival
-    lappend slews [get_property $pin slew_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    lappend slews $slew
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
   }
   set sorted [lsort -real $arrivals]
   set sum 0.0
@@ -93,7 +100,7 @@ proc branch_figures {pins} {
   }
   set mean [expr {$sum / [llength $arrivals]}]
   return [list [llength $arrivals] [lindex $sorted 0] $mean [lindex $sorted end] \
-    [expr {[lindex $sorted end] - [lindex $sorted 0]}] [tcl::mathfunc::max {*}$slews]]
+    [expr {[lindex $sorted end] - [lindex $sorted 0]}] [tcl::mathfunc::max {*}$slews] $worst_pin]
 }
 
 set rows {}
@@ -120,10 +127,14 @@ puts $handle [format "memory advance %.3f ns (range 0.50 to 1.00 ns, judged at t
 # read path binds; the clock-pin edge at the typical corner, as sign-off
 # judges it (150 ps).
 set worst_slew 0.0
+set worst_pin ""
 foreach row $rows {
-  set worst_slew [expr {max($worst_slew, [lindex $row 7])}]
+  if {[lindex $row 7] > $worst_slew} {
+    set worst_slew [lindex $row 7]
+    set worst_pin [lindex $row 8]
+  }
 }
-puts $handle [format "worst clock-pin edge %.3f ns (limit 0.150 ns, judged at the typical corner)" $worst_slew]
+puts $handle [format "worst clock-pin edge %.3f ns at %s (limit 0.150 ns, judged at the typical corner)" $worst_slew $worst_pin]
 close $handle
 puts "clock_report: $report"
 if {$corner eq "slow" && ($advance < 0.5 || $advance > 1.0)} {
