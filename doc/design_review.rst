@@ -136,7 +136,9 @@ First round
      - routed (run 15), one post-route repair round: sign-off ``slack``
        reads setup -2.009 ns at the slow corner and hold -0.047 ns at
        the fast one; the memory advance is 0.713 ns at the slow corner
-       with extracted wires (met); setup: open
+       with extracted wires (met); run 16 repairs setup on the global
+       routes and enters the post-route round at -3.73 ns extracted
+       (TNS -87.47 ns, against -341.34 ns on run 15); setup: open
 
 Second round
 ------------

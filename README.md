@@ -9,20 +9,21 @@ decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 
 The design is not signed off. The flow runs from RTL to a GDS with seal
-ring and zoned fill on the full chip (run 15): clock trees with the
-symbol port's own leaves, shift-mode hold repair, detailed route with no
-router violation, one post-route repair round on extracted parasitics,
-filler. Sign-off's timing group on run 15 passes parasitics, corners,
-sdc, constrained and exceptions; slack, clocks and electrical are open.
-The last whole sign-off run (run 14) passed 19 checks before the machine
-stopped it; drc and lvs have no verdict on a GDS of run 14 or 15. Each
-open item is listed in `signoff/pending`.
+ring and zoned fill on the full chip (run 15). Run 16 adds repair on the
+global routes and reaches the detailed route with no router violation;
+its post-route round had not ended at this commit. Sign-off's timing
+group on run 15 passes parasitics, corners, sdc, constrained and
+exceptions; slack, clocks and electrical are open. Sign-off drc on run
+16's placed die, with decap, filler, seal ring and fill, passes every
+rule; drc and lvs have no verdict on a routed GDS. Each open item is
+listed in `signoff/pending`.
 
 ![routed layout of run 15: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run15.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/runs.rst`).
+Run 16 ran the flow files of commit ec85a8e (`runs/close_16.rst`).
 Run 15 ran the flow files of commit cf0322f from synthesis to the
 detailed route and those of commit a5cb6a4 from the post-route repair to
 the GDS (`runs/close_15.rst`). Run 14 ran commit 4c523e4
@@ -44,9 +45,10 @@ or not yet measured; nothing here is signed off.
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles | met on RTL | bench `+test=bist` |
 | Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.41% (4.9 mV) at the workload's 63.47 mW, fed at the supply pads; a static drop scales with the current, so 0.51% at 1.25 times | met in `func` | run 13 |
 | Static IR drop in `bist` mode, reported beside it | `make ir-bist`: 0.818% on VDD (9.82 mV), 0.432% on VSS at the BIST window's 135.98 mW, 94.28 mW of it in the 12 SRAMs; 1.023% at 1.25 times | met | run 15 routed database, `runs/reports/ir_bist_run15.txt`, `runs/images/ir_bist_vdd_run15.png` |
-| Supply EM under 70% of the LEF DC limit | not measured | open | -- |
+| Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` at the BIST window's 129.78 mW: worst 48.81% (Metal1 rail into a pin), straps 11.5%, vias 4.1% at most | met on the shift-hold database | run 16, `runs/close_16.rst` |
 | Spare cells within 150 um of every cell | passes on the final database | met | run 15, `flow/checks/spare_distance.py` |
 | Antenna, decap, filler, DRC, LVS, density | no router or antenna violation after the repair round; the GDS stage passes every global density rule; zoned fill lifts the lowest Metal3 to Metal5 windows to 26.1%, 31.0% and 37.9%; Metal2 stays near 24% to 25% in the centre column; drc and lvs not run on run 15 | open | run 15, `runs/close_15.rst` |
+| DRC of the placed die | sign-off drc on a GDS of the shift-hold database (no signal routing) with decap, filler, seal ring and fill: every rule passes, density and extra rules included | passes; a routed die not yet judged | run 16, `runs/reports/signoff_run16_placed_drc.txt` |
 
 | Verification figure | Value | Run |
 |---|---|---|
@@ -131,8 +133,15 @@ Closed at this commit:
   corners, gatesim, grid, constrained, sdc, exceptions, macros and power
   (`runs/reports/signoff_run14.txt`).
 - The flow's own checks (utilization, decap gaps, spare distance, clock
-  report, GDS stage, pinout, congestion picture), each seen to fail on a bad
-  input.
+  report, GDS stage, pinout, congestion picture, supply electromigration),
+  each seen to fail on a bad input.
+- Repair on the global routes: `repair_design` and setup repair, then a
+  fresh route of every net; on run 16 the repair took setup from -1.435 to
+  -0.637 ns (its own figure) and the stage entered detailed routing with
+  no overflow and no antenna violation.
+- Supply electromigration: 48.81% of the DC limit at worst (run 16's
+  shift-hold database, BIST window), against 70%.
+- Sign-off drc on run 16's placed die passes every rule.
 
 Open (each with its row in `signoff/pending`):
 
@@ -153,8 +162,9 @@ Open (each with its row in `signoff/pending`):
   four-grid fill) in the centre column.
 - The whole sign-off run on run 15 (the function groups, drc, lvs,
   routing, ir and the record) is not run.
-- The congestion picture step fails where global routing leaves no
-  overflow, since the router then writes no report.
+- Run 16's post-route round: both setup steps stopped on RSZ-0074 at one
+  net (`_055872_`), which the resizer still builds with the net held
+  `dont_touch`.
 - Cell count: 89,188 against the plan's 31,000.
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
