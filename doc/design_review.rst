@@ -106,9 +106,9 @@ First round
        driving only the pad.
      - Sign-off timing of ``sym_*`` in ``func``; bench assertion that the
        outputs change only at the ``sym_clk`` fall
-     - assertion passes; routed (run 15), sign-off ``clocks`` passes the
+     - assertion passes; routed (run 16), sign-off ``clocks`` passes the
        port's skew with the registers on leaf buffers of their own, fails
-       one clock edge at ``sym_err`` (152.9 ps against 150 ps), and
+       one clock edge at ``sym_err`` (171.7 ps against 150 ps), and
        ``slack`` fails ``bist_done``'s bound, not the symbol port: open
    * - B3
      - The pivot-reciprocal chain was longer than the bin interval.
@@ -138,7 +138,9 @@ First round
        the fast one; the memory advance is 0.713 ns at the slow corner
        with extracted wires (met); run 16 repairs setup on the global
        routes and enters the post-route round at -3.73 ns extracted
-       (TNS -87.47 ns, against -341.34 ns on run 15); setup: open
+       (TNS -87.47 ns, against -341.34 ns on run 15); sign-off on run 16's
+       final database: setup -1.829 ns at the slow corner, hold passes in
+       every mode and corner; setup: open
 
 Second round
 ------------

@@ -1,7 +1,8 @@
 Run 16: repair on the global routes, shift-mode hold round, supply EM
 =====================================================================
 
-Run 16 ran the flow files of commit ec85a8e (``build/flow_r16``). The
+Run 16 ran the flow files of commit ec85a8e (``build/flow_r16``) from
+synthesis to the GDS. The
 global-route stage ran twice: the first run stopped, and its fixes are in
 that commit. Against run 15 it changes:
 
@@ -187,15 +188,92 @@ The check passes. It has not run on a routed database: routing does not
 change the supply grid, and the activity and power come from the same
 netlist less the repair buffers.
 
+After the post-route round
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Slew / capacitance violations
+   * - ``func`` round, after (extracted, both corners)
+     - -2.00
+     - -344.63
+     - -0.07
+     - 89 / 142
+   * - ``shift`` round, before (extracted, ``shift`` mode)
+     - -1.25
+     - --
+     - -0.54
+     - 89 / 142
+   * - ``shift`` round, after (extracted, ``shift`` mode)
+     - -1.25
+     - -2.29
+     - -0.02
+     - 89 / 142
+
+The ``func`` round took TNS from -87.47 to -344.63 ns. The worst paths
+after it start at ``u_bist_mode_sync.q``: its ``sg13g2_sdfrbpq_1`` drives
+0.28 pF with a 1.79 ns edge, and ``repair_design`` hung a
+``sg13g2_buf_1`` (``fanout42993``) on 0.31 pF of its net, which the
+Steiner estimate had judged short. The ``shift`` round's hold repair
+left 353 new cells to legalize, and its route ended with no router
+violation and no antenna net.
+
+Sign-off timing
+---------------
+
+``signoff run signoff/fde_chip.toml --only timing -D flow=build/flow_r16``
+on the final database (``reports/signoff_run16_timing.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 15
+     - Run 16
+   * - slack
+     - 43 of 57; ``func`` slow setup -2.009 ns, 269 endpoints
+     - 52 of 57; ``func`` and ``bist`` slow setup -1.829 ns, 444
+       endpoints, 253.5 ns in all
+   * - hold, worst
+     - ``func`` fast -0.047 ns; ``shift`` slow -0.47 ns at ``scan_en``
+     - passes in every mode and corner (+0.010 ns)
+   * - ``bist_done`` output bound
+     - -0.53 ns
+     - -1.208 ns
+   * - electrical, slow corner
+     - 107 slew, 117 capacitance pins
+     - 63 slew, 124 capacitance pins
+   * - clocks
+     - 18 of 21: ``sym_err`` clock edge 152.9 ps (typical)
+     - 18 of 21: ``sym_err`` clock edge 171.7 ps (typical); port skew
+       passes
+   * - parasitics, corners, constrained, exceptions, sdc
+     - pass
+     - pass
+
+GDS
+---
+
+The GDS stage passed its own checks in 241 s. The lowest 800 um window
+after zoned fill is 32.4% on Metal3, 35.0% on Metal4 and 39.2% on Metal5
+(run 15: 26.1%, 31.0%, 37.9%). Metal2's global density is 42.4% (15.5%
+drawn, 26.9% fill).
+
 Not run
 -------
 
-The post-route round had not ended at the commit of this record, so the
-shift-mode round, the final database, the GDS and every sign-off group on
-run 16 are not run here.
+Sign-off drc, lvs, routing, antenna, ir, the function groups and the
+record did not run on run 16's GDS: the GDS came 50 minutes before the end
+of the session, and drc alone took 108 minutes on the placed die. The
+supply EM check has not run on the final database.
 
 The clock report on the shift-hold database at the typical corner
 (placement estimate) gives the worst clock-pin edge as 0.188 ns at
-``u_sym_tx.sym_err``'s clock pin, against 150 ps. The register lies
-480 um from the leaf buffer that it shares with ``sym_start`` and
-``sym_valid``: the leaves of 3 did not separate it.
+``u_sym_tx.sym_err``'s clock pin. The register lies 480 um from the leaf
+buffer that it shares with ``sym_start`` and ``sym_valid``: the leaves of 3
+did not separate it.

@@ -173,11 +173,11 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - ``close_15.rst``, ``images/6_final_layout_run15.png``, ``reports/*_run15*.txt``
    * - 16
      - ec85a8e
-     - detailed route; post-route round started; sign-off drc on the placed die
-     - -3.73 routed (flow's extracted figure before the post-route round); -0.58 after the tree; -1.70 at global route after its repair
-     - -87.47 (flow's extracted figure before the post-route round)
-     - -0.15 routed (flow's extracted figure, both corners)
+     - GDS; sign-off timing group; sign-off drc on the placed die
+     - -1.829 routed (sign-off ``slack``); -0.58 after the tree; -1.70 at global route after its repair
+     - -253.5 (sign-off, ``func`` slow)
+     - +0.010, every mode and corner (sign-off ``slack``)
      - 0, and 0 after the repair's fresh route
      - 0 router violations; sign-off drc passes on the placed die
      - --
-     - ``close_16.rst``, ``reports/signoff_run16_placed_drc.txt``
+     - ``close_16.rst``, ``images/6_final_layout_run16.png``, ``reports/signoff_run16_*.txt``

@@ -9,16 +9,17 @@ decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 
 The design is not signed off. The flow runs from RTL to a GDS with seal
-ring and zoned fill on the full chip (run 15). Run 16 adds repair on the
-global routes and reaches the detailed route with no router violation;
-its post-route round had not ended at this commit. Sign-off's timing
-group on run 15 passes parasitics, corners, sdc, constrained and
-exceptions; slack, clocks and electrical are open. Sign-off drc on run
-16's placed die, with decap, filler, seal ring and fill, passes every
-rule; drc and lvs have no verdict on a routed GDS. Each open item is
-listed in `signoff/pending`.
+ring and zoned fill on the full chip (run 16): repair on the global
+routes, detailed route with no router violation, a post-route round in
+`func` and a hold round in `shift` on extracted parasitics, filler.
+Sign-off's timing group on run 16 passes hold in every mode and corner,
+parasitics, corners, sdc, constrained and exceptions; setup, one clock
+edge and electrical are open. Sign-off drc on run 16's placed die, with
+decap, filler, seal ring and fill, passes every rule; drc and lvs have
+no verdict on a routed GDS. Each open item is listed in
+`signoff/pending`.
 
-![routed layout of run 15: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run15.png)
+![routed layout of run 16: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run16.png)
 
 ## Targets and results
 
@@ -32,10 +33,10 @@ or not yet measured; nothing here is signed off.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed, one post-route repair round: `func` slow -2.009 ns, 269 endpoints | open | run 15, `runs/reports/signoff_run15_timing.txt` |
-| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: `func` -0.047 ns fast (3 endpoints at u_sram_ch1's data input); `shift` -0.47 ns slow at `scan_en` into the sample domain | open | run 15, `signoff/pending` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: `func` slow -1.829 ns, 444 endpoints, from `u_bist_mode_sync.q` | open | run 16, `runs/reports/signoff_run16_timing.txt` |
+| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: +0.010 ns at worst, every mode and corner | met | run 16, `runs/reports/signoff_run16_timing.txt` |
 | Memory clock 0.5 to 1.0 ns ahead of the registers | 0.713 ns at the slow corner, routed, extracted SPEF | met | run 15, `runs/reports/6_final_clock_run15.txt` |
-| Clock-pin edge 150 ps at the typical corner | 0.154 ns routed (extracted SPEF), at the symbol port's leaf; sign-off `clocks` passes the port skew and fails this edge (152.9 ps) | open | run 15, `runs/reports/signoff_run15_timing.txt` |
+| Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 171.7 ps at `u_sym_tx.sym_err`, 480 um from its leaf buffer; port skew passes | open | run 16, `runs/reports/signoff_run16_timing.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
 | About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 13 |
@@ -47,7 +48,7 @@ or not yet measured; nothing here is signed off.
 | Static IR drop in `bist` mode, reported beside it | `make ir-bist`: 0.818% on VDD (9.82 mV), 0.432% on VSS at the BIST window's 135.98 mW, 94.28 mW of it in the 12 SRAMs; 1.023% at 1.25 times | met | run 15 routed database, `runs/reports/ir_bist_run15.txt`, `runs/images/ir_bist_vdd_run15.png` |
 | Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` at the BIST window's 129.78 mW: worst 48.81% (Metal1 rail into a pin), straps 11.5%, vias 4.1% at most | met on the shift-hold database | run 16, `runs/close_16.rst` |
 | Spare cells within 150 um of every cell | passes on the final database | met | run 15, `flow/checks/spare_distance.py` |
-| Antenna, decap, filler, DRC, LVS, density | no router or antenna violation after the repair round; the GDS stage passes every global density rule; zoned fill lifts the lowest Metal3 to Metal5 windows to 26.1%, 31.0% and 37.9%; Metal2 stays near 24% to 25% in the centre column; drc and lvs not run on run 15 | open | run 15, `runs/close_15.rst` |
+| Antenna, decap, filler, DRC, LVS, density | no router or antenna violation after both post-route rounds; the GDS stage passes every global density rule; zoned fill lifts the lowest Metal3 to Metal5 windows to 32.4%, 35.0% and 39.2%; drc and lvs not run on a routed GDS | open | run 16, `runs/close_16.rst` |
 | DRC of the placed die | sign-off drc on a GDS of the shift-hold database (no signal routing) with decap, filler, seal ring and fill: every rule passes, density and extra rules included | passes; a routed die not yet judged | run 16, `runs/reports/signoff_run16_placed_drc.txt` |
 
 | Verification figure | Value | Run |
@@ -142,29 +143,23 @@ Closed at this commit:
 - Supply electromigration: 48.81% of the DC limit at worst (run 16's
   shift-hold database, BIST window), against 70%.
 - Sign-off drc on run 16's placed die passes every rule.
+- Hold: sign-off `slack` passes hold in every mode and corner on run 16,
+  after the post-route `shift` round (+0.010 ns at worst).
 
 Open (each with its row in `signoff/pending`):
 
-- Setup on the routed die: `func` slow -2.009 ns over 269 endpoints
-  after one post-route repair round (sign-off, run 15). Both setup repair
-  steps stopped on their first pass where the resizer found no global
-  route to a pin (RSZ-0074); the stage reports the stop and goes on.
-- Hold: `func` fast -0.047 ns at one memory's data input; `shift` slow
-  -0.47 ns from `scan_en` into the sample domain's scan-enable pins.
-- `bist_done`'s output bound: -0.53 ns.
-- Electrical: 107 slew pins and 117 capacitance pins at the slow corner.
-- Clock edge: 152.9 ps at the symbol port's `sym_err` register (typical
-  corner) against 150 ps; its leaf buffer spans 1.6 mm of the east edge.
-  The port skew passes.
-- DRC and LVS have no verdict on a GDS of run 14 or 15. On run 15's
-  routed die the kit's density deck failed the windowed minimum on Metal2
-  (5 windows) and Metal3 (4 windows, since raised to 26.1% by the
-  four-grid fill) in the centre column.
-- The whole sign-off run on run 15 (the function groups, drc, lvs,
-  routing, ir and the record) is not run.
-- Run 16's post-route round: both setup steps stopped on RSZ-0074 at one
-  net (`_055872_`), which the resizer still builds with the net held
-  `dont_touch`.
+- Setup on the routed die: `func` slow -1.829 ns over 444 endpoints
+  (sign-off, run 16). The worst paths start at `u_bist_mode_sync.q`,
+  whose net the post-route `repair_design` buffered with a
+  `sg13g2_buf_1` on 0.31 pF. Both post-route setup steps stopped on
+  RSZ-0074 at one net (`_055872_`), which the resizer still builds with
+  the net held `dont_touch`.
+- `bist_done`'s output bound: -1.208 ns.
+- Electrical: 63 slew pins and 124 capacitance pins at the slow corner.
+- Clock edge: 171.7 ps at `u_sym_tx.sym_err` (typical corner) against
+  150 ps. The port skew passes.
+- DRC and LVS have no verdict on a routed GDS. Sign-off drc passes on run
+  16's placed die.
 - Cell count: 89,188 against the plan's 31,000.
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
