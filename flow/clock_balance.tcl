@@ -537,19 +537,20 @@ proc split_wide_clock_nets {block max_fanout master_name} {
 
 # The registers that launch a port's outputs are judged as a group (port
 # skew). They get leaf buffers of their own, at most group_size registers
-# each, all on one main-tree net, so that routing cannot spread them: with
-# each register on its own tree net, 0.12 ns of spread at placement became
-# 0.64 ns routed (run 14). The net is the one with room whose arrival, plus
-# the wire to the group's centre and one buffer, lands nearest the group's
-# mean. Far-pin buffers left idle are removed afterwards.
-proc group_port_registers {first_net ports group_size max_fanout master_name buffer_ns wire_ns_per_mm max_distance_mm} {
+# each, so that routing cannot spread them: with each register on its own
+# tree net, 0.12 ns of spread at placement became 0.64 ns routed (run 14).
+# A register farther than far_um from its group's centre gets a leaf of its
+# own: u_sym_tx.sym_err sat 480 um from the leaf that it shared with two
+# edge registers and saw a 0.188 ns edge at the typical corner (run 16's
+# estimate), against 0.150 ns. Each leaf hangs on the main-tree net with
+# room whose arrival, plus the wire to the leaf and one buffer, lands
+# nearest the group's mean. Far-pin buffers left idle are removed afterwards.
+proc group_port_registers {first_net ports group_size far_um max_fanout master_name buffer_ns wire_ns_per_mm max_distance_mm} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set cells [get_fanin -to [get_ports $ports] -flat -only_cells -startpoints_only]
   set clocks {}
   set arrivals {}
-  set sum_x 0.0
-  set sum_y 0.0
   foreach cell $cells {
     set inst [sta::sta_to_db_inst $cell]
     if {$inst == "NULL" || $inst eq ""} {
@@ -561,70 +562,96 @@ proc group_port_registers {first_net ports group_size max_fanout master_name buf
     }
     lappend clocks $clock
     lappend arrivals [arrival_of $clock]
-    lassign [iterm_xy_um $clock] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
   }
   if {[llength $clocks] == 0} {
     error "group_port_registers: no registers launch $ports"
   }
-  set count [llength $clocks]
-  set centre_x [expr {$sum_x / $count}]
-  set centre_y [expr {$sum_y / $count}]
   set target [list_mean $arrivals]
-  set groups [bisect_loads $clocks $group_size]
 
-  # Step 1: the feeding net
+  # Step 1: groups by place, and far registers alone
+  set groups {}
+  foreach group [bisect_loads $clocks $group_size] {
+    lassign [group_centre $group] centre_x centre_y
+    set near {}
+    foreach iterm $group {
+      lassign [iterm_xy_um $iterm] x y
+      if {abs($x - $centre_x) + abs($y - $centre_y) > $far_um} {
+        lappend groups [list $iterm]
+      } else {
+        lappend near $iterm
+      }
+    }
+    if {[llength $near] > 0} {
+      lappend groups $near
+    }
+  }
+
+  # Step 2: one leaf buffer per group, at the group's centre, on the
+  # main-tree net with room that lands nearest the target
   lassign [main_tree $first_net] nets roots registers
-  set best ""
-  set best_miss ""
-  foreach entry $nets {
-    lassign $entry net driver loads
-    if {$loads + [llength $groups] > $max_fanout} {
-      continue
-    }
-    lassign [iterm_xy_um $driver] x y
-    set distance_mm [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
-    if {$distance_mm > $max_distance_mm} {
-      continue
-    }
-    set landing [expr {[arrival_of $driver] + $wire_ns_per_mm * $distance_mm + $buffer_ns}]
-    set miss [expr {abs($landing - $target)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $net
-      set best_miss $miss
-    }
-  }
-  if {$best eq ""} {
-    error [format "group_port_registers: no main-tree net with room within %.1f mm of (%.0f, %.0f) um" \
-      $max_distance_mm $centre_x $centre_y]
-  }
-
-  # Step 2: one leaf buffer per group, at the group's centroid
+  set added_loads [dict create]
   set part 0
+  set worst_miss 0.0
   foreach group $groups {
+    lassign [group_centre $group] centre_x centre_y
+    set best ""
+    set best_miss ""
+    foreach entry $nets {
+      lassign $entry net driver loads
+      set extra 0
+      if {[dict exists $added_loads [$net getName]]} {
+        set extra [dict get $added_loads [$net getName]]
+      }
+      if {$loads + $extra + 1 > $max_fanout} {
+        continue
+      }
+      lassign [iterm_xy_um $driver] x y
+      set distance_mm [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
+      if {$distance_mm > $max_distance_mm} {
+        continue
+      }
+      set landing [expr {[arrival_of $driver] + $wire_ns_per_mm * $distance_mm + $buffer_ns}]
+      set miss [expr {abs($landing - $target)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $net
+        set best_miss $miss
+      }
+    }
+    if {$best eq ""} {
+      error [format "group_port_registers: no main-tree net with room within %.1f mm of (%.0f, %.0f) um" \
+        $max_distance_mm $centre_x $centre_y]
+    }
+    dict incr added_loads [$best getName]
+    set worst_miss [expr {max($worst_miss, $best_miss)}]
     set name "port_clk_leaf$part"
     incr part
     set buffer [odb::dbInst_create $block $master $name]
     set leaf [odb::dbNet_create $block "${name}_net"]
     $leaf setSigType CLOCK
-    set gx 0.0
-    set gy 0.0
     foreach iterm $group {
-      lassign [iterm_xy_um $iterm] x y
-      set gx [expr {$gx + $x}]
-      set gy [expr {$gy + $y}]
       $iterm disconnect
       $iterm connect $leaf
     }
     [$buffer findITerm A] connect $best
     [$buffer findITerm X] connect $leaf
-    $buffer setLocation [ord::microns_to_dbu [expr {$gx / [llength $group]}]] \
-      [ord::microns_to_dbu [expr {$gy / [llength $group]}]]
+    $buffer setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
     $buffer setPlacementStatus PLACED
+    puts [format "balance: %s with %d port registers from %s, estimated miss %.3f ns" \
+      $name [llength $group] [$best getName] $best_miss]
   }
-  puts [format "balance: %d port registers (mean %.3f ns) on %d leaf buffers from %s, estimated miss %.3f ns" \
-    $count $target $part [$best getName] $best_miss]
+  puts [format "balance: %d port registers (mean %.3f ns) on %d leaf buffers, worst estimated miss %.3f ns" \
+    [llength $clocks] $target $part $worst_miss]
   remove_idle_tree_buffers $first_net
   return $part
+}
+
+proc group_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_xy_um $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }

@@ -139,7 +139,7 @@ estimate_parasitics -placement
 # Step 6b: the symbol port's registers on leaf buffers of their own (port
 # skew), then the fanout limit again, since the moves load their new nets
 estimate_parasitics -placement
-group_port_registers $first_net $sym_port_outputs $port_leaf_fanout 8 sg13g2_buf_8 $port_leaf_buffer_ns \
+group_port_registers $first_net $sym_port_outputs $port_leaf_fanout $port_leaf_far_um 8 sg13g2_buf_8 $port_leaf_buffer_ns \
   $balance_wire_ns_per_mm $balance_max_distance_mm
 set split_buffers [split_wide_clock_nets $block 8 sg13g2_buf_8]
 puts "cts: $split_buffers more buffers on clock nets with more than 8 loads"

@@ -28,6 +28,10 @@ set port_leaf_buffer_ns 0.15
 # and gave sym_err's clock pin a 152.9 ps edge at the typical corner (run
 # 15) against the 150 ps limit.
 set port_leaf_fanout 3
+# A port register farther than this from its group's centre gets a leaf of
+# its own; the edge registers lie within 280 um of their groups' centres
+# (run 16).
+set port_leaf_far_um 300
 
 # Clock gates over this many registers are split by place before the tree.
 # At 400 the registers' 5% to 95% spread was 0.45 ns, at 150 0.42 ns.
