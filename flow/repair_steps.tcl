@@ -4,11 +4,16 @@
 # only part of its pins: the resizer then cannot build the net's tree. Both
 # setup repair steps of run 15's post-route round stopped so on their first
 # pass, on one net. The net that the message names is held dont_touch and
-# the repair runs again, at most max_retries times; the held nets are
-# released afterwards. Any other error, or a message without a net, ends
-# the step with the error.
+# the repair runs again, at most max_retries times. A net held dont_touch
+# still had its tree built from its driver (run 16 stopped 20 times on
+# _055872_), so a net named twice also has its driver's instance held.
+# Everything held is released afterwards. Any other error, or a message
+# without a net, ends the step with the error.
 proc repair_timing_holding_nets {label max_retries args} {
   set held {}
+  set held_names {}
+  set held_drivers {}
+  set held_driver_names {}
   set attempt 0
   set status ok
   while {1} {
@@ -35,13 +40,33 @@ proc repair_timing_holding_nets {label max_retries args} {
       set status "stopped: RSZ-0074 on $net_name, which the timer does not find"
       break
     }
-    set_dont_touch $net
-    lappend held $net
-    puts "repair: $label: RSZ-0074 on net $net_name, held dont_touch ($attempt so far), repair runs again"
+    if {[lsearch -exact $held_names $net_name] < 0} {
+      set_dont_touch $net
+      lappend held $net
+      lappend held_names $net_name
+      puts "repair: $label: RSZ-0074 on net $net_name, held dont_touch ($attempt so far), repair runs again"
+      continue
+    }
+    if {![regexp {for pin '([^']+)/[^'/]+'} $output -> driver_name]} {
+      set status "stopped: RSZ-0074 on $net_name again, without a driver name"
+      break
+    }
+    set driver [get_cells -quiet $driver_name]
+    if {$driver eq "" || [lsearch -exact $held_driver_names $driver_name] >= 0} {
+      set status "stopped: RSZ-0074 on $net_name with its driver $driver_name held"
+      break
+    }
+    set_dont_touch $driver
+    lappend held_drivers $driver
+    lappend held_driver_names $driver_name
+    puts "repair: $label: RSZ-0074 on net $net_name again, driver $driver_name held dont_touch, repair runs again"
   }
   foreach net $held {
     unset_dont_touch $net
   }
-  puts "repair: $label: [llength $held] nets held, $status"
+  foreach driver $held_drivers {
+    unset_dont_touch $driver
+  }
+  puts "repair: $label: [llength $held] nets and [llength $held_drivers] drivers held, $status"
   return [expr {$status eq "ok"}]
 }
