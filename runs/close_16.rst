@@ -277,3 +277,18 @@ The clock report on the shift-hold database at the typical corner
 ``u_sym_tx.sym_err``'s clock pin. The register lies 480 um from the leaf
 buffer that it shares with ``sym_start`` and ``sym_valid``: the leaves of 3
 did not separate it.
+
+Changes after this run
+----------------------
+
+Two flow changes follow run 16 and have not run through the whole flow:
+
+- The clock-tree stage gives a symbol-port register over 300 um from its
+  group's centre a leaf of its own, and hangs each leaf on the main-tree
+  net that lands it nearest the group's mean. On a clock-tree database
+  of the new flow at the placement estimate, ``sym_err``'s clock edge is
+  0.063 ns at the typical corner (0.188 ns on run 16), the worst
+  clock-pin edge is 0.112 ns, and the port registers' slow-corner
+  arrivals span 3.44 to 3.63 ns (3.67 to 4.07 ns on run 16).
+- A repair step that RSZ-0074 stops twice on one net also holds that
+  net's driver ``dont_touch``.
