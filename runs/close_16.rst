@@ -262,7 +262,10 @@ GDS
 The GDS stage passed its own checks in 241 s. The lowest 800 um window
 after zoned fill is 32.4% on Metal3, 35.0% on Metal4 and 39.2% on Metal5
 (run 15: 26.1%, 31.0%, 37.9%). Metal2's global density is 42.4% (15.5%
-drawn, 26.9% fill).
+drawn, 26.9% fill). The kit's density deck, run by hand on this GDS with
+sign-off's arguments, found no marker in 1,181 s: every windowed minimum
+and maximum from Metal1 to TopMetal2 passes, Metal2 and Metal3 included
+(``reports/density_run16.txt``). The whole drc has not run on it.
 
 Not run
 -------

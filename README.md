@@ -48,7 +48,7 @@ or not yet measured; nothing here is signed off.
 | Static IR drop in `bist` mode, reported beside it | `make ir-bist`: 0.818% on VDD (9.82 mV), 0.432% on VSS at the BIST window's 135.98 mW, 94.28 mW of it in the 12 SRAMs; 1.023% at 1.25 times | met | run 15 routed database, `runs/reports/ir_bist_run15.txt`, `runs/images/ir_bist_vdd_run15.png` |
 | Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` at the BIST window's 129.78 mW: worst 48.81% (Metal1 rail into a pin), straps 11.5%, vias 4.1% at most | met on the shift-hold database | run 16, `runs/close_16.rst` |
 | Spare cells within 150 um of every cell | passes on the final database | met | run 15, `flow/checks/spare_distance.py` |
-| Antenna, decap, filler, DRC, LVS, density | no router or antenna violation after both post-route rounds; the GDS stage passes every global density rule; zoned fill lifts the lowest Metal3 to Metal5 windows to 32.4%, 35.0% and 39.2%; drc and lvs not run on a routed GDS | open | run 16, `runs/close_16.rst` |
+| Antenna, decap, filler, DRC, LVS, density | no router or antenna violation after both post-route rounds; the GDS stage passes every global density rule; zoned fill lifts the lowest Metal3 to Metal5 windows to 32.4%, 35.0% and 39.2%; the kit's density deck finds no marker on the routed GDS (`runs/reports/density_run16.txt`); the whole drc and lvs not run on a routed GDS | open | run 16, `runs/close_16.rst` |
 | DRC of the placed die | sign-off drc on a GDS of the shift-hold database (no signal routing) with decap, filler, seal ring and fill: every rule passes, density and extra rules included | passes; a routed die not yet judged | run 16, `runs/reports/signoff_run16_placed_drc.txt` |
 
 | Verification figure | Value | Run |
