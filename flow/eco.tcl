@@ -7,6 +7,8 @@ source flow/load_corners.tcl
 source flow/grt_settings.tcl
 source flow/extract.tcl
 source flow/eco_settings.tcl
+# the kit's Liberty limit of loads on a net
+set fanout_limit 8
 set_dont_use $dont_use
 set block [ord::get_db_block]
 # ECO_STAGE names the round (5_3_eco, 5_4_eco): its output database and
@@ -44,15 +46,47 @@ proc fanout_violations {limit} {
   return $count
 }
 
+# Nets over the fanout limit only because of antenna diodes, held
+# dont_touch; the list is returned so that the caller releases them.
+proc hold_diode_fanout_nets {block diode limit} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads <= $limit} {
+      continue
+    }
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $diode} {
+        incr diodes
+      }
+    }
+    if {$diodes == 0 || $loads - $diodes > $limit} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      error "eco: net [$net getName] is not in the timer"
+    }
+    set_dont_touch $sta_net
+    lappend held $sta_net
+  }
+  puts "eco: [llength $held] nets over $limit loads only by antenna diodes held dont_touch"
+  return $held
+}
+
 # The figures that decide the round, at both corners.
 proc eco_summary {label} {
   puts "eco: $label"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  puts [format "eco: %s: slew %d, capacitance %d violations, %d nets over 8 loads" $label \
+  puts [format "eco: %s: slew %d, capacitance %d violations, %d nets over %d loads" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [fanout_violations 8]]
+    [fanout_violations $::fanout_limit] $::fanout_limit]
 }
 
 # A signature of each net: its pins with their cells and places. A net
@@ -162,6 +196,11 @@ if {$eco_scope eq "shift_hold"} {
   }
   eco_summary "after shift-mode hold repair"
 } else {
+  # Setup repair on the placement source: the nets it changes are estimated
+  # on Steiner trees, every other net keeps its extracted parasitics. With
+  # the global-routing source both setup steps of run 16 stopped 20 times
+  # on one net whose guides reach only part of its pins (RSZ-0074).
+  est::set_parasitics_src placement
   set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
@@ -175,32 +214,52 @@ if {$eco_scope eq "shift_hold"} {
       -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
       -sequence "unbuffer,sizeup,swap,split,clone"
   }
-  est::set_parasitics_src placement
+  read_sdc constraints/fde_chip.sdc
+  eco_summary "after setup repair"
+
+  # Step 4b: electrical repair, with the constant test nets freed as in the
+  # clock-tree stage. The nets that repair_design builds or changes get the
+  # placement estimate (Steiner trees at the platform's wire values), every
+  # other net keeps its extracted parasitics: with no source set it built
+  # nets with no wire at all (a buf_1 on 0.66 pF of routed wire in run 14).
+  foreach port {scan_mode scan_en bist_mode} {
+    set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
+    unset_case_analysis [get_ports $port]
+    unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
+  }
+  # The resizer counts the route stage's antenna diodes as loads, and
+  # sign-off does not. On run 16 it split 55 such nets into groups that
+  # mixed near and far loads behind a sg13g2_buf_1 (fanout42993: 0.31 pF,
+  # loads 800 um apart), and the worst setup path of sign-off ran through
+  # one. Nets over the fanout limit only by their diodes are held
+  # dont_touch for this step; the setup steps after it may size their
+  # drivers.
+  set diode_held [hold_diode_fanout_nets $block $antenna_diode $fanout_limit]
+  eco_step "electrical repair" {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
+  foreach net $diode_held {
+    unset_dont_touch $net
+  }
+  read_sdc constraints/fde_chip.sdc
+  eco_summary "after repair_design"
+
+  # Step 4c: setup again on what repair_design built, then hold last, so
+  # that no later step undoes a hold buffer
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
+  set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
+  eco_step "setup repair after repair_design" {
+    repair_timing_holding_nets "setup repair after repair_design" $repair_held_nets_max \
+      -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
+      -sequence "unbuffer,sizeup,swap,split,clone"
+  }
   eco_step "hold repair" {
     repair_timing_holding_nets "hold repair" $repair_held_nets_max \
       -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
   }
   read_sdc constraints/fde_chip.sdc
   eco_summary "after repair_timing"
-
-  # Step 4b: electrical repair, with the constant test nets freed as in the
-  # clock-tree stage. The nets that repair_design builds or changes get the
-  # placement estimate (Steiner trees at the platform's wire values), every
-  # other net keeps its extracted parasitics: with no source set it built
-  # nets with no wire at all (a buf_1 on 0.66 pF of routed wire in run 14),
-  # and the global routing source stopped it on a routed net whose guides
-  # reach only part of its pins (RSZ-0074 on run 15).
-  foreach port {scan_mode scan_en bist_mode} {
-    set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
-    unset_case_analysis [get_ports $port]
-    unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
-  }
-  est::set_parasitics_src placement
-  eco_step "electrical repair" {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  }
-  read_sdc constraints/fde_chip.sdc
-  eco_summary "after repair_design"
 }
 
 # Step 5: legal rows for new and resized cells only; every other cell is
