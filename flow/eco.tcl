@@ -46,10 +46,13 @@ proc fanout_violations {limit} {
   return $count
 }
 
-# Nets over the fanout limit only because of antenna diodes, held
-# dont_touch; the list is returned so that the caller releases them.
-proc hold_diode_fanout_nets {block diode limit} {
-  set held {}
+# Antenna diodes on nets that are over the fanout limit only by their
+# diodes are taken out; the names of their instances are returned. The
+# round's antenna check after the route puts back those that the new wires
+# need.
+proc remove_fanout_diodes {block diode limit} {
+  set removed {}
+  set nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
       continue
@@ -58,24 +61,24 @@ proc hold_diode_fanout_nets {block diode limit} {
     if {$loads <= $limit} {
       continue
     }
-    set diodes 0
+    set diodes {}
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $diode} {
-        incr diodes
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $diode} {
+        lappend diodes $inst
       }
     }
-    if {$diodes == 0 || $loads - $diodes > $limit} {
+    if {[llength $diodes] == 0 || $loads - [llength $diodes] > $limit} {
       continue
     }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$sta_net eq ""} {
-      error "eco: net [$net getName] is not in the timer"
+    incr nets
+    foreach inst $diodes {
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
     }
-    set_dont_touch $sta_net
-    lappend held $sta_net
   }
-  puts "eco: [llength $held] nets over $limit loads only by antenna diodes held dont_touch"
-  return $held
+  puts "eco: [llength $removed] antenna diodes taken off $nets nets over $limit loads only by diodes"
+  return $removed
 }
 
 # The figures that decide the round, at both corners.
@@ -146,9 +149,10 @@ global_route -congestion_iterations $grt_rounds -allow_congestion
 global_route -start_incremental
 
 # A repair step that the router stops is reported and the round goes on
-# with what that step did.
+# with what that step did. Every step runs on Steiner estimates for the
+# nets it changes (with_steiner_estimates in flow/repair_steps.tcl).
 proc eco_step {label script} {
-  if {[catch {uplevel 1 $script} message]} {
+  if {[catch {uplevel 1 [list with_steiner_estimates $script]} message]} {
     puts "eco: WARNING: $label stopped: $message"
     return 0
   }
@@ -184,23 +188,17 @@ puts "eco: $decap_removed decap cells taken out"
 # scan_en reaches the sample domain's scan-enable pins on core_clk only in
 # shift, and the func-mode round does not time it.
 source flow/repair_steps.tcl
-# Hold buffers' nets are estimated on Steiner trees: with the global
+# Hold buffers' nets are estimated on Steiner trees too: with the global
 # routing source each buffer reruns the global router over the whole die,
 # and the global-route stage's hold pass had not ended after 35 minutes
 # (run 16).
 if {$eco_scope eq "shift_hold"} {
-  est::set_parasitics_src placement
   eco_step "shift-mode hold repair" {
     repair_timing_holding_nets "shift-mode hold repair" $repair_held_nets_max \
       -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
   }
   eco_summary "after shift-mode hold repair"
 } else {
-  # Setup repair on the placement source: the nets it changes are estimated
-  # on Steiner trees, every other net keeps its extracted parasitics. With
-  # the global-routing source both setup steps of run 16 stopped 20 times
-  # on one net whose guides reach only part of its pins (RSZ-0074).
-  est::set_parasitics_src placement
   set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
@@ -231,15 +229,15 @@ if {$eco_scope eq "shift_hold"} {
   # sign-off does not. On run 16 it split 55 such nets into groups that
   # mixed near and far loads behind a sg13g2_buf_1 (fanout42993: 0.31 pF,
   # loads 800 um apart), and the worst setup path of sign-off ran through
-  # one. Nets over the fanout limit only by their diodes are held
-  # dont_touch for this step; the setup steps after it may size their
-  # drivers.
-  set diode_held [hold_diode_fanout_nets $block $antenna_diode $fanout_limit]
+  # one. Diodes on nets over the fanout limit only by their diodes go, so
+  # that repair_design sees the real loads and still repairs slew and
+  # capacitance there; the antenna rounds after the route put back the
+  # diodes that the new wires need.
+  foreach name [remove_fanout_diodes $block $antenna_diode $fanout_limit] {
+    dict unset masters $name
+  }
   eco_step "electrical repair" {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  }
-  foreach net $diode_held {
-    unset_dont_touch $net
   }
   read_sdc constraints/fde_chip.sdc
   eco_summary "after repair_design"

@@ -70,3 +70,26 @@ proc repair_timing_holding_nets {label max_retries args} {
   puts "repair: $label: [llength $held] nets and [llength $held_drivers] drivers held, $status"
   return [expr {$status eq "ok"}]
 }
+
+# repair_timing switches the resizer to trees built from the global routes
+# whenever every net has a wire (its Tcl calls design_is_routed). On a
+# routed database whose fresh guides reach only part of some nets' pins it
+# then stops with RSZ-0074 on its first pass (run 16's post-route round, on
+# net _055872_, in every setup step and in repair_design). The post-route
+# repair steps run inside this procedure: design_is_routed reads false for
+# their duration, the nets they change are estimated on Steiner trees, and
+# every other net keeps its extracted parasitics.
+proc with_steiner_estimates {script} {
+  rename ::design_is_routed ::design_is_routed_checked
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  est::set_parasitics_src placement
+  set failed [catch {uplevel 1 $script} message options]
+  rename ::design_is_routed {}
+  rename ::design_is_routed_checked ::design_is_routed
+  if {$failed} {
+    return -options $options $message
+  }
+  return $message
+}
