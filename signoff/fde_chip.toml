@@ -41,15 +41,9 @@ sdc = ["constraints/fde_chip.sdc"]
 name = "bist"
 sdc = ["constraints/fde_chip.sdc"]
 
-# Scan shift and capture come first: there the sample domain runs on
-# core_clk through the test clock mux, and the tester holds the sample port
-# and rst_n still, so nothing crosses in use.
-[[crossing]]
-scheme = "other"
-from = ["smp_valid", "smp_data*", "rst_n"]
-modes = ["shift"]
-reason = "scan shift and capture: the sample domain is on core_clk, the tester holds smp_valid, smp_data and rst_n at fixed levels, and scan patterns, not the functional crossing, cover these paths"
-
+# In scan shift and capture the sample domain runs on core_clk through the
+# test clock mux, and the shift-mode constraints hold the sample port and
+# rst_n at the tester's levels, so no crossing exists in that mode.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_smp_rx.write_gray*", "u_core.u_smp_rx.write_binary*", "u_core.u_smp_rx.read_gray*", "u_core.u_smp_rx.read_binary*"]
