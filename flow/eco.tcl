@@ -199,18 +199,23 @@ if {$eco_scope eq "shift_hold"} {
   }
   eco_summary "after shift-mode hold repair"
 } else {
+  # No step removes a buffer: the incremental global router merges the two
+  # nets' routes there and stopped on the first removal (GRT-0703 in every
+  # setup step of run 16's database, once the steps ran on Steiner
+  # estimates).
   set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
   set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
   eco_step "setup repair by sizing" {
     repair_timing_holding_nets "setup repair by sizing" $repair_held_nets_max \
-      -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering
+      -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering \
+      -skip_buffer_removal
   }
   eco_step "setup repair with load splitting" {
     repair_timing_holding_nets "setup repair with load splitting" $repair_held_nets_max \
       -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
-      -sequence "unbuffer,sizeup,swap,split,clone"
+      -sequence "sizeup,swap,split,clone"
   }
   read_sdc constraints/fde_chip.sdc
   eco_summary "after setup repair"
@@ -250,7 +255,7 @@ if {$eco_scope eq "shift_hold"} {
   eco_step "setup repair after repair_design" {
     repair_timing_holding_nets "setup repair after repair_design" $repair_held_nets_max \
       -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
-      -sequence "unbuffer,sizeup,swap,split,clone"
+      -sequence "sizeup,swap,split,clone"
   }
   eco_step "hold repair" {
     repair_timing_holding_nets "hold repair" $repair_held_nets_max \
