@@ -46,13 +46,13 @@ proc fanout_violations {limit} {
   return $count
 }
 
-# Antenna diodes on nets that are over the fanout limit only by their
-# diodes are taken out; the names of their instances are returned. The
-# round's antenna check after the route puts back those that the new wires
-# need.
-proc remove_fanout_diodes {block diode limit} {
-  set removed {}
-  set nets 0
+# Nets over the fanout limit only because of antenna diodes, held
+# dont_touch; the list is returned so that the caller releases them.
+# Taking the diodes out instead crashed the antenna repair after the route
+# (a segmentation fault in RepairAntennas::setDiodeLoc on run 16's and run
+# 17's databases): the incremental global router still held their pins.
+proc hold_diode_fanout_nets {block diode limit} {
+  set held {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
       continue
@@ -61,24 +61,24 @@ proc remove_fanout_diodes {block diode limit} {
     if {$loads <= $limit} {
       continue
     }
-    set diodes {}
+    set diodes 0
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $diode} {
-        lappend diodes $inst
+      if {[[[$iterm getInst] getMaster] getName] eq $diode} {
+        incr diodes
       }
     }
-    if {[llength $diodes] == 0 || $loads - [llength $diodes] > $limit} {
+    if {$diodes == 0 || $loads - $diodes > $limit} {
       continue
     }
-    incr nets
-    foreach inst $diodes {
-      lappend removed [$inst getName]
-      odb::dbInst_destroy $inst
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      error "eco: net [$net getName] is not in the timer"
     }
+    set_dont_touch $sta_net
+    lappend held $sta_net
   }
-  puts "eco: [llength $removed] antenna diodes taken off $nets nets over $limit loads only by diodes"
-  return $removed
+  puts "eco: [llength $held] nets over $limit loads only by antenna diodes held dont_touch"
+  return $held
 }
 
 # The figures that decide the round, at both corners.
@@ -234,15 +234,15 @@ if {$eco_scope eq "shift_hold"} {
   # sign-off does not. On run 16 it split 55 such nets into groups that
   # mixed near and far loads behind a sg13g2_buf_1 (fanout42993: 0.31 pF,
   # loads 800 um apart), and the worst setup path of sign-off ran through
-  # one. Diodes on nets over the fanout limit only by their diodes go, so
-  # that repair_design sees the real loads and still repairs slew and
-  # capacitance there; the antenna rounds after the route put back the
-  # diodes that the new wires need.
-  foreach name [remove_fanout_diodes $block $antenna_diode $fanout_limit] {
-    dict unset masters $name
-  }
+  # one. Nets over the fanout limit only by their diodes are held
+  # dont_touch for this step; the setup step after it may size their
+  # drivers.
+  set diode_held [hold_diode_fanout_nets $block $antenna_diode $fanout_limit]
   eco_step "electrical repair" {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
+  foreach net $diode_held {
+    unset_dont_touch $net
   }
   read_sdc constraints/fde_chip.sdc
   eco_summary "after repair_design"
