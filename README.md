@@ -56,7 +56,7 @@ or not yet measured; nothing here is signed off.
 | Bench runs passing on RTL | 12 of 12 (16 items) | sign-off `bench` |
 | Gate-level runs, synthesized and final netlists, three random starts and all ones | 24 of 24 items | sign-off `gatesim`, run 14 (`runs/reports/signoff_run14.txt`) |
 | Final netlist against synthesized netlist | equiv passes | sign-off `equiv`, run 14 (`runs/reports/signoff_run14.txt`) |
-| Crossings, listed schemes | 11 of 11 | sign-off `crossings`, run 14 (`runs/reports/signoff_run14.txt`) |
+| Crossings, listed schemes | 10 of 10 | sign-off `crossings` on run 16's final database (`runs/reports/signoff_run16_partial.txt`) |
 | Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage` |
 | Mutants caught, all modules | 26 of 30 (bar 85%): the four survivors are two that change no output and two that show only in scan-mode data, whose value the interface does not define (`doc/verification.rst`) | sign-off `mutants`, default seed, on the bench of this commit |
 | Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh` |
