@@ -140,7 +140,9 @@ First round
        routes and enters the post-route round at -3.73 ns extracted
        (TNS -87.47 ns, against -341.34 ns on run 15); sign-off on run 16's
        final database: setup -1.829 ns at the slow corner, hold passes in
-       every mode and corner; setup: open
+       every mode and corner; run 17's post-route round on Steiner
+       estimates: -0.52 ns, TNS -7.56 ns on extracted wires (flow's
+       figure, not yet sign-off's); setup: open
 
 Second round
 ------------

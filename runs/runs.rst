@@ -181,3 +181,13 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 0 router violations; sign-off drc passes on the placed die
      - --
      - ``close_16.rst``, ``images/6_final_layout_run16.png``, ``reports/signoff_run16_*.txt``
+   * - 17
+     - 464191b to the detailed route, 7db54c2 from the post-route round
+     - post-route ``func`` round; ``shift`` round, GDS and sign-off not ended at the record
+     - -0.52 after the post-route round (flow's extracted figure, both corners); -0.58 after the tree; -0.76 at the end of the global-route stage
+     - -7.56 (flow's extracted figure)
+     - +0.02 (flow's extracted figure, ``func``)
+     - 2 gcells (1 each in two), first route and the repair's fresh route
+     - 0 router violations; 1 antenna net after the round
+     - --
+     - ``close_17.rst``, ``reports/5_3_eco_run17.txt``, ``reports/signoff_run16_lvs.txt``

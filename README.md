@@ -14,16 +14,21 @@ routes, detailed route with no router violation, a post-route round in
 `func` and a hold round in `shift` on extracted parasitics, filler.
 Sign-off's timing group on run 16 passes hold in every mode and corner,
 parasitics, corners, sdc, constrained and exceptions; setup, one clock
-edge and electrical are open. Sign-off drc on run 16's placed die, with
-decap, filler, seal ring and fill, passes every rule; drc and lvs have
-no verdict on a routed GDS. Each open item is listed in
-`signoff/pending`.
+edge and electrical are open. Sign-off lvs passes on run 16's routed GDS.
+Sign-off drc on run 16's placed die, with decap, filler, seal ring and
+fill, passes every rule; drc has no verdict on a routed GDS. Run 17's
+post-route round, on Steiner estimates for the nets it changes, ends at
+-0.52 ns of setup (TNS -7.56 ns) on extracted wires, against -2.00 ns on
+run 16; its `shift` round, GDS and sign-off had not ended at this
+commit. Each open item is listed in `signoff/pending`.
 
 ![routed layout of run 16: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run16.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/runs.rst`).
+Run 17 ran the flow files of commit 464191b to the detailed route and
+those of commit 7db54c2 from the post-route round (`runs/close_17.rst`).
 Run 16 ran the flow files of commit ec85a8e (`runs/close_16.rst`).
 Run 15 ran the flow files of commit cf0322f from synthesis to the
 detailed route and those of commit a5cb6a4 from the post-route repair to
@@ -33,7 +38,7 @@ or not yet measured; nothing here is signed off.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: `func` slow -1.829 ns, 444 endpoints, from `u_bist_mode_sync.q` | open | run 16, `runs/reports/signoff_run16_timing.txt` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: `func` slow -1.829 ns, 444 endpoints, from `u_bist_mode_sync.q` (run 16); flow's extracted figure after run 17's post-route round: -0.52 ns, TNS -7.56 ns | open | run 16, `runs/reports/signoff_run16_timing.txt`; run 17, `runs/close_17.rst` |
 | Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: +0.010 ns at worst, every mode and corner | met | run 16, `runs/reports/signoff_run16_timing.txt` |
 | Memory clock 0.5 to 1.0 ns ahead of the registers | 0.713 ns at the slow corner, routed, extracted SPEF | met | run 15, `runs/reports/6_final_clock_run15.txt` |
 | Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 171.7 ps at `u_sym_tx.sym_err`, 480 um from its leaf buffer; port skew passes | open | run 16, `runs/reports/signoff_run16_timing.txt` |
@@ -48,7 +53,8 @@ or not yet measured; nothing here is signed off.
 | Static IR drop in `bist` mode, reported beside it | `make ir-bist`: 0.818% on VDD (9.82 mV), 0.432% on VSS at the BIST window's 135.98 mW, 94.28 mW of it in the 12 SRAMs; 1.023% at 1.25 times | met | run 15 routed database, `runs/reports/ir_bist_run15.txt`, `runs/images/ir_bist_vdd_run15.png` |
 | Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` at the BIST window's 129.78 mW: worst 48.81% (Metal1 rail into a pin), straps 11.5%, vias 4.1% at most | met on the shift-hold database | run 16, `runs/close_16.rst` |
 | Spare cells within 150 um of every cell | passes on the final database | met | run 15, `flow/checks/spare_distance.py` |
-| Antenna, decap, filler, DRC, LVS, density | no router or antenna violation after both post-route rounds; the GDS stage passes every global density rule; zoned fill lifts the lowest Metal3 to Metal5 windows to 32.4%, 35.0% and 39.2%; the kit's density deck finds no marker on the routed GDS (`runs/reports/density_run16.txt`); the whole drc and lvs not run on a routed GDS | open | run 16, `runs/close_16.rst` |
+| LVS | sign-off `lvs` on the routed GDS: 24 of 24 items, 3,420 s | met | run 16, `runs/reports/signoff_run16_lvs.txt` |
+| Antenna, decap, filler, DRC, density | no router or antenna violation after both post-route rounds; the GDS stage passes every global density rule; zoned fill lifts the lowest Metal3 to Metal5 windows to 32.4%, 35.0% and 39.2%; the kit's density deck finds no marker on the routed GDS (`runs/reports/density_run16.txt`); the whole drc not run on a routed GDS | open | run 16, `runs/close_16.rst` |
 | DRC of the placed die | sign-off drc on a GDS of the shift-hold database (no signal routing) with decap, filler, seal ring and fill: every rule passes, density and extra rules included | passes; a routed die not yet judged | run 16, `runs/reports/signoff_run16_placed_drc.txt` |
 
 | Verification figure | Value | Run |
@@ -143,6 +149,13 @@ Closed at this commit:
 - Supply electromigration: 48.81% of the DC limit at worst (run 16's
   shift-hold database, BIST window), against 70%.
 - Sign-off drc on run 16's placed die passes every rule.
+- Sign-off lvs on run 16's routed GDS passes 24 of 24 items.
+- Sign-off crossings passes 10 of 10 on run 16's final database.
+- The post-route round repairs on Steiner estimates for the nets it
+  changes, with no buffer removal, and keeps nets over the fanout limit
+  only by their antenna diodes out of `repair_design`: on run 17 it took
+  setup from -3.49 to -0.52 ns and TNS from -65.42 to -7.56 ns on
+  extracted wires, with no router violation and one antenna net.
 - Hold: sign-off `slack` passes hold in every mode and corner on run 16,
   after the post-route `shift` round (+0.010 ns at worst).
 
@@ -151,15 +164,16 @@ Open (each with its row in `signoff/pending`):
 - Setup on the routed die: `func` slow -1.829 ns over 444 endpoints
   (sign-off, run 16). The worst paths start at `u_bist_mode_sync.q`,
   whose net the post-route `repair_design` buffered with a
-  `sg13g2_buf_1` on 0.31 pF. Both post-route setup steps stopped on
-  RSZ-0074 at one net (`_055872_`), which the resizer still builds with
-  the net held `dont_touch`.
+  `sg13g2_buf_1` on 0.31 pF. Run 17's post-route round reads -0.52 ns
+  (flow's extracted figure); sign-off has not judged it.
 - `bist_done`'s output bound: -1.208 ns.
 - Electrical: 63 slew pins and 124 capacitance pins at the slow corner.
 - Clock edge: 171.7 ps at `u_sym_tx.sym_err` (typical corner) against
   150 ps. The port skew passes.
-- DRC and LVS have no verdict on a routed GDS. Sign-off drc passes on run
-  16's placed die.
+- DRC has no verdict on a routed GDS. Sign-off drc passes on run 16's
+  placed die. The whole sign-off run on run 16 ended without a verdict
+  after the `sdc` group: an out-of-memory kill while two flow runs ran
+  beside it (`runs/reports/signoff_run16_partial.txt`).
 - Cell count: 89,188 against the plan's 31,000.
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
