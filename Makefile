@@ -143,12 +143,26 @@ eco-shift: eco
 	     env FLOW_INPUT=5_3_eco.odb ECO_STAGE=5_4_shift_eco ECO_SCOPE=shift_hold SIGNOFF_MODE=shift CLOCK_TREE_BUILT=1 \
 	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
 
+# rebuffer chains that buffer no distance removed, slew and capacitance
+# misses of the extracted wires mended at their drivers (flow/drv_fix.tcl),
+# then setup by sizing and hold in func mode:
+# the func round's repair_design judges each net on a Steiner tree, and
+# nets that detour round the SRAM columns route at about twice that length
+eco-drv: eco-shift
+	$(STAGE) 5_5_drv \
+	  --inputs $(FLOW_OUT)/5_4_shift_eco.odb flow/eco.tcl flow/eco_settings.tcl flow/drv_fix.tcl \
+	    flow/extract.tcl flow/extract_final.tcl flow/grt_settings.tcl flow/repair_steps.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/5_5_drv.odb \
+	  -- sh -c "env FLOW_INPUT=5_4_shift_eco.odb SPEF_DIR=$(FLOW_OUT)/5_5_drv $(OPENROAD_LATE) flow/extract_final.tcl && \
+	     env FLOW_INPUT=5_4_shift_eco.odb ECO_STAGE=5_5_drv ECO_SCOPE=drv SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 \
+	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
+
 # filler and the final database
-final: eco-shift
+final: eco-drv
 	$(STAGE) 6_final --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/5_4_shift_eco.odb flow/final.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/5_5_drv.odb flow/final.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v \
-	  -- env FLOW_INPUT=5_4_shift_eco.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
+	  -- env FLOW_INPUT=5_5_drv.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
 
 # GDS: the final DEF with the kit's cell views, the kit's seal ring and the
 # tiled fill in the top cell; sign-off's drc runs the density rules on it

@@ -18,12 +18,14 @@ set stage $::env(ECO_STAGE)
 set input_stem [file rootname $::env(FLOW_INPUT)]
 set eco_dir $out/$stage
 # ECO_SCOPE: func (default) repairs setup, hold and design rules in func
-# mode; shift_hold repairs hold alone with the shift-mode constraints
+# mode; shift_hold repairs hold alone with the shift-mode constraints; drv
+# mends the slew and capacitance misses of the extracted wires at their
+# drivers (flow/drv_fix.tcl), then repairs setup by sizing and hold
 set eco_scope func
 if {[info exists ::env(ECO_SCOPE)]} {
   set eco_scope $::env(ECO_SCOPE)
 }
-if {$eco_scope ni {func shift_hold}} {
+if {$eco_scope ni {func shift_hold drv}} {
   error "eco: unknown ECO_SCOPE $eco_scope"
 }
 if {$eco_scope eq "shift_hold" && $::env(SIGNOFF_MODE) ne "shift"} {
@@ -134,6 +136,16 @@ if {$eco_scope eq "shift_hold" && [worst_slack -min] >= 0.0} {
   exit 0
 }
 
+# Step 1a (drv): rebuffer chains that buffer no distance come out before
+# the fresh global route, so that the router plans the merged nets whole:
+# a removal under the incremental global router stopped on its first net
+# merge (GRT-0703 on run 16's database)
+set drv_chain_drivers {}
+if {$eco_scope eq "drv"} {
+  source flow/drv_fix.tcl
+  set drv_chain_drivers [drv_rebuffer_chains $block $drv_chain_min_length]
+}
+
 # Step 1b: fresh global routes of every net, as the global-route stage
 # makes them. The resizer reroutes the nets it changes on the global
 # router's routes, and the routed database's guides no longer reach every
@@ -192,7 +204,46 @@ source flow/repair_steps.tcl
 # routing source each buffer reruns the global router over the whole die,
 # and the global-route stage's hold pass had not ended after 35 minutes
 # (run 16).
-if {$eco_scope eq "shift_hold"} {
+if {$eco_scope eq "drv"} {
+  # Step 4 (drv): the misses read on the extracted wires, with the constant
+  # test nets free as in the func round; the stronger drivers keep their
+  # nets' extracted parasitics, so the second reading is exact, and the
+  # nets still over a limit get a buffer at the driver
+  source flow/drv_fix.tcl
+  foreach port {scan_mode scan_en bist_mode} {
+    set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
+    unset_case_analysis [get_ports $port]
+    unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
+  }
+  set db [ord::get_db]
+  set drv_antenna_found [drv_antenna_nets $eco_dir/antennas_before.rpt]
+  puts "eco: drv: [llength $drv_antenna_found] nets over an antenna ratio: $drv_antenna_found"
+  set drv_nets_found [drv_nets $block [drv_violations]]
+  puts "eco: drv: [dict size $drv_nets_found] nets over a slew or capacitance limit"
+  set resized [drv_resize $db $block $drv_nets_found $dont_use $drv_keep_masters]
+  set drv_nets_left [drv_nets $block [drv_violations]]
+  puts "eco: drv: $resized drivers resized, [dict size $drv_nets_left] nets still over a limit"
+  set buffered [drv_buffer $block $drv_nets_left $drv_buffer_cell]
+  puts "eco: drv: $buffered buffers inserted at drivers"
+  read_sdc constraints/fde_chip.sdc
+
+  # setup by sizing and pin swaps only, then hold, as in the func round
+  set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
+  set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
+  eco_step "setup repair by sizing" {
+    repair_timing_holding_nets "setup repair by sizing" $repair_held_nets_max \
+      -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -skip_buffering \
+      -skip_buffer_removal
+  }
+  eco_step "hold repair" {
+    repair_timing_holding_nets "hold repair" $repair_held_nets_max \
+      -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
+  }
+  read_sdc constraints/fde_chip.sdc
+  eco_summary "after the drv repair"
+} elseif {$eco_scope eq "shift_hold"} {
   eco_step "shift-mode hold repair" {
     repair_timing_holding_nets "shift-mode hold repair" $repair_held_nets_max \
       -hold -hold_margin $eco_hold_margin_ns -max_buffer_percent 5
@@ -317,6 +368,24 @@ dict for {name pins} $after {
   }
 }
 puts "eco: $changed nets changed, $destroyed routed wires removed"
+if {$eco_scope eq "drv"} {
+  foreach pair $drv_chain_drivers {
+    lassign $pair inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: drv: [$net getName] routed again without its rebuffer chain"
+  }
+  foreach name $drv_antenna_found {
+    set wire [[$block findNet $name] getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      puts "eco: drv: wires of $name removed for its antenna rule"
+    }
+  }
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
 
 # Step 8: the detailed router takes the guides as the route stage does:

@@ -10,3 +10,11 @@ set eco_setup_margin_ns 0.1
 # sign-off's hold misses of run 13 sat at the memories' data inputs at both
 # corners, so hold is repaired with the same margin as at the clock tree
 set eco_hold_margin_ns 0.1
+
+# The drv round (flow/drv_fix.tcl): delay cells keep their size, since the
+# hold repair chose them for their delay; a net still over a limit after
+# its driver is resized gets this buffer at the driver
+set drv_keep_masters {sg13g2_dlygate4sd3_1}
+set drv_buffer_cell sg13g2_buf_4
+# the shortest rebuffer chain that the drv round judges for removal
+set drv_chain_min_length 3

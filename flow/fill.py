@@ -101,7 +101,8 @@ class FreeFill:
     narrow, and pieces under the least filler area go. Narrow free strips
     beside routing, which no fixed footprint fits, take fill this way."""
 
-    def __init__(self, name, layer, most_width, least_width, least_area, space):
+    def __init__(self, name, layer, most_width, least_width, least_area, space, grid):
+        self.grid = grid
         self.name = name
         self.layer = layer
         self.most_width = most_width
@@ -147,7 +148,7 @@ def variants(rules):
             ("dense", [rectangle(f"{name}_dense", layer, width, height, least_space),
                        rectangle(f"{name}_dense_square", layer, square, square, least_space)]),
             ("free", FreeFill(f"{name}_free", layer, rules["MFil_a2"], DECK_METAL_FILLER_WIDTH_UM,
-                              rules["MFil_a"], least_space))]
+                              rules["MFil_a"], least_space, rules["grid"]))]
 
     # TopMetal1 and TopMetal2: the kit's filler rectangle, lying on
     # TopMetal1 and upright on TopMetal2, or the widest filler square; then
@@ -317,6 +318,9 @@ def place_free(layout, target, free_fill, regions, layer_index, units):
     """Pieces of the free regions in one cell; returns their count and area."""
     pitch = units(free_fill.most_width + free_fill.space)
     gap = units(free_fill.space)
+    # every clearance is a whole number of grid steps, so that the pieces'
+    # edges stay on the kit's drawing grid
+    step = units(free_fill.grid)
     half = units(free_fill.least_width) // 2
     least_area = units(free_fill.least_area) * units(1.0)
     cell = layout.create_cell(free_fill.name)
@@ -333,7 +337,7 @@ def place_free(layout, target, free_fill, regions, layer_index, units):
         centre = region.bbox().center()
         tile_x = (centre.x // tile) * tile
         tile_y = (centre.y // tile) * tile
-        inner = pya.Region(pya.Box(tile_x, tile_y, tile_x + tile, tile_y + tile).enlarged(-(gap + 1), -(gap + 1)))
+        inner = pya.Region(pya.Box(tile_x, tile_y, tile_x + tile, tile_y + tile).enlarged(-(gap + step), -(gap + step)))
         for number, (offset_x, offset_y) in enumerate(FREE_PASS_OFFSETS):
             if number == 1:
                 remaining = remaining & inner
@@ -351,7 +355,7 @@ def place_free(layout, target, free_fill, regions, layer_index, units):
                 count += 1
                 area += polygon_area
             # a later pass keeps the filler spacing from these pieces
-            remaining = remaining - kept.sized(gap + 1, gap + 1, 3)
+            remaining = remaining - kept.sized(gap + step, gap + step, 3)
     target.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
     return count, area
 
@@ -592,8 +596,61 @@ def fill_top(layout, top, lef_paths, kit_tech, threads, say):
         statistics.append(f"fill {group}: {variant} patterns, {placed}; tiling {region_seconds[group]:.1f} s, "
                           f"placement {time.time() - started:.1f} s{zoning}")
         densities.update(result)
+    statistics.extend(clean_free_fill(layout, top, layer_index, units, rules))
     # the patterns of variants not kept
     for cell in list(layout.each_cell()):
         if cell.name.startswith("fde_fill_") and cell.parent_cells() == 0:
             layout.delete_cell(cell.cell_index())
     return statistics, densities, limits
+
+
+# step 7: the free-form pieces judged with all fill of their layer. Pieces
+# are cut tile by tile, and pieces of two tiles that meet at a tile's edge
+# can form a neck; pieces beside a pattern at a zone's edge can stand too
+# close to it. Sign-off drc on run 17's GDS found one neck (M2Fil.a1), three
+# spaces (M2Fil.b, M4Fil.b) and pieces off the 5 nm drawing grid on Metal2
+# to Metal5. A piece with a vertex off the grid, or one that touches a
+# width, space or notch fault of the merged fill, is taken out whole.
+def clean_free_fill(layout, top, layer_index, units, rules):
+    grid = units(rules["grid"])
+    least_width = units(DECK_METAL_FILLER_WIDTH_UM)
+    least_space = units(max(rules["MFil_b"], 0.42))
+    lines = []
+    for number in range(1, 6):
+        fill_layer = layer_index(f"Metal{number}.filler")
+        free_cells = [cell for cell in layout.each_cell()
+                      if cell.name.startswith(f"fde_fill_m{number}_free") and cell.parent_cells() > 0]
+        if not free_cells:
+            continue
+        merged = pya.Region(top.begin_shapes_rec(fill_layer))
+        faults = pya.Region()
+        faults += merged.width_check(least_width).polygons(1)
+        faults += merged.space_check(least_space).polygons(1)
+        faults += merged.notch_check(least_space).polygons(1)
+        off_grid = 0
+        faulty = 0
+        kept = 0
+        for cell in free_cells:
+            shapes = cell.shapes(fill_layer)
+            pieces = pya.Region(shapes)
+            pieces.merged_semantics = False
+            touching = pieces.interacting(faults)
+            touching.merged_semantics = False
+            bad = set(str(polygon) for polygon in touching.each())
+            good = []
+            for polygon in pieces.each():
+                if any(point.x % grid or point.y % grid for point in polygon.each_point_hull()):
+                    off_grid += 1
+                    continue
+                if str(polygon) in bad:
+                    faulty += 1
+                    continue
+                good.append(polygon)
+            shapes.clear()
+            for polygon in good:
+                shapes.insert(polygon)
+            kept += len(good)
+        lines.append(f"fill Metal{number}: free-form pieces checked with all its fill: {kept} kept, "
+                     f"{off_grid} off the {rules['grid'] * 1000:.0f} nm grid and {faulty} at a width, "
+                     f"space or notch fault taken out")
+    return lines
