@@ -106,10 +106,11 @@ First round
        driving only the pad.
      - Sign-off timing of ``sym_*`` in ``func``; bench assertion that the
        outputs change only at the ``sym_clk`` fall
-     - assertion passes; routed (run 16), sign-off ``clocks`` passes the
-       port's skew with the registers on leaf buffers of their own, fails
-       one clock edge at ``sym_err`` (171.7 ps against 150 ps), and
-       ``slack`` fails ``bist_done``'s bound, not the symbol port: open
+     - assertion passes; routed (run 17), sign-off ``clocks`` passes
+       every item, the port's skew and every clock edge included, with
+       each register over 300 um from its group's centre on a leaf of its
+       own; sign-off ``slack`` passes the symbol port's setup and hold in
+       every mode and corner (+1.312 ns setup at the slow corner): met
    * - B3
      - The pivot-reciprocal chain was longer than the bin interval.
      - serious
@@ -141,8 +142,13 @@ First round
        (TNS -87.47 ns, against -341.34 ns on run 15); sign-off on run 16's
        final database: setup -1.829 ns at the slow corner, hold passes in
        every mode and corner; run 17's post-route round on Steiner
-       estimates: -0.52 ns, TNS -7.56 ns on extracted wires (flow's
-       figure, not yet sign-off's); setup: open
+       estimates: -0.52 ns, TNS -7.56 ns on extracted wires; sign-off
+       on run 17: -0.342 ns over 22 endpoints, the worst through a chain
+       of 27 rebuffer cells; the drv round (run 17d) removes 29 such
+       chains and mends slew and capacitance at the drivers: sign-off
+       reads -0.130 ns over 5 endpoints (TNS -0.347 ns), the worst an
+       SRAM read path (``u_sram_ch1`` ``A_DOUT[11]`` through a
+       ``sg13g2_mux2_2`` on 418 fF); setup: open
 
 Second round
 ------------

@@ -159,9 +159,150 @@ run 16's routed GDS passes 24 of 24 items in 3,420 s
 (``reports/signoff_run16_lvs.txt``); the SRAM, the bond pad and the kit's
 I/O cells are black boxes there.
 
-Not run
--------
+Shift round, final database and GDS
+-----------------------------------
 
-The ``shift`` hold round, the final database, the GDS and sign-off on run
-17 had not ended when this record was written. Sign-off drc has no
-verdict on a routed GDS.
+The ``shift`` round (``5_4_shift_eco``) read hold -0.75 ns in ``shift``
+on extracted wires and ended at +0.10 ns (estimate), with 359 cells
+placed. Its two antenna rounds left one net, ``scan_en_core``, at a
+Metal2 ratio of 322 against 200 at ``hold43160/A``. The final database
+holds 53% utilization (the router's figure). The GDS stage took 278 s.
+
+Sign-off on run 17
+------------------
+
+The whole run on run 17's final database (commit 19dbddc, ``-j 4``)
+ended in 7,726 s with SIGNOFF FAIL: 24 groups pass, ``antenna`` and
+``clocks`` fail, ``drc``, ``slack`` and ``electrical`` are open
+(``reports/signoff_run17.txt``; worst paths per mode and corner in
+``reports/signoff_run17_paths.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 17
+   * - ``slack``
+     - setup -0.342 ns at the slow corner in ``func`` and ``bist``, 22
+       endpoints, 3.288 ns in all; ``bist_done``'s bound passes; hold
+       passes in every mode and corner (+0.058 ns at the fast corner)
+   * - ``clocks``
+     - every clock item passes; the group fails only on the stale
+       pending row of ``u_sym_tx.sym_err``'s clock edge
+   * - ``electrical``
+     - 67 slew and 94 capacitance pins over the limits at the slow corner
+   * - ``antenna``
+     - ``scan_en_core`` on Metal2 at ``hold43160/A``, ratio 322.12
+       against 200
+   * - ``drc``
+     - 3 of 10 items; fill only: Metal2 to Metal5 fill off the 5 nm
+       grid (27,881 markers), one Metal2 fill neck (M2Fil.a1), two
+       Metal2 and one Metal4 fill spaces (M2Fil.b, M4Fil.b)
+   * - ``lvs``
+     - 24 of 24
+   * - ``gatesim``, ``equiv``, ``rtl``, ``mutants``, ``ir``, ``power``,
+       ``routing``, ``macros``, ``grid``
+     - pass
+
+The worst setup path runs from ``u_solver.u_msub.shift_p_3[0]`` to
+``low_im_4[4]`` through 27 ``rebuffer`` cells that zigzag over 2.3 mm of
+steps inside a box 150 um wide: 3.6 ns of delay between two points 32 um
+apart. The global-route stage's ``repair_timing`` built them; the tree
+database holds no ``rebuffer`` cell and the global-route database 1,872.
+On the final database 29 such chains (622 buffers) have ends closer than
+a quarter of their steps.
+
+The electrical misses sit on long nets that detour round the SRAM
+columns: ``place*`` buffers of ``sg13g2_buf_1`` on about 1.5 mm of wire
+for 0.8 mm of half-perimeter, the SRAMs' data outputs (limit 64 fF) on
+250 to 650 um of wire, and ``din_q`` registers into the SRAMs.
+
+Run 17d: the drv round
+----------------------
+
+Run 17d (``build/flow_r17d``) takes run 17's ``shift``-round database
+through the drv round (``5_5_drv``, flow files of commit e02c88f), then
+filler and the GDS with the fill on the drawing grid
+(``reports/5_5_drv_run17d.txt``):
+
+- 29 rebuffer chains removed (622 buffers) before the fresh global
+  route;
+- 122 nets over a slew or capacitance limit on the extracted wires: 53
+  drivers resized, 70 nets buffered at their drivers;
+- setup by sizing (28 cells, 46 pin swaps) and hold (8 buffers);
+- the wires of ``scan_en_core`` routed afresh; two antenna rounds (18
+  and 5 diodes) leave no antenna net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (flow's figures, both corners, ``func``)
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Slew / capacitance violations
+   * - Before the round (extracted)
+     - -3.31 (the symbol port's paths not yet set aside)
+     - -32.20
+     - +0.02
+     - 86 / 113
+   * - After the repair (estimate)
+     - -0.20
+     - -1.06
+     - +0.10
+     - 50 / 72
+   * - After the round (extracted)
+     - -0.32
+     - -1.97
+     - +0.09
+     - 21 / 23
+
+The round took 3,479 s at 10 threads. The GDS stage took 273 s; the
+fill's own judgement kept every free-form piece on the 5 nm grid and
+took out 6 Metal2 and 4 Metal4 pieces at a width or space fault.
+
+Sign-off on run 17d
+-------------------
+
+The whole run on run 17d's final database (commit 6161041, ``-j 6``)
+ended in 6,668 s with SIGNOFF OPEN: 27 groups pass, ``slack`` and
+``electrical`` are open (``reports/signoff_run17d.txt``; worst paths per
+mode and corner in ``reports/signoff_run17d_paths.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 17
+     - Run 17d
+   * - ``slack``: setup at the slow corner
+     - -0.342 ns, 22 endpoints, 3.288 ns in all
+     - -0.130 ns, 5 endpoints, 0.347 ns in all
+   * - ``slack``: hold
+     - passes, +0.058 ns at worst
+     - passes, +0.115 ns at worst
+   * - ``electrical``: slew / capacitance pins at the slow corner
+     - 67 / 94
+     - 2 / 5
+   * - ``antenna``
+     - one net
+     - passes
+   * - ``drc``
+     - fill off the grid, four fill width or space faults
+     - passes
+   * - ``lvs``
+     - 24 of 24
+     - 24 of 24
+
+The worst setup path on run 17d is ``u_sram_ch1``'s read path:
+``A_DOUT[11]`` reaches ``rdata[11]`` through a ``sg13g2_mux2_2`` that
+drives 418 fF of wire (0.99 ns, slew 1.33 ns) and a ``sg13g2_buf_8``
+(0.69 ns). The mux's net stays under its capacitance limit, so the drv
+round did not see it; a buffer at the mux, or a stronger mux, is the
+next step. The remaining electrical pins are ``u_sram_rx1``'s
+``A_DIN[46]`` and ``A_DIN[48]`` (0.697 and 0.673 ns against 0.595 ns)
+and five drivers at 300 to 350 fF.
+
+The global-route stage still strings the rebuffer chains; run 17d removes
+them only after the route. A run from the global-route stage with the
+chains taken out there has not been made.

@@ -183,11 +183,21 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - ``close_16.rst``, ``images/6_final_layout_run16.png``, ``reports/signoff_run16_*.txt``
    * - 17
      - 464191b to the detailed route, 7db54c2 from the post-route round
-     - post-route ``func`` round; ``shift`` round, GDS and sign-off not ended at the record
-     - -0.52 after the post-route round (flow's extracted figure, both corners); -0.58 after the tree; -0.76 at the end of the global-route stage
-     - -7.56 (flow's extracted figure)
-     - +0.02 (flow's extracted figure, ``func``)
+     - GDS; whole sign-off run (SIGNOFF FAIL, 24 groups pass)
+     - -0.342 routed (sign-off ``slack``, 22 endpoints); -0.52 after the post-route round (flow's extracted figure); -0.58 after the tree; -0.76 at the end of the global-route stage
+     - -3.288 (sign-off, ``func`` slow)
+     - passes in every mode and corner (sign-off ``slack``; +0.058 ns at ``func`` fast)
      - 2 gcells (1 each in two), first route and the repair's fresh route
-     - 0 router violations; 1 antenna net after the round
-     - --
-     - ``close_17.rst``, ``reports/5_3_eco_run17.txt``, ``reports/signoff_run16_lvs.txt``
+     - 0 router violations; sign-off drc fails 7 fill rules (fill off the drawing grid; four width or space faults); sign-off antenna: one net
+     - 1,678,820 (sign-off)
+     - ``close_17.rst``, ``images/6_final_layout_run17.png``, ``reports/signoff_run17.txt``, ``reports/signoff_run17_paths.txt``
+   * - 17d
+     - run 17's ``shift``-round database; e02c88f from the drv round
+     - GDS; whole sign-off run (SIGNOFF OPEN, 27 groups pass; ``slack`` and ``electrical`` open)
+     - -0.130 routed (sign-off ``slack``, 5 endpoints, ``u_sram_ch1`` read path); -0.32 after the drv round (flow's extracted figure)
+     - -0.347 (sign-off, ``func`` slow)
+     - +0.115, every mode and corner (sign-off ``slack``)
+     - as run 17
+     - 0 router violations; sign-off drc and antenna pass
+     - 1,675,300 (sign-off)
+     - ``close_17.rst``, ``images/6_final_layout_run17d.png``, ``reports/5_5_drv_run17d.txt``, ``reports/signoff_run17d.txt``, ``reports/signoff_run17d_paths.txt``

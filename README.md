@@ -9,39 +9,38 @@ decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 
 The design is not signed off. The flow runs from RTL to a GDS with seal
-ring and zoned fill on the full chip (run 16): repair on the global
-routes, detailed route with no router violation, a post-route round in
-`func` and a hold round in `shift` on extracted parasitics, filler.
-Sign-off's timing group on run 16 passes hold in every mode and corner,
-parasitics, corners, sdc, constrained and exceptions; setup, one clock
-edge and electrical are open. Sign-off lvs passes on run 16's routed GDS.
-Sign-off drc on run 16's placed die, with decap, filler, seal ring and
-fill, passes every rule; drc has no verdict on a routed GDS. Run 17's
-post-route round, on Steiner estimates for the nets it changes, ends at
--0.52 ns of setup (TNS -7.56 ns) on extracted wires, against -2.00 ns on
-run 16; its `shift` round, GDS and sign-off had not ended at this
-commit. Each open item is listed in `signoff/pending`.
+ring and fill on the full chip: repair on the global routes, detailed
+route with no router violation, a post-route round in `func`, a hold
+round in `shift` and a drv round on extracted parasitics, filler. The
+whole sign-off run on run 17d's final database gives SIGNOFF OPEN: 27
+groups pass, and `slack` and `electrical` stay open.
+Setup misses by 0.130 ns at the slow corner over 5 endpoints, and 2 slew
+and 5 capacitance pins are over their limits; hold, clocks, antenna,
+crossings, equiv, gatesim, drc and lvs pass (run 17d, `runs/reports/signoff_run17d.txt`).
+Each open item is listed in `signoff/pending`.
 
-![routed layout of run 16: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run16.png)
+![routed layout of run 17d: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run17d.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/runs.rst`).
+Run 17d is run 17's `shift`-round database taken through the drv round,
+filler and GDS with the flow files of commit e02c88f (`runs/close_17.rst`).
 Run 17 ran the flow files of commit 464191b to the detailed route and
-those of commit 7db54c2 from the post-route round (`runs/close_17.rst`).
-Run 16 ran the flow files of commit ec85a8e (`runs/close_16.rst`).
-Run 15 ran the flow files of commit cf0322f from synthesis to the
-detailed route and those of commit a5cb6a4 from the post-route repair to
-the GDS (`runs/close_15.rst`). Run 14 ran commit 4c523e4
-(`runs/eco_14.rst`). "Open" means the target is not yet met
-or not yet measured; nothing here is signed off.
+those of commit 7db54c2 from the post-route round. Run 16 ran the flow
+files of commit ec85a8e (`runs/close_16.rst`). Run 15 ran the flow files
+of commit cf0322f from synthesis to the detailed route and those of
+commit a5cb6a4 from the post-route repair to the GDS
+(`runs/close_15.rst`). Run 14 ran commit 4c523e4 (`runs/eco_14.rst`).
+"Open" means the target is not yet met or not yet measured; nothing here
+is signed off.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: `func` slow -1.829 ns, 444 endpoints, from `u_bist_mode_sync.q` (run 16); flow's extracted figure after run 17's post-route round: -0.52 ns, TNS -7.56 ns | open | run 16, `runs/reports/signoff_run16_timing.txt`; run 17, `runs/close_17.rst` |
-| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: +0.010 ns at worst, every mode and corner | met | run 16, `runs/reports/signoff_run16_timing.txt` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: `func` and `bist` slow -0.130 ns, 5 endpoints, TNS -0.347 ns; the worst is `u_sram_ch1`'s read path (`A_DOUT[11]` through a `sg13g2_mux2_2` on 418 fF) | open | run 17d, `runs/reports/signoff_run17d.txt`, `runs/reports/signoff_run17d_paths.txt` |
+| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: passes in every mode and corner, +0.115 ns at worst (`core_clk`, fast corner) | met | run 17d, `runs/reports/signoff_run17d_paths.txt` |
 | Memory clock 0.5 to 1.0 ns ahead of the registers | 0.713 ns at the slow corner, routed, extracted SPEF | met | run 15, `runs/reports/6_final_clock_run15.txt` |
-| Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 171.7 ps at `u_sym_tx.sym_err`, 480 um from its leaf buffer; port skew passes | open | run 16, `runs/reports/signoff_run16_timing.txt` |
+| Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 21 of 21 items, port skew included | met | run 17d, `runs/reports/signoff_run17d.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
 | About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 13 |
@@ -53,16 +52,15 @@ or not yet measured; nothing here is signed off.
 | Static IR drop in `bist` mode, reported beside it | `make ir-bist`: 0.818% on VDD (9.82 mV), 0.432% on VSS at the BIST window's 135.98 mW, 94.28 mW of it in the 12 SRAMs; 1.023% at 1.25 times | met | run 15 routed database, `runs/reports/ir_bist_run15.txt`, `runs/images/ir_bist_vdd_run15.png` |
 | Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` at the BIST window's 129.78 mW: worst 48.81% (Metal1 rail into a pin), straps 11.5%, vias 4.1% at most | met on the shift-hold database | run 16, `runs/close_16.rst` |
 | Spare cells within 150 um of every cell | passes on the final database | met | run 15, `flow/checks/spare_distance.py` |
-| LVS | sign-off `lvs` on the routed GDS: 24 of 24 items, 3,420 s | met | run 16, `runs/reports/signoff_run16_lvs.txt` |
-| Antenna, decap, filler, DRC, density | no router or antenna violation after both post-route rounds; the GDS stage passes every global density rule; zoned fill lifts the lowest Metal3 to Metal5 windows to 32.4%, 35.0% and 39.2%; the kit's density deck finds no marker on the routed GDS (`runs/reports/density_run16.txt`); the whole drc not run on a routed GDS | open | run 16, `runs/close_16.rst` |
-| DRC of the placed die | sign-off drc on a GDS of the shift-hold database (no signal routing) with decap, filler, seal ring and fill: every rule passes, density and extra rules included | passes; a routed die not yet judged | run 16, `runs/reports/signoff_run16_placed_drc.txt` |
+| LVS | sign-off `lvs` on the routed GDS: 24 of 24 items | met | run 17d, `runs/reports/signoff_run17d.txt` |
+| Antenna, decap, filler, DRC, density | sign-off `antenna` passes; sign-off `drc` on the routed GDS with seal ring and fill: every rule passes, density and extra rules included; on run 17 the fill's free-form pieces broke the drawing grid and four width or space rules | met | run 17d, `runs/reports/signoff_run17d.txt`; run 17, `runs/close_17.rst` |
 
 | Verification figure | Value | Run |
 |---|---|---|
 | Bench runs passing on RTL | 12 of 12 (16 items) | sign-off `bench` |
-| Gate-level runs, synthesized and final netlists, three random starts and all ones | 24 of 24 items | sign-off `gatesim`, run 14 (`runs/reports/signoff_run14.txt`) |
-| Final netlist against synthesized netlist | equiv passes | sign-off `equiv`, run 14 (`runs/reports/signoff_run14.txt`) |
-| Crossings, listed schemes | 10 of 10 | sign-off `crossings` on run 16's final database (`runs/reports/signoff_run16_partial.txt`) |
+| Gate-level runs, synthesized and final netlists, three random starts and all ones | 24 of 24 items | sign-off `gatesim`, run 17d (`runs/reports/signoff_run17d.txt`) |
+| Final netlist against synthesized netlist | equiv passes | sign-off `equiv`, run 17d (`runs/reports/signoff_run17d.txt`) |
+| Crossings, listed schemes | 10 of 10 | sign-off `crossings` on run 17d's final database (`runs/reports/signoff_run17d.txt`) |
 | Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage` |
 | Mutants caught, all modules | 26 of 30 (bar 85%): the four survivors are two that change no output and two that show only in scan-mode data, whose value the interface does not define (`doc/verification.rst`) | sign-off `mutants`, default seed, on the bench of this commit |
 | Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh` |
@@ -74,7 +72,7 @@ or not yet measured; nothing here is signed off.
 | `make ci` | The CI checks (`tests/ci.sh`): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; the flow through scan stitching with its checks; the flow's own checks with their bad inputs; `signoff --early` on the placed database |
 | `make place` | Synthesis, floorplan, column anchors, global placement, scan stitching and detailed placement |
 | `make cts`, `make shift-hold`, `make grt`, `make route` | Clock trees and repair, hold repair with the `shift` constraints, global route with band buffers and repair on the global routes, antenna repair and decap, detailed route with antenna repair |
-| `make eco`, `make eco-shift` | Post-route repair on extracted parasitics with incremental routing, then a hold round with the `shift` constraints; `make eco2` runs a second `func` round instead |
+| `make eco`, `make eco-shift`, `make eco-drv` | Post-route repair on extracted parasitics with incremental routing, a hold round with the `shift` constraints, then the drv round: rebuffer chains that buffer no distance removed, slew and capacitance misses mended at their drivers on extracted wires, setup by sizing and hold; `make eco2` runs a second `func` round instead |
 | `make final` | Filler and the final database |
 | `make gds` | The GDS with seal ring and fill |
 | `make reports` | Timing and clocks at three corners with extracted parasitics, utilization, spare distance, decap gaps and pictures |
@@ -120,7 +118,7 @@ Closed at this commit:
   anchors, scan stitching that ends no piece on a synchronizer, spare
   groups, clock trees with the memories' early branch, split wide tree
   nets and balanced symbol-port registers, setup and hold repair at both
-  corners, global route (1 gcell of overflow), antenna repair, decap,
+  corners, global route (2 gcells of overflow on run 17, one track each), antenna repair, decap,
   detailed route with no router violation, post-route repair on extracted
   parasitics, filler, seal ring and fill that passes every global density
   rule.
@@ -128,52 +126,43 @@ Closed at this commit:
   (`flow/extract_final.tcl`); on run 13 they read -4.35 ns where sign-off
   read -4.14 ns, on the same path.
 - Utilization at freeze 51.86% on run 13's routed die (target 52%).
-- Symbol-port skew: the port skew item of sign-off `clocks` passes on
-  run 15.
 - Shift mode: the sample port and `rst_n` held at the tester's levels;
-  shift-mode hold repair after the clock tree (11 endpoints, 31 buffers).
+  shift-mode hold repair after the clock tree and after the post-route
+  round.
 - Memory BIST IR drop (review finding B4): 0.818% on VDD at 135.98 mW
   (`make ir-bist`, run 15 routed database).
 - Mutants: 26 of 30 on the default draw (bar 85%).
-- Sign-off checks that pass on run 14: lock, design, size, bench,
-  structure, coverage, antenna, crossings, equiv, placement, parasitics,
-  corners, gatesim, grid, constrained, sdc, exceptions, macros and power
-  (`runs/reports/signoff_run14.txt`).
 - The flow's own checks (utilization, decap gaps, spare distance, clock
-  report, GDS stage, pinout, congestion picture, supply electromigration),
-  each seen to fail on a bad input.
-- Repair on the global routes: `repair_design` and setup repair, then a
-  fresh route of every net; on run 16 the repair took setup from -1.435 to
-  -0.637 ns (its own figure) and the stage entered detailed routing with
-  no overflow and no antenna violation.
+  report, GDS stage, pinout, congestion picture, supply electromigration)
+  and `runs/worst_paths.py`, each seen to fail on a bad input.
 - Supply electromigration: 48.81% of the DC limit at worst (run 16's
   shift-hold database, BIST window), against 70%.
-- Sign-off drc on run 16's placed die passes every rule.
-- Sign-off lvs on run 16's routed GDS passes 24 of 24 items.
-- Sign-off crossings passes 10 of 10 on run 16's final database.
-- The post-route round repairs on Steiner estimates for the nets it
-  changes, with no buffer removal, and keeps nets over the fanout limit
-  only by their antenna diodes out of `repair_design`: on run 17 it took
-  setup from -3.49 to -0.52 ns and TNS from -65.42 to -7.56 ns on
-  extracted wires, with no router violation and one antenna net.
-- Hold: sign-off `slack` passes hold in every mode and corner on run 16,
-  after the post-route `shift` round (+0.010 ns at worst).
+- The post-route rounds: a `func` round on Steiner estimates for the nets
+  it changes, a `shift` hold round, and the drv round. On run 17 the drv
+  round removed 29 chains of 622 rebuffer cells that the global-route
+  stage's repair strung inside boxes a few tens of um wide, resized 53
+  drivers and buffered 70 nets over a slew or capacitance limit on
+  extracted wires, and left no antenna net.
+- A whole sign-off run on run 17 (`runs/reports/signoff_run17.txt`) and
+  on run 17d (`runs/reports/signoff_run17d.txt`), in `func`, `shift` and
+  `bist`. On run 17d 27 groups pass, drc, lvs, antenna, clocks, gatesim,
+  equiv, crossings, ir and mutants among them; `slack` and `electrical`
+  are open. Run 17's whole run also failed `antenna` (one net) and `drc`
+  (fill off the grid); the drv round and the grid-true fill mend both.
+- Symbol port (review finding B2): sign-off `clocks` passes every item on
+  run 17d, port skew and clock edges included.
+- Hold passes in every mode and corner (run 17d).
 
-Open (each with its row in `signoff/pending`):
+Open (the first two with their rows in `signoff/pending`):
 
-- Setup on the routed die: `func` slow -1.829 ns over 444 endpoints
-  (sign-off, run 16). The worst paths start at `u_bist_mode_sync.q`,
-  whose net the post-route `repair_design` buffered with a
-  `sg13g2_buf_1` on 0.31 pF. Run 17's post-route round reads -0.52 ns
-  (flow's extracted figure); sign-off has not judged it.
-- `bist_done`'s output bound: -1.208 ns.
-- Electrical: 63 slew pins and 124 capacitance pins at the slow corner.
-- Clock edge: 171.7 ps at `u_sym_tx.sym_err` (typical corner) against
-  150 ps. The port skew passes.
-- DRC has no verdict on a routed GDS. Sign-off drc passes on run 16's
-  placed die. The whole sign-off run on run 16 ended without a verdict
-  after the `sdc` group: an out-of-memory kill while two flow runs ran
-  beside it (`runs/reports/signoff_run16_partial.txt`).
+- Setup on the routed die: `func` and `bist` slow -0.130 ns over 5
+  endpoints, TNS -0.347 ns (sign-off, run 17d). The worst is
+  `u_sram_ch1`'s read path: `A_DOUT[11]` feeds a `sg13g2_mux2_2` that
+  drives 418 fF of wire. The global-route stage still strings
+  rebuffer chains; run 17d removes them after the route.
+- Electrical: 2 slew pins (`u_sram_rx1` `A_DIN[46]` and `A_DIN[48]`,
+  0.697 ns against 0.595 ns) and 5 capacitance pins (349.9 fF against
+  300 fF at worst) at the slow corner (sign-off, run 17d).
 - Cell count: 89,188 against the plan's 31,000.
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
