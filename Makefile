@@ -21,7 +21,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
 OPENROAD_LATE := openroad -exit -no_splash -threads $(LATE_THREADS)
 LOAD := flow/load.tcl flow/settings.tcl constraints/fde_chip.sdc
 
-.PHONY: synth floorplan global-place scan place images spares cts shift-hold grt route eco eco-shift final gds pinout reports flow-ci check-floorplan check-ci clean-flow
+.PHONY: synth floorplan global-place scan place images spares cts shift-hold grt route eco eco-shift eco-drv eco-drv-setup final gds pinout reports flow-ci check-floorplan check-ci clean-flow
 
 synth:
 	mkdir -p $(FLOW_OUT)
@@ -157,12 +157,24 @@ eco-drv: eco-shift
 	     env FLOW_INPUT=5_4_shift_eco.odb ECO_STAGE=5_5_drv ECO_SCOPE=drv SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 \
 	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
 
+# a second drv round on the first one's extracted wires, which also gives
+# the slow stages of the paths still within the setup margin a stronger
+# driver or a buffer at the driver (drv_setup_stages in flow/drv_fix.tcl)
+eco-drv-setup: eco-drv
+	$(STAGE) 5_6_drv_setup --env ECO_UNBUFFER \
+	  --inputs $(FLOW_OUT)/5_5_drv.odb flow/eco.tcl flow/eco_settings.tcl flow/drv_fix.tcl \
+	    flow/extract.tcl flow/extract_final.tcl flow/grt_settings.tcl flow/repair_steps.tcl $(LOAD_LATE) \
+	  --outputs $(FLOW_OUT)/5_6_drv_setup.odb \
+	  -- sh -c "env FLOW_INPUT=5_5_drv.odb SPEF_DIR=$(FLOW_OUT)/5_6_drv_setup $(OPENROAD_LATE) flow/extract_final.tcl && \
+	     env FLOW_INPUT=5_5_drv.odb ECO_STAGE=5_6_drv_setup ECO_SCOPE=drv_setup SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 \
+	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
+
 # filler and the final database
-final: eco-drv
+final: eco-drv-setup
 	$(STAGE) 6_final --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/5_5_drv.odb flow/final.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/5_6_drv_setup.odb flow/final.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v \
-	  -- env FLOW_INPUT=5_5_drv.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
+	  -- env FLOW_INPUT=5_6_drv_setup.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
 
 # GDS: the final DEF with the kit's cell views, the kit's seal ring and the
 # tiled fill in the top cell; sign-off's drc runs the density rules on it

@@ -346,3 +346,126 @@ proc drv_input_iterm {inst} {
   }
   return NULL
 }
+
+# Stages of setup paths that a weak driver slows: the output pins on the
+# data part of each path that misses, or comes within the margin, at the
+# slow corner whose transition exceeds the slew bound. In run 17d's
+# sign-off three of the five misses were an SRAM's output multiplexer
+# (sg13g2_mux2_2, the strongest mux2 of the kit) on 355 to 418 fF of
+# routed wire, 1.14 to 1.33 ns of transition; sizing cannot mend them.
+# The timer's path report is the source: a driver line that is not
+# understood stops the round. Returns a dict of driver pin and
+# {transition in ns, capacitance in fF}.
+proc drv_setup_stages {margin slew_bound path_count} {
+  set text ""
+  tee -variable text [list report_checks -path_delay max -corner slow -group_path_count $path_count \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack -fields {slew cap fanout} -digits 4]
+  # the report's capacitance unit, as femtofarads
+  set prefix [sta::unit_scale_abbreviation capacitance]
+  set to_ff [dict create p 1000.0 f 1.0]
+  if {![dict exists $to_ff $prefix]} {
+    error "drv_setup_stages: capacitance unit prefix '$prefix' not understood"
+  }
+  set to_ff [dict get $to_ff $prefix]
+  set found [dict create]
+  set start ""
+  set launched 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+      set launched 0
+      continue
+    }
+    if {[string match "*data arrival time*" $line]} {
+      set start ""
+      set launched 0
+      continue
+    }
+    if {$start eq ""} {
+      continue
+    }
+    # the launch clock's tree is not a data stage: the data part begins at
+    # the startpoint's own pin
+    if {![regexp {\s[\^v]\s+(\S+)\s+\(([^)]+)\)\s*$} $line -> pin cell]} {
+      continue
+    }
+    if {!$launched} {
+      if {$pin eq $start || [string first "$start/" $pin] == 0} {
+        set launched 1
+      } else {
+        continue
+      }
+    }
+    # driver lines carry fanout and capacitance ahead of slew, delay and time
+    if {![regexp {^\s*\d+\s} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> fanout cap slew delay time pin]} {
+      error "drv_setup_stages: driver line not understood: $line"
+    }
+    if {$slew <= $slew_bound || [string first / $pin] < 0} {
+      continue
+    }
+    if {![dict exists $found $pin] || $slew > [lindex [dict get $found $pin] 0]} {
+      dict set found $pin [list $slew [expr {$cap * $to_ff}]]
+    }
+  }
+  return $found
+}
+
+# Each slow stage's driver is resized to the size that brings its
+# transition to the target, or, where the kit has no such size, gets a
+# buffer at its output pin: the strong buffer for loads above the bound,
+# the lighter one below it. Returns {resized buffered}.
+proc drv_setup_drive {db block stages slew_target dont_use skip_masters buffer_cells cap_bound_ff} {
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  set buffered 0
+  dict for {pin entry} $stages {
+    lassign $entry slew cap
+    set iterm [drv_find_iterm $block $pin]
+    if {$iterm eq "NULL"} {
+      error "drv_setup_drive: pin $pin is not in the database"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {$master_name in $skip_masters || [$inst isDoNotTouch]} {
+      continue
+    }
+    set ratio [expr {$slew / $slew_target}]
+    set choice ""
+    if {[regexp {_([0-9]+)$} $master_name -> size]} {
+      foreach pair [drv_stronger_masters $db $master_name $dont_use] {
+        lassign $pair candidate master
+        if {$candidate >= $size * $ratio} {
+          set choice $master
+          break
+        }
+      }
+    }
+    if {$choice ne ""} {
+      $inst swapMaster $choice
+      incr resized
+      puts "drv: setup: [$inst getName] $master_name -> [$choice getName] (transition [format %.3f $slew] ns, [format %.1f $cap] fF)"
+      continue
+    }
+    lassign $buffer_cells light strong
+    set cell $light
+    if {$cap > $cap_bound_ff} {
+      set cell $strong
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      error "drv_setup_drive: $pin has no place"
+    }
+    insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name drv_setup_buf \
+      -net_name drv_setup_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr buffered
+    puts "drv: setup: $cell on [$net getName] at $pin ($master_name, transition [format %.3f $slew] ns, [format %.1f $cap] fF)"
+  }
+  return [list $resized $buffered]
+}

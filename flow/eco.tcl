@@ -20,12 +20,14 @@ set eco_dir $out/$stage
 # ECO_SCOPE: func (default) repairs setup, hold and design rules in func
 # mode; shift_hold repairs hold alone with the shift-mode constraints; drv
 # mends the slew and capacitance misses of the extracted wires at their
-# drivers (flow/drv_fix.tcl), then repairs setup by sizing and hold
+# drivers (flow/drv_fix.tcl), then repairs setup by sizing and hold;
+# drv_setup is a second such round that also drives the slow stages of
+# the paths that still miss setup (drv_setup_stages)
 set eco_scope func
 if {[info exists ::env(ECO_SCOPE)]} {
   set eco_scope $::env(ECO_SCOPE)
 }
-if {$eco_scope ni {func shift_hold drv}} {
+if {$eco_scope ni {func shift_hold drv drv_setup}} {
   error "eco: unknown ECO_SCOPE $eco_scope"
 }
 if {$eco_scope eq "shift_hold" && $::env(SIGNOFF_MODE) ne "shift"} {
@@ -141,9 +143,37 @@ if {$eco_scope eq "shift_hold" && [worst_slack -min] >= 0.0} {
 # a removal under the incremental global router stopped on its first net
 # merge (GRT-0703 on run 16's database)
 set drv_chain_drivers {}
-if {$eco_scope eq "drv"} {
+if {$eco_scope in {drv drv_setup}} {
   source flow/drv_fix.tcl
   set drv_chain_drivers [drv_rebuffer_chains $block $drv_chain_min_length]
+}
+
+# Step 1a' (drv_setup, with drv_setup_unbuffer set): buffers on the paths
+# that still miss setup come out by the resizer's unbuffer move, before the
+# fresh global route for the same reason as the chains. The nets that this
+# changes are noted, so that they are routed again.
+set drv_unbuffered_nets {}
+if {$eco_scope eq "drv_setup" && $drv_setup_unbuffer} {
+  source flow/repair_steps.tcl
+  set signatures [net_signatures $block]
+  set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
+  set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
+  if {[catch {with_steiner_estimates {
+        repair_timing_holding_nets "setup repair by buffer removal" $repair_held_nets_max \
+          -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -sequence "unbuffer"
+      }} message]} {
+    puts "eco: WARNING: setup repair by buffer removal stopped: $message"
+  }
+  read_sdc constraints/fde_chip.sdc
+  dict for {name pins} [net_signatures $block] {
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+      lappend drv_unbuffered_nets $name
+    }
+  }
+  puts "eco: drv_setup: [llength $drv_unbuffered_nets] nets changed by buffer removal"
+  eco_summary "after buffer removal"
 }
 
 # Step 1b: fresh global routes of every net, as the global-route stage
@@ -204,7 +234,7 @@ source flow/repair_steps.tcl
 # routing source each buffer reruns the global router over the whole die,
 # and the global-route stage's hold pass had not ended after 35 minutes
 # (run 16).
-if {$eco_scope eq "drv"} {
+if {$eco_scope in {drv drv_setup}} {
   # Step 4 (drv): the misses read on the extracted wires, with the constant
   # test nets free as in the func round; the stronger drivers keep their
   # nets' extracted parasitics, so the second reading is exact, and the
@@ -226,6 +256,19 @@ if {$eco_scope eq "drv"} {
   set buffered [drv_buffer $block $drv_nets_left $drv_buffer_cell]
   puts "eco: drv: $buffered buffers inserted at drivers"
   read_sdc constraints/fde_chip.sdc
+
+  # Step 4a (drv_setup): the slow stages of the paths that miss setup or
+  # come within the margin, on the extracted wires and in func mode as
+  # sign-off times it, get a stronger driver or a buffer at the driver
+  if {$eco_scope eq "drv_setup"} {
+    set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
+    set stages [drv_setup_stages $eco_setup_margin_ns $drv_setup_slew_ns $drv_setup_paths]
+    puts "eco: drv_setup: [dict size $stages] stages over [format %.2f $drv_setup_slew_ns] ns of transition"
+    lassign [drv_setup_drive $db $block $stages $drv_setup_slew_target_ns $dont_use $drv_keep_masters \
+      $drv_setup_buffer_cells $drv_setup_cap_bound_ff] resized buffered
+    puts "eco: drv_setup: $resized drivers resized, $buffered buffers inserted"
+    read_sdc constraints/fde_chip.sdc
+  }
 
   # setup by sizing and pin swaps only, then hold, as in the func round
   set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
@@ -368,7 +411,7 @@ dict for {name pins} $after {
   }
 }
 puts "eco: $changed nets changed, $destroyed routed wires removed"
-if {$eco_scope eq "drv"} {
+if {$eco_scope in {drv drv_setup}} {
   foreach pair $drv_chain_drivers {
     lassign $pair inst_name term_name
     set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
@@ -377,6 +420,16 @@ if {$eco_scope eq "drv"} {
       odb::dbWire_destroy $wire
     }
     puts "eco: drv: [$net getName] routed again without its rebuffer chain"
+  }
+  foreach name $drv_unbuffered_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
   foreach name $drv_antenna_found {
     set wire [[$block findNet $name] getWire]

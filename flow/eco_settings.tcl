@@ -18,3 +18,20 @@ set drv_keep_masters {sg13g2_dlygate4sd3_1}
 set drv_buffer_cell sg13g2_buf_4
 # the shortest rebuffer chain that the drv round judges for removal
 set drv_chain_min_length 3
+
+# The drv_setup round (flow/drv_fix.tcl, drv_setup_stages and
+# drv_setup_drive): on the paths within the setup margin at the slow
+# corner, a stage whose transition exceeds drv_setup_slew_ns gets a driver
+# sized for drv_setup_slew_target_ns, or a buffer at its driver where the
+# kit has no such size: the first cell up to drv_setup_cap_bound_ff of
+# load, the second above it. drv_setup_paths bounds the endpoints read.
+set drv_setup_slew_ns 0.5
+set drv_setup_slew_target_ns 0.25
+set drv_setup_paths 500
+set drv_setup_buffer_cells {sg13g2_buf_8 sg13g2_buf_16}
+set drv_setup_cap_bound_ff 200.0
+# buffer removal by the resizer ahead of the round's global route
+set drv_setup_unbuffer 0
+if {[info exists ::env(ECO_UNBUFFER)]} {
+  set drv_setup_unbuffer $::env(ECO_UNBUFFER)
+}
