@@ -161,7 +161,7 @@ eco-drv: eco-shift
 # the slow stages of the paths still within the setup margin a stronger
 # driver or a buffer at the driver (drv_setup_stages in flow/drv_fix.tcl)
 eco-drv-setup: eco-drv
-	$(STAGE) 5_6_drv_setup --env ECO_UNBUFFER \
+	$(STAGE) 5_6_drv_setup \
 	  --inputs $(FLOW_OUT)/5_5_drv.odb flow/eco.tcl flow/eco_settings.tcl flow/drv_fix.tcl \
 	    flow/extract.tcl flow/extract_final.tcl flow/grt_settings.tcl flow/repair_steps.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/5_6_drv_setup.odb \

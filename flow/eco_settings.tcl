@@ -30,8 +30,7 @@ set drv_setup_slew_target_ns 0.25
 set drv_setup_paths 500
 set drv_setup_buffer_cells {sg13g2_buf_8 sg13g2_buf_16}
 set drv_setup_cap_bound_ff 200.0
-# buffer removal by the resizer ahead of the round's global route
-set drv_setup_unbuffer 0
-if {[info exists ::env(ECO_UNBUFFER)]} {
-  set drv_setup_unbuffer $::env(ECO_UNBUFFER)
-}
+# buffer removal by the resizer's unbuffer move ahead of the round's
+# global route: on run 17 it took sign-off's setup from -0.006 ns without
+# it to +0.016 ns (runs 17e and 17f)
+set drv_setup_unbuffer 1
