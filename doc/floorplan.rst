@@ -447,8 +447,25 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
        and hold repair alone: ``scan_en`` reaches the sample domain's
        scan-enable pins on ``core_clk`` only in ``shift``
      - ``5_4_shift_eco.odb``
+   * - ``make eco-drv``
+     - the drv round on ``5_4_shift_eco.odb``: chains of three or more
+       ``rebuffer`` cells whose ends lie closer than a quarter of their
+       steps removed before the fresh global route; every pin over a slew
+       or capacitance limit on the extracted wires mended at its driver,
+       by a stronger size (the miss's ratio with a quarter to spare) or a
+       ``sg13g2_buf_4`` at the driver; setup by sizing and pin swaps; hold
+     - ``5_5_drv.odb``
+   * - ``make eco-drv-setup``
+     - the drv round again on ``5_5_drv.odb``, with two more steps: the
+       resizer's buffer removal on the paths within 0.1 ns of setup,
+       ahead of the fresh global route; and on those paths at the slow
+       corner, every stage over 0.5 ns of transition on the extracted
+       wires gets a driver sized for 0.25 ns or, where the kit has no such
+       size, a ``sg13g2_buf_8`` (up to 200 fF) or ``sg13g2_buf_16`` at
+       its driver
+     - ``5_6_drv_setup.odb``
    * - ``make final``
-     - on ``5_4_shift_eco.odb``: filler, port pins on Metal5, the final database, DEF and netlist
+     - on ``5_6_drv_setup.odb``: filler, port pins on Metal5, the final database, DEF and netlist
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
    * - ``make gds``
      - the GDS with the kit's cell views, seal ring and tiled fill

@@ -257,6 +257,10 @@ come from the chain report. The run passes when its last line is
        which stands in for the check that no X reaches ``scan_out`` in a
        two-state simulator. The bench also tests each unloaded bit with
        ``$isunknown``, which only a four-state simulator can fail.
+   * - ``flush``, chain 0 one flop short
+     - The flush check's own bad input: chain 0 declared one flop shorter
+       than the chain report gives. The run passes only if this flush
+       fails.
 
 The run writes a build copy of the kit's cell models with two changes, made by
 ``tests/scan/kit_models.py``. Verilator leaves the delayed reset copies of
@@ -267,19 +271,19 @@ otherwise take the new value of the flop before it. ``tests/scan/pad_nets.py``
 gives each input pad a net of its own, since the kit's pad models declare
 ``pad`` as inout.
 
-.. list-table:: Shift simulation of the trial placement of the earlier netlist; not yet run on run 8
+.. list-table:: Shift simulation of run 17f's final database (``runs/reports/scan_run17f.txt``)
    :header-rows: 1
 
    * - Test
      - Cycles at 40 ns
      - Result
    * - ``flush``
-     - 4,523
-     - every chain shows 2,256 or 2,257 zeros, then its pattern of length + 8
+     - 4,867
+     - every chain shows 2,428 or 2,429 zeros, then its pattern of length + 8
        bits, with no error
    * - ``capture``, from 0 and from 1
-     - 2,257 load, 1 capture, 2,257 unload
-     - the unloads agree (2,523 ones in 9,028 bits)
+     - 2,429 load, 1 capture, 2,429 unload
+     - the unloads agree (3,111 ones in 9,713 bits)
 
 The Verilator build takes about 4 minutes (4 jobs) and the three runs about
 2 minutes side by side, so the script takes 5.5 minutes.

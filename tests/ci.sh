@@ -37,6 +37,10 @@ step xcheck tests/xcheck/run.sh
 # flow through global placement, held to the floorplan targets and the constraints
 step flow make flow-ci
 
+# scan shift and capture simulation of the stitched database's netlist,
+# with the flush check's own bad input
+step scan tests/scan/run.sh build/flow/3_2_scan.odb build/flow/3_2_scan_chains.rpt
+
 # the flow's own checks, each seen to fail on a bad input: spare cells,
 # utilization, decap gaps, spare distance, the clock report, the GDS stage,
 # the pinout table, the IR and congestion pictures, the supply

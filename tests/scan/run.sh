@@ -78,17 +78,34 @@ verdict() {
   grep -q '^PASS tb_scan' "$build/$name.log" && ! grep -q '^FAIL' "$build/$name.log"
 }
 
-# the flush of every chain, and one capture from an all-zero and an all-one start state, side by side
+# The flush check's own bad input: chain 0 declared one flop short. Its
+# scan_out then shows the pattern one cycle late, and the flush must fail.
+short_args=(+length0="$((lengths[0] - 1))" +length1="${lengths[1]}" +length2="${lengths[2]}" +length3="${lengths[3]}")
+run_short() {
+  "$build/obj/Vtb_scan" "${short_args[@]}" +test=flush +seed=1 > "$build/flush_short.log" 2>&1 || true
+}
+
+# the flush of every chain, one capture from an all-zero and an all-one
+# start state, and the flush with the short chain, side by side
 rm -f "$build"/unload_*.txt
 run flush +test=flush +seed=1 &
 run capture_0 +test=capture +unload="$build/unload_0.txt" +verilator+rand+reset+0 &
 run capture_1 +test=capture +unload="$build/unload_1.txt" +verilator+rand+reset+1 &
+run_short &
 wait
 
 status=0
 verdict flush || status=1
 verdict capture_0 || status=1
 verdict capture_1 || status=1
+
+# the flush with the short chain must fail
+if grep -q '^FAIL' "$build/flush_short.log" && ! grep -q '^PASS tb_scan' "$build/flush_short.log"; then
+  echo "INFO flush: a chain 0 declared one flop short fails, as it must"
+else
+  echo "FAIL flush: a chain 0 declared one flop short did not fail, see $build/flush_short.log"
+  status=1
+fi
 
 # the two unloads must agree
 if [ -s "$build/unload_0.txt" ] && cmp -s "$build/unload_0.txt" "$build/unload_1.txt"; then
