@@ -148,7 +148,14 @@ First round
        chains and mends slew and capacitance at the drivers: sign-off
        reads -0.130 ns over 5 endpoints (TNS -0.347 ns), the worst an
        SRAM read path (``u_sram_ch1`` ``A_DOUT[11]`` through a
-       ``sg13g2_mux2_2`` on 418 fF); setup: open
+       ``sg13g2_mux2_2`` on 418 fF); the drv_setup round (run 17f)
+       buffers those multiplexers and removes buffers on the failing
+       paths: sign-off passes with setup +0.016 ns at the slow corner,
+       with antenna diodes, decap, spares and fill all in the signed
+       database (met: not below 0 after the late steps); the budget of
+       +0.15 ns before the late steps was not held, since decap and spares
+       go in before the detailed route and antenna repair with it, and the
+       design's routed margin is 16 ps (not met)
 
 Second round
 ------------

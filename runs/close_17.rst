@@ -306,3 +306,114 @@ and five drivers at 300 to 350 fF.
 The global-route stage still strings the rebuffer chains; run 17d removes
 them only after the route. A run from the global-route stage with the
 chains taken out there has not been made.
+
+Runs 17e and 17f: the drv_setup round
+-------------------------------------
+
+Runs 17e (``build/flow_r17e``) and 17f (``build/flow_r17f``) take run
+17d's drv database (``5_5_drv.odb``) through a second drv round,
+``5_6_drv_setup`` (flow files of commit 50c5ff5), then filler and the GDS.
+The round repeats the drv steps and adds one: on the paths within
+0.1 ns of setup at the slow corner, each stage over 0.5 ns of transition
+on the extracted wires gets a driver sized for 0.25 ns or, where the kit
+has no such size, a ``sg13g2_buf_8`` or ``sg13g2_buf_16`` at its driver.
+Run 17f also runs the resizer's buffer removal on those paths ahead of
+the round's global route; run 17e does not. Excerpts are in
+``reports/5_6_drv_setup_run17e.txt`` and
+``reports/5_6_drv_setup_run17f.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 17e
+     - Run 17f
+   * - Buffer removal ahead of the global route
+     - not run
+     - 2 buffers removed, 3 cells resized, pins swapped on 38 cells;
+       flow's setup -0.17 ns, TNS -0.73 ns (``func``, symbol port set
+       aside)
+   * - Nets over a slew or capacitance limit (extracted)
+     - 8: 5 drivers resized, 3 buffered
+     - 8: 5 drivers resized, 3 buffered
+   * - Stages over 0.5 ns on paths within 0.1 ns of setup
+     - 40: 6 drivers resized, 34 buffered
+     - 10: 10 buffered, 8 of them ``sg13g2_mux2_2`` SRAM output
+       multiplexers on 314 to 418 fF
+   * - Flow's setup after the route (extracted, both corners)
+     - -0.24 ns, TNS -0.91 ns
+     - -0.23 ns, TNS -1.22 ns
+   * - Flow's hold after the route
+     - +0.09 ns
+     - +0.09 ns
+   * - Router violations, antenna nets after the route
+     - 0, 0
+     - 0, 0 (one diode)
+   * - Round time at 10 threads
+     - 3,114 s
+     - 3,171 s
+   * - Sign-off ``slack``, setup at the slow corner (``--only timing``)
+     - -0.006 ns, one endpoint (``u_solver.u_msub.product_im_3[31]``)
+     - +0.016 ns
+   * - Sign-off ``slack``, hold
+     - +0.115 ns
+     - +0.115 ns
+   * - Sign-off ``electrical``
+     - no pin over a limit
+     - no pin over a limit
+
+Both runs ran side by side; their ``--only timing`` sign-off runs read
+the final databases (``build/signoff_r17e_timing``,
+``build/signoff_r17f_timing``). The flow's figures stay pessimistic
+against sign-off's on the same wires: with sign-off's own SPEFs of run
+17d loaded, the flow's timer read -0.32 ns on the
+``u_solver.u_msub.product_im_3[31]`` path where sign-off read -0.080 ns.
+The data path reads 0.19 ns longer in the flow (8.02 against 7.83 ns
+from the launch clock pin, up to 3% on each cell), and the two clock
+paths 0.07 ns worse; the cause of that difference was not traced. The buffer removal step left 10 stages within the margin
+against 40 in run 17e; which of its changes moved the other 30 paths
+out of the margin was not traced either.
+
+The flow takes run 17f's setting: ``drv_setup_unbuffer`` is 1 from
+commit f7cab26, and sign-off's pending list is empty from that commit.
+
+Sign-off on run 17f
+-------------------
+
+The whole run on run 17f's final database (commit f7cab26, ``-j 6``,
+``--record``) ended in 7,080 s with SIGNOFF PASS: 29 groups pass, and
+frozen, rebuilt, levels, faults and record do not apply
+(``reports/signoff_run17f.txt``; worst paths per mode and corner in
+``reports/signoff_run17f_paths.txt``). The pending list was empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 17d
+     - Run 17f
+   * - ``slack``: setup at the slow corner
+     - -0.130 ns, 5 endpoints, 0.347 ns in all
+     - +0.016 ns (``u_solver.u_msub.ri_high_2[0]`` to
+       ``product_im_3[31]``)
+   * - ``slack``: hold
+     - +0.115 ns
+     - +0.115 ns (``u_seq.buf_sel`` to ``since_accept[7]``, fast corner)
+   * - ``electrical``
+     - 2 slew and 5 capacitance pins
+     - passes, 28 of 28
+   * - ``drc``, ``lvs``, ``antenna``
+     - pass, 24 of 24 in lvs
+     - pass, 24 of 24 in lvs
+   * - ``power``
+     - 66.78 mW
+     - 66.78 mW
+   * - Wire length
+     - 8,580,490 um
+     - 8,573,950 um
+
+The worst setup path is the solver multiplier's carry chain of
+``sg13g2_nand3_1`` cells, launched from the ``core_clk_core`` tree and
+captured on the ``core_clk_core_regs`` tree 0.55 ns earlier. Its margin
+of 16 ps is the design's setup margin at the slow corner. The SRAM read
+paths through the buffered output multiplexers no longer lead the list.

@@ -201,3 +201,23 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 0 router violations; sign-off drc and antenna pass
      - 1,675,300 (sign-off)
      - ``close_17.rst``, ``images/6_final_layout_run17d.png``, ``reports/5_5_drv_run17d.txt``, ``reports/signoff_run17d.txt``, ``reports/signoff_run17d_paths.txt``
+   * - 17e
+     - run 17d's drv database; 50c5ff5 from the drv_setup round, without buffer removal
+     - GDS; sign-off timing groups (``--only timing``)
+     - -0.006 routed (sign-off ``slack``, one endpoint); -0.24 after the round (flow's extracted figure)
+     - -0.006 (sign-off, ``func`` slow)
+     - +0.115, every mode and corner (sign-off ``slack``)
+     - as run 17
+     - 0 router violations; drc not run
+     - --
+     - ``close_17.rst``, ``reports/5_6_drv_setup_run17e.txt``
+   * - 17f
+     - run 17d's drv database; 50c5ff5 from the drv_setup round, with buffer removal (the setting of f7cab26)
+     - GDS; whole sign-off run (SIGNOFF PASS, 29 groups pass)
+     - +0.016 routed (sign-off ``slack``); -0.23 after the round (flow's extracted figure)
+     - 0 (sign-off)
+     - +0.115, every mode and corner (sign-off ``slack``)
+     - as run 17
+     - 0 router violations; sign-off drc, lvs and antenna pass
+     - 1,675,810 (sign-off)
+     - ``close_17.rst``, ``images/6_final_layout_run17f.png``, ``reports/5_6_drv_setup_run17f.txt``, ``reports/signoff_run17f.txt``, ``reports/signoff_run17f_paths.txt``

@@ -8,59 +8,64 @@ second-order phase loop, re-estimates every channel by LMS, and sends the
 decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 
-The design is not signed off. The flow runs from RTL to a GDS with seal
-ring and fill on the full chip: repair on the global routes, detailed
-route with no router violation, a post-route round in `func`, a hold
-round in `shift` and a drv round on extracted parasitics, filler. The
-whole sign-off run on run 17d's final database gives SIGNOFF OPEN: 27
-groups pass, and `slack` and `electrical` stay open.
-Setup misses by 0.130 ns at the slow corner over 5 endpoints, and 2 slew
-and 5 capacitance pins are over their limits; hold, clocks, antenna,
-crossings, equiv, gatesim, drc and lvs pass (run 17d, `runs/reports/signoff_run17d.txt`).
-Each open item is listed in `signoff/pending`.
+The design is signed off on run 17f: the whole sign-off run on its final
+database, at commit f7cab26, gives SIGNOFF PASS with 29 groups passing
+in `func`, `shift` and `bist` at every corner, and an empty pending list
+(`runs/reports/signoff_run17f.txt`). Setup is +0.016 ns at the slow
+corner and hold +0.115 ns at the fast corner. Drc, lvs, antenna, clocks,
+electrical, crossings, equiv, rtl, gatesim, ir and mutants pass. The
+flow runs from RTL to a GDS with seal ring and fill on the full chip:
+repair on the global routes, detailed route with no router violation, a
+post-route round in `func`, a hold round in `shift`, two drv rounds on
+extracted parasitics, filler.
 
-![routed layout of run 17d: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run17d.png)
+![routed layout of run 17f: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run17f.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column (`runs/runs.rst`).
-Run 17d is run 17's `shift`-round database taken through the drv round,
-filler and GDS with the flow files of commit e02c88f (`runs/close_17.rst`).
+Run 17f is run 17d's drv database taken through the drv_setup round with
+the flow files of commit 50c5ff5 and the setting of commit f7cab26, then
+filler and GDS (`runs/close_17.rst`). Run 17d is run 17's `shift`-round
+database taken through the drv round, filler and GDS with the flow files
+of commit e02c88f.
 Run 17 ran the flow files of commit 464191b to the detailed route and
 those of commit 7db54c2 from the post-route round. Run 16 ran the flow
 files of commit ec85a8e (`runs/close_16.rst`). Run 15 ran the flow files
 of commit cf0322f from synthesis to the detailed route and those of
 commit a5cb6a4 from the post-route repair to the GDS
 (`runs/close_15.rst`). Run 14 ran commit 4c523e4 (`runs/eco_14.rst`).
-"Open" means the target is not yet met or not yet measured; nothing here
-is signed off.
+"Open" means the target is not yet met or not yet measured.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: `func` and `bist` slow -0.130 ns, 5 endpoints, TNS -0.347 ns; the worst is `u_sram_ch1`'s read path (`A_DOUT[11]` through a `sg13g2_mux2_2` on 418 fF) | open | run 17d, `runs/reports/signoff_run17d.txt`, `runs/reports/signoff_run17d_paths.txt` |
-| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: passes in every mode and corner, +0.115 ns at worst (`core_clk`, fast corner) | met | run 17d, `runs/reports/signoff_run17d_paths.txt` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: +0.016 ns at worst (`func` and `bist` slow, the solver multiplier's carry chain) | met | run 17f, `runs/reports/signoff_run17f.txt`, `runs/reports/signoff_run17f_paths.txt` |
+| Routed setup margin before antenna repair, fill, decap and spares (plan budget +0.15 ns, not below 0 after them) | +0.016 ns at sign-off with all of them in; decap and spares go in before the detailed route, so no figure before them exists | not below 0: met; +0.15 ns budget: not met | run 17f |
+| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: passes in every mode and corner, +0.115 ns at worst (`core_clk`, fast corner) | met | run 17f, `runs/reports/signoff_run17f_paths.txt` |
 | Memory clock 0.5 to 1.0 ns ahead of the registers | 0.713 ns at the slow corner, routed, extracted SPEF | met | run 15, `runs/reports/6_final_clock_run15.txt` |
-| Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 21 of 21 items, port skew included | met | run 17d, `runs/reports/signoff_run17d.txt` |
+| Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 21 of 21 items, port skew included | met | run 17f, `runs/reports/signoff_run17f.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
 | About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 13 |
 | Utilization 52% at RTL freeze | 51.86% routed: 1,623,727 um2 of cells without fill and decap, 1,801,229 um2 of macros, core 6,604,489 um2 | met | run 13, `flow/checks/utilization.py` |
 | Die area | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | goal of the specification | run 13, `2_floorplan` |
-| Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; test time 97.3 ms for 1,000 patterns, L = V x (N + 1) + N (Survey of Partial Scan Methodologies, slide 4); flush simulation passed on run 10's tree database | stitched; routed shift timing open | run 15 chain report, `doc/scan.rst`, `tests/scan/run.sh` (run 10) |
+| Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; test time 97.3 ms for 1,000 patterns, L = V x (N + 1) + N (Survey of Partial Scan Methodologies, slide 4); flush and capture simulation pass on the final netlist; `shift` timing passes at sign-off | met | run 17 chain report, run 17f, `runs/reports/scan_run17f.txt`, `runs/reports/signoff_run17f.txt` |
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles | met on RTL | bench `+test=bist` |
 | Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.41% (4.9 mV) at the workload's 63.47 mW, fed at the supply pads; a static drop scales with the current, so 0.51% at 1.25 times | met in `func` | run 13 |
 | Static IR drop in `bist` mode, reported beside it | `make ir-bist`: 0.818% on VDD (9.82 mV), 0.432% on VSS at the BIST window's 135.98 mW, 94.28 mW of it in the 12 SRAMs; 1.023% at 1.25 times | met | run 15 routed database, `runs/reports/ir_bist_run15.txt`, `runs/images/ir_bist_vdd_run15.png` |
 | Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` at the BIST window's 129.78 mW: worst 48.81% (Metal1 rail into a pin), straps 11.5%, vias 4.1% at most | met on the shift-hold database | run 16, `runs/close_16.rst` |
 | Spare cells within 150 um of every cell | passes on the final database | met | run 15, `flow/checks/spare_distance.py` |
-| LVS | sign-off `lvs` on the routed GDS: 24 of 24 items | met | run 17d, `runs/reports/signoff_run17d.txt` |
-| Antenna, decap, filler, DRC, density | sign-off `antenna` passes; sign-off `drc` on the routed GDS with seal ring and fill: every rule passes, density and extra rules included; on run 17 the fill's free-form pieces broke the drawing grid and four width or space rules | met | run 17d, `runs/reports/signoff_run17d.txt`; run 17, `runs/close_17.rst` |
+| LVS | sign-off `lvs` on the routed GDS: 24 of 24 items | met | run 17f, `runs/reports/signoff_run17f.txt` |
+| Antenna, decap, filler, DRC, density | sign-off `antenna` passes; sign-off `drc` on the routed GDS with seal ring and fill: every rule passes, density and extra rules included | met | run 17f, `runs/reports/signoff_run17f.txt` |
+| Slew, capacitance and fanout limits | sign-off `electrical`: 28 of 28 items | met | run 17f, `runs/reports/signoff_run17f.txt` |
 
 | Verification figure | Value | Run |
 |---|---|---|
 | Bench runs passing on RTL | 12 of 12 (16 items) | sign-off `bench` |
-| Gate-level runs, synthesized and final netlists, three random starts and all ones | 24 of 24 items | sign-off `gatesim`, run 17d (`runs/reports/signoff_run17d.txt`) |
-| Final netlist against synthesized netlist | equiv passes | sign-off `equiv`, run 17d (`runs/reports/signoff_run17d.txt`) |
-| Crossings, listed schemes | 10 of 10 | sign-off `crossings` on run 17d's final database (`runs/reports/signoff_run17d.txt`) |
+| Gate-level runs, synthesized and final netlists, three random starts and all ones | 24 of 24 items | sign-off `gatesim`, run 17f (`runs/reports/signoff_run17f.txt`) |
+| Final netlist against synthesized netlist | equiv passes | sign-off `equiv`, run 17f (`runs/reports/signoff_run17f.txt`) |
+| Final netlist against the RTL | rtl passes; 602 of 32,962 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, run 17f (`runs/reports/signoff_run17f.txt`) |
+| Crossings, listed schemes | 10 of 10 | sign-off `crossings` on run 17f's final database (`runs/reports/signoff_run17f.txt`) |
 | Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage` |
 | Mutants caught, all modules | 26 of 30 (bar 85%): the four survivors are two that change no output and two that show only in scan-mode data, whose value the interface does not define (`doc/verification.rst`) | sign-off `mutants`, default seed, on the bench of this commit |
 | Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh` |
@@ -72,7 +77,7 @@ is signed off.
 | `make ci` | The CI checks (`tests/ci.sh`): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; the flow through scan stitching with its checks; the scan shift and capture simulation of the stitched netlist, with its bad input; the flow's own checks with their bad inputs; `signoff --early` on the placed database |
 | `make place` | Synthesis, floorplan, column anchors, global placement, scan stitching and detailed placement |
 | `make cts`, `make shift-hold`, `make grt`, `make route` | Clock trees and repair, hold repair with the `shift` constraints, global route with band buffers and repair on the global routes, antenna repair and decap, detailed route with antenna repair |
-| `make eco`, `make eco-shift`, `make eco-drv` | Post-route repair on extracted parasitics with incremental routing, a hold round with the `shift` constraints, then the drv round: rebuffer chains that buffer no distance removed, slew and capacitance misses mended at their drivers on extracted wires, setup by sizing and hold; `make eco2` runs a second `func` round instead |
+| `make eco`, `make eco-shift`, `make eco-drv`, `make eco-drv-setup` | Post-route repair on extracted parasitics with incremental routing, a hold round with the `shift` constraints, then the drv round: rebuffer chains that buffer no distance removed, slew and capacitance misses mended at their drivers on extracted wires, setup by sizing and hold; then the drv_setup round: the same, after buffer removal on the paths within 0.1 ns of setup, and with a stronger driver or a buffer at each stage of those paths over 0.5 ns of transition; `make eco2` runs a second `func` round instead |
 | `make final` | Filler and the final database |
 | `make gds` | The GDS with seal ring and fill |
 | `make reports` | Timing and clocks at three corners with extracted parasitics, utilization, spare distance, decap gaps and pictures |
@@ -84,7 +89,7 @@ is signed off.
 path, with OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus 13,
 KLayout and the IHP SG13G2 kit under `$PDK_ROOT`. `build/` holds every
 result and is rebuilt from the committed files. Only the verdict SIGNOFF
-PASS signs the design off; none has been given.
+PASS signs the design off; run 17f has it (commit f7cab26).
 
 ## Documents
 
@@ -138,31 +143,33 @@ Closed at this commit:
 - Supply electromigration: 48.81% of the DC limit at worst (run 16's
   shift-hold database, BIST window), against 70%.
 - The post-route rounds: a `func` round on Steiner estimates for the nets
-  it changes, a `shift` hold round, and the drv round. On run 17 the drv
-  round removed 29 chains of 622 rebuffer cells that the global-route
-  stage's repair strung inside boxes a few tens of um wide, resized 53
-  drivers and buffered 70 nets over a slew or capacitance limit on
-  extracted wires, and left no antenna net.
-- A whole sign-off run on run 17 (`runs/reports/signoff_run17.txt`) and
-  on run 17d (`runs/reports/signoff_run17d.txt`), in `func`, `shift` and
-  `bist`. On run 17d 27 groups pass, drc, lvs, antenna, clocks, gatesim,
-  equiv, crossings, ir and mutants among them; `slack` and `electrical`
-  are open. Run 17's whole run also failed `antenna` (one net) and `drc`
-  (fill off the grid); the drv round and the grid-true fill mend both.
+  it changes, a `shift` hold round, the drv round and the drv_setup
+  round. On run 17 the drv round removed 29 chains of 622 rebuffer cells
+  that the global-route stage's repair strung inside boxes a few tens of
+  um wide, resized 53 drivers and buffered 70 nets over a slew or
+  capacitance limit on extracted wires, and left no antenna net. The
+  drv_setup round (run 17f) removed buffers on the paths within 0.1 ns of
+  setup and put a `sg13g2_buf_16` at eight SRAM output multiplexers that
+  drove 314 to 418 fF.
+- SIGNOFF PASS on run 17f (`runs/reports/signoff_run17f.txt`), in
+  `func`, `shift` and `bist` at every corner: 29 groups pass, the pending
+  list is empty. Earlier whole runs: run 17 SIGNOFF FAIL, run 17d SIGNOFF
+  OPEN (`runs/close_17.rst`).
 - Symbol port (review finding B2): sign-off `clocks` passes every item on
-  run 17d, port skew and clock edges included.
-- Hold passes in every mode and corner (run 17d).
+  run 17f, port skew and clock edges included.
+- Scan: flush and capture simulation of the final netlist pass
+  (`runs/reports/scan_run17f.txt`); the simulation runs in CI on the
+  stitched database, with a short chain as its own bad input.
 
-Open (the first two with their rows in `signoff/pending`):
+Open:
 
-- Setup on the routed die: `func` and `bist` slow -0.130 ns over 5
-  endpoints, TNS -0.347 ns (sign-off, run 17d). The worst is
-  `u_sram_ch1`'s read path: `A_DOUT[11]` feeds a `sg13g2_mux2_2` that
-  drives 418 fF of wire. The global-route stage still strings
-  rebuffer chains; run 17d removes them after the route.
-- Electrical: 2 slew pins (`u_sram_rx1` `A_DIN[46]` and `A_DIN[48]`,
-  0.697 ns against 0.595 ns) and 5 capacitance pins (349.9 fF against
-  300 fF at worst) at the slow corner (sign-off, run 17d).
+- The plan's routed setup budget of +0.15 ns before antenna repair, fill,
+  decap and spares is not held: the signed margin at the slow corner is
+  +0.016 ns with all of them in (review finding B5).
+- The global-route stage's repair still strings rebuffer chains; the drv
+  round removes them after the route.
+- The flow's timer reads setup about 0.24 ns worse than sign-off on the
+  worst path, on the same extracted wires (`runs/close_17.rst`); the cause is not traced.
 - Cell count: 89,188 against the plan's 31,000.
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
