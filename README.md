@@ -42,19 +42,19 @@ commit a5cb6a4 from the post-route repair to the GDS
 | Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: +0.016 ns at worst (`func` and `bist` slow, the solver multiplier's carry chain) | met | run 17f, `runs/reports/signoff_run17f.txt`, `runs/reports/signoff_run17f_paths.txt` |
 | Routed setup margin before antenna repair, fill, decap and spares (plan budget +0.15 ns, not below 0 after them) | +0.016 ns at sign-off with all of them in; decap and spares go in before the detailed route, so no figure before them exists | not below 0: met; +0.15 ns budget: not met | run 17f |
 | Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: passes in every mode and corner, +0.115 ns at worst (`core_clk`, fast corner) | met | run 17f, `runs/reports/signoff_run17f_paths.txt` |
-| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.713 ns at the slow corner, routed, extracted SPEF | met | run 15, `runs/reports/6_final_clock_run15.txt` |
+| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.654 ns at the slow corner (mean arrivals 3.529 and 2.875 ns), routed, extracted SPEF | met | run 17f, `runs/reports/6_final_checks_run17f.txt` |
 | Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 21 of 21 items, port skew included | met | run 17f, `runs/reports/signoff_run17f.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
 | About 31,000 standard cells (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`) | passes the ceiling; 2.9 times the plan | run 13 |
-| Utilization 52% at RTL freeze | 51.86% routed: 1,623,727 um2 of cells without fill and decap, 1,801,229 um2 of macros, core 6,604,489 um2 | met | run 13, `flow/checks/utilization.py` |
+| Utilization 52% at RTL freeze | 51.86% routed: 1,623,727 um2 of cells without fill and decap, 1,801,229 um2 of macros, core 6,604,489 um2; 52.65% on the signed-off database, after repair | met at freeze | run 13, run 17f, `flow/checks/utilization.py` |
 | Die area | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | goal of the specification | run 13, `2_floorplan` |
 | Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; test time 97.3 ms for 1,000 patterns, L = V x (N + 1) + N (Survey of Partial Scan Methodologies, slide 4); flush and capture simulation pass on the final netlist; `shift` timing passes at sign-off | met | run 17 chain report, run 17f, `runs/reports/scan_run17f.txt`, `runs/reports/signoff_run17f.txt` |
 | Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles | met on RTL | bench `+test=bist` |
 | Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.41% (4.9 mV) at the workload's 63.47 mW, fed at the supply pads; a static drop scales with the current, so 0.51% at 1.25 times | met in `func` | run 13 |
 | Static IR drop in `bist` mode, reported beside it | `make ir-bist`: 0.818% on VDD (9.82 mV), 0.432% on VSS at the BIST window's 135.98 mW, 94.28 mW of it in the 12 SRAMs; 1.023% at 1.25 times | met | run 15 routed database, `runs/reports/ir_bist_run15.txt`, `runs/images/ir_bist_vdd_run15.png` |
 | Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` at the BIST window's 129.78 mW: worst 48.81% (Metal1 rail into a pin), straps 11.5%, vias 4.1% at most | met on the shift-hold database | run 16, `runs/close_16.rst` |
-| Spare cells within 150 um of every cell | passes on the final database | met | run 15, `flow/checks/spare_distance.py` |
+| Spare cells within 150 um of every cell | 115.2 um at worst over 106,592 cells (2,563 spare cells) | met | run 17f, `runs/reports/6_final_checks_run17f.txt` |
 | LVS | sign-off `lvs` on the routed GDS: 24 of 24 items | met | run 17f, `runs/reports/signoff_run17f.txt` |
 | Antenna, decap, filler, DRC, density | sign-off `antenna` passes; sign-off `drc` on the routed GDS with seal ring and fill: every rule passes, density and extra rules included | met | run 17f, `runs/reports/signoff_run17f.txt` |
 | Slew, capacitance and fanout limits | sign-off `electrical`: 28 of 28 items | met | run 17f, `runs/reports/signoff_run17f.txt` |
