@@ -155,7 +155,9 @@ First round
        database (met: not below 0 after the late steps); the budget of
        +0.15 ns before the late steps was not held, since decap and spares
        go in before the detailed route and antenna repair with it, and the
-       design's routed margin is 16 ps (not met)
+       design's routed margin is 16 ps (not met); with the kit's
+       standard-cell Liberty revision 0.1.4 in place of sign-off's 0.1.3
+       the same database reads -0.23 ns over 11 endpoints (open)
 
 Second round
 ------------

@@ -370,9 +370,12 @@ against sign-off's on the same wires: with sign-off's own SPEFs of run
 ``u_solver.u_msub.product_im_3[31]`` path where sign-off read -0.080 ns.
 The data path reads 0.19 ns longer in the flow (8.02 against 7.83 ns
 from the launch clock pin, up to 3% on each cell), and the two clock
-paths 0.07 ns worse; the cause of that difference was not traced. The buffer removal step left 10 stages within the margin
+paths 0.07 ns worse. The cause is the standard cells' Liberty: the flow
+reads the kit's ``libs.ref`` copy (revision 0.1.4, November 2025) and
+sign-off reads the flow platform's copy (revision 0.1.3, June 2025);
+see the section on Liberty revisions below. The buffer removal step left 10 stages within the margin
 against 40 in run 17e; which of its changes moved the other 30 paths
-out of the margin was not traced either.
+out of the margin was not traced.
 
 The flow takes run 17f's setting: ``drv_setup_unbuffer`` is 1 from
 commit f7cab26, and sign-off's pending list is empty from that commit.
@@ -417,3 +420,35 @@ The worst setup path is the solver multiplier's carry chain of
 captured on the ``core_clk_core_regs`` tree 0.55 ns earlier. Its margin
 of 16 ps is the design's setup margin at the slow corner. The SRAM read
 paths through the buffered output multiplexers no longer lead the list.
+
+Liberty revisions
+-----------------
+
+Sign-off times the standard cells with the flow platform's Liberty
+(revision 0.1.3); the kit's ``libs.ref`` holds revision 0.1.4, which the
+flow reads. ``runs/liberty_probe.tcl`` times run 17f's final database at
+the slow corner on sign-off's own SPEF with each copy, one session each
+(``reports/liberty_revision_run17f.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell Liberty
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Endpoints below 0
+   * - flow platform, revision 0.1.3 (sign-off's)
+     - +0.02
+     - 0
+     - 0
+   * - kit ``libs.ref``, revision 0.1.4 (the flow's)
+     - -0.23
+     - -1.22
+     - 11
+
+The two copies alone make the difference between the flow's and
+sign-off's figures. Against revision 0.1.4 the solver multiplier's carry
+chains (``u_solver.u_msub``) miss setup; sizing cannot mend them, since
+their ``sg13g2_nand3_1`` cells have no stronger size, and their launch
+clock arrives 0.55 ns after the capture clock. The flow's hold at the
+fast corner with the kit's copy is +0.09 ns (``make reports``).

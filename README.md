@@ -12,7 +12,9 @@ The design is signed off on run 17f: the whole sign-off run on its final
 database, at commit f7cab26, gives SIGNOFF PASS with 29 groups passing
 in `func`, `shift` and `bist` at every corner, and an empty pending list
 (`runs/reports/signoff_run17f.txt`). Setup is +0.016 ns at the slow
-corner and hold +0.115 ns at the fast corner. Drc, lvs, antenna, clocks,
+corner and hold +0.115 ns at the fast corner, with sign-off's
+standard-cell Liberty (the flow platform's copy, revision 0.1.3); against
+the kit's own revision 0.1.4 setup misses by 0.23 ns (State, Open). Drc, lvs, antenna, clocks,
 electrical, crossings, equiv, rtl, gatesim, ir and mutants pass. The
 flow runs from RTL to a GDS with seal ring and fill on the full chip:
 repair on the global routes, detailed route with no router violation, a
@@ -39,7 +41,7 @@ commit a5cb6a4 from the post-route repair to the GDS
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: +0.016 ns at worst (`func` and `bist` slow, the solver multiplier's carry chain) | met | run 17f, `runs/reports/signoff_run17f.txt`, `runs/reports/signoff_run17f_paths.txt` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: +0.016 ns at worst (`func` and `bist` slow, the solver multiplier's carry chain), standard cells from the platform's Liberty revision 0.1.3; -0.23 ns over 11 endpoints with the kit's revision 0.1.4 | met at sign-off; open against revision 0.1.4 | run 17f, `runs/reports/signoff_run17f.txt`, `runs/reports/signoff_run17f_paths.txt`, `runs/reports/liberty_revision_run17f.txt` |
 | Routed setup margin before antenna repair, fill, decap and spares (plan budget +0.15 ns, not below 0 after them) | +0.016 ns at sign-off with all of them in; decap and spares go in before the detailed route, so no figure before them exists | not below 0: met; +0.15 ns budget: not met | run 17f |
 | Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: passes in every mode and corner, +0.115 ns at worst (`core_clk`, fast corner) | met | run 17f, `runs/reports/signoff_run17f_paths.txt` |
 | Memory clock 0.5 to 1.0 ns ahead of the registers | 0.654 ns at the slow corner (mean arrivals 3.529 and 2.875 ns), routed, extracted SPEF | met | run 17f, `runs/reports/6_final_checks_run17f.txt` |
@@ -168,8 +170,13 @@ Open:
   +0.016 ns with all of them in (review finding B5).
 - The global-route stage's repair still strings rebuffer chains; the drv
   round removes them after the route.
-- The flow's timer reads setup about 0.24 ns worse than sign-off on the
-  worst path, on the same extracted wires (`runs/close_17.rst`); the cause is not traced.
+- Sign-off times the standard cells with the flow platform's Liberty,
+  revision 0.1.3. Against the kit's own `libs.ref` copy, revision 0.1.4,
+  which the flow reads, run 17f misses setup at the slow corner by
+  0.23 ns over 11 endpoints (TNS -1.22 ns), all in the solver
+  multiplier's carry chains, on sign-off's own SPEF
+  (`runs/liberty_probe.tcl`, `runs/reports/liberty_revision_run17f.txt`).
+  The SIGNOFF PASS holds for revision 0.1.3 only.
 - Cell count: 89,188 against the plan's 31,000.
 - With the reset training count of 4 blocks, three users need about 10
   training blocks to converge (`doc/model.rst`).
