@@ -21,7 +21,7 @@ OPENROAD_PYTHON := openroad -python -exit -no_splash -threads $(THREADS)
 OPENROAD_LATE := openroad -exit -no_splash -threads $(LATE_THREADS)
 LOAD := flow/load.tcl flow/settings.tcl constraints/fde_chip.sdc
 
-.PHONY: synth floorplan global-place scan place images spares cts shift-hold grt route eco eco-shift eco-drv eco-drv-setup eco-logic eco-logic-drv final gds views pinout reports flow-ci check-floorplan check-ci clean-flow
+.PHONY: synth floorplan global-place scan place images spares cts shift-hold grt route eco eco-shift eco-drv eco-drv-setup final gds views pinout reports flow-ci check-floorplan check-ci clean-flow
 
 synth:
 	mkdir -p $(FLOW_OUT)
@@ -169,38 +169,12 @@ eco-drv-setup: eco-drv
 	     env FLOW_INPUT=5_5_drv.odb ECO_STAGE=5_6_drv_setup ECO_SCOPE=drv_setup SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 \
 	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
 
-# the logic cones of flow/cones/cones.tcl mapped for delay and put in
-# place of the synthesized ones (flow/cone_eco.tcl), then a drv_setup round
-CONE_FILES := flow/cone_synth.tcl flow/cone_eco.tcl flow/cones/cones.tcl flow/cones/abc_delay.script \
-  $(wildcard flow/cones/*.sv)
-eco-logic: eco-drv-setup
-	$(STAGE) 5_7_logic \
-	  --inputs $(FLOW_OUT)/5_6_drv_setup.odb flow/eco.tcl flow/eco_settings.tcl flow/drv_fix.tcl \
-	    flow/extract.tcl flow/extract_final.tcl flow/grt_settings.tcl flow/repair_steps.tcl $(CONE_FILES) \
-	    $(LOAD_LATE) \
-	  --outputs $(FLOW_OUT)/5_7_logic.odb \
-	  -- sh -c "env CONE_OUT_DIR=$(FLOW_OUT)/5_7_logic/cones yosys -q -l $(FLOW_OUT)/5_7_logic_cones.log -c flow/cone_synth.tcl && \
-	     env FLOW_INPUT=5_6_drv_setup.odb SPEF_DIR=$(FLOW_OUT)/5_7_logic $(OPENROAD_LATE) flow/extract_final.tcl && \
-	     env FLOW_INPUT=5_6_drv_setup.odb ECO_STAGE=5_7_logic ECO_SCOPE=logic SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 \
-	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
-
-# the drv_setup round on the logic round's extracted wires: the cones' own
-# nets had no parasitics during the logic round's repair
-eco-logic-drv: eco-logic
-	$(STAGE) 5_8_logic_drv \
-	  --inputs $(FLOW_OUT)/5_7_logic.odb flow/eco.tcl flow/eco_settings.tcl flow/drv_fix.tcl \
-	    flow/extract.tcl flow/extract_final.tcl flow/grt_settings.tcl flow/repair_steps.tcl $(LOAD_LATE) \
-	  --outputs $(FLOW_OUT)/5_8_logic_drv.odb \
-	  -- sh -c "env FLOW_INPUT=5_7_logic.odb SPEF_DIR=$(FLOW_OUT)/5_8_logic_drv $(OPENROAD_LATE) flow/extract_final.tcl && \
-	     env FLOW_INPUT=5_7_logic.odb ECO_STAGE=5_8_logic_drv ECO_SCOPE=drv_setup SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 \
-	     openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco.tcl"
-
 # filler and the final database
-final: eco-logic-drv
+final: eco-drv-setup
 	$(STAGE) 6_final --env SIGNOFF_MODE \
-	  --inputs $(FLOW_OUT)/5_8_logic_drv.odb flow/final.tcl $(LOAD_LATE) \
+	  --inputs $(FLOW_OUT)/5_6_drv_setup.odb flow/final.tcl $(LOAD_LATE) \
 	  --outputs $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v \
-	  -- env FLOW_INPUT=5_8_logic_drv.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
+	  -- env FLOW_INPUT=5_6_drv_setup.odb CLOCK_TREE_BUILT=1 $(OPENROAD_LATE) flow/final.tcl
 
 # GDS: the final DEF with the kit's cell views, the kit's seal ring and the
 # tiled fill in the top cell; sign-off's drc runs the density rules on it

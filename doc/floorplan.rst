@@ -464,27 +464,8 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
        size, a ``sg13g2_buf_8`` (up to 200 fF) or ``sg13g2_buf_16`` at
        its driver
      - ``5_6_drv_setup.odb``
-   * - ``make eco-logic``
-     - the logic eco round on ``5_6_drv_setup.odb``: each logic cone of
-       ``flow/cones/cones.tcl`` (the solver multiplier's stages 3 and 4)
-       is mapped for delay by ``flow/cone_synth.tcl``: carry-save rows,
-       Han-Carlson carry trees, and ABC against a 2.5 ns target without
-       area rewriting. ``flow/cone_eco.tcl`` connects each cone between
-       the Q outputs and D pins of the registers that its ports are named
-       after, removes the synthesized logic that then drives nothing,
-       places the new cells at the mean place of their neighbours and
-       legalizes them with every other cell held. Design rules and setup
-       (sizing, pin swaps, buffering, load splitting, cloning) are
-       repaired on Steiner estimates of the nets that the repair changes;
-       the cones' other nets have no parasitics until the route. The round
-       then goes on as the drv_setup round, without its buffer removal
-     - ``5_7_logic.odb``
-   * - ``make eco-logic-drv``
-     - the drv_setup round on ``5_7_logic.odb``, whose cones are now
-       extracted
-     - ``5_8_logic_drv.odb``
    * - ``make final``
-     - on ``5_8_logic_drv.odb``: filler, port pins on Metal5, the final database, DEF and netlist
+     - on ``5_6_drv_setup.odb``: filler, port pins on Metal5, the final database, DEF and netlist
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
    * - ``make gds``
      - the GDS with the kit's cell views, seal ring and tiled fill

@@ -22,14 +22,12 @@ set eco_dir $out/$stage
 # mends the slew and capacitance misses of the extracted wires at their
 # drivers (flow/drv_fix.tcl), then repairs setup by sizing and hold;
 # drv_setup is a second such round that also drives the slow stages of
-# the paths that still miss setup (drv_setup_stages); logic first puts the
-# logic cones of flow/cones/cones.tcl in place (flow/cone_eco.tcl), then
-# runs as drv_setup
+# the paths that still miss setup (drv_setup_stages)
 set eco_scope func
 if {[info exists ::env(ECO_SCOPE)]} {
   set eco_scope $::env(ECO_SCOPE)
 }
-if {$eco_scope ni {func shift_hold drv drv_setup logic}} {
+if {$eco_scope ni {func shift_hold drv drv_setup}} {
   error "eco: unknown ECO_SCOPE $eco_scope"
 }
 if {$eco_scope eq "shift_hold" && $::env(SIGNOFF_MODE) ne "shift"} {
@@ -116,127 +114,6 @@ proc net_signatures {block} {
   return $signatures
 }
 
-# A repair step that the router stops is reported and the round goes on
-# with what that step did. Every step runs on Steiner estimates for the
-# nets it changes (with_steiner_estimates in flow/repair_steps.tcl).
-proc eco_step {label script} {
-  if {[catch {uplevel 1 [list with_steiner_estimates $script]} message]} {
-    puts "eco: WARNING: $label stopped: $message"
-    return 0
-  }
-  return 1
-}
-
-# Step 0 (logic): the cones go in before the extracted parasitics are read
-# and before the fresh global route, so that the router plans their nets
-# whole. Decap leaves the rows first, as in step 3, so that the cones find
-# room near their registers; the new cells are legalized with every other
-# cell held. The cones come unbuffered, with a register's output feeding up
-# to 130 gates, so design rules and setup are repaired here, buffering
-# included, on placement estimates of every net, and what this adds or
-# resizes is legalized in turn. Legalization moves cells under the
-# estimator's watch once extracted parasitics are loaded, and the next
-# resizer command then stops on the nets that the moves left unestimated
-# (EST-0104); before the SPEFs are read, it does not. The nets that
-# changed are routed again in step 7; the drv_setup round that follows
-# (5_8_logic_drv) reads them extracted.
-set cone_nets {}
-set cone_net_names {}
-if {$eco_scope eq "logic"} {
-  source flow/cones/cones.tcl
-  source flow/cone_eco.tcl
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $decap_cells} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  set registers [cone_registers $block]
-  set cone_instances {}
-  foreach cone $cone_list {
-    lassign $cone name source prefix renames
-    lassign [cone_replace $block $registers $name $eco_dir/cones/$name.json $prefix $renames \
-      $antenna_diode] instances nets
-    lappend cone_instances {*}$instances
-    lappend cone_nets {*}$nets
-  }
-  cone_initial_places $cone_instances 20
-  set cone_names [dict create]
-  foreach inst $cone_instances {
-    dict set cone_names [$inst getName] 1
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cone_names [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  set cone_net_names [lsort -unique $cone_nets]
-  puts "eco: logic: [llength $cone_instances] cone cells placed, [llength $cone_net_names] nets changed"
-  estimate_parasitics -placement
-  eco_summary "after the cones, placement estimates"
-
-  source flow/repair_steps.tcl
-  set cone_masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set cone_masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set cone_before [net_signatures $block]
-  set diode_held [hold_diode_fanout_nets $block $antenna_diode $fanout_limit]
-  foreach port {scan_mode scan_en bist_mode} {
-    set pad [get_cells -of_objects [get_pins -of_objects [get_nets $port]]]
-    unset_case_analysis [get_ports $port]
-    unset_case_analysis [get_pins -of_objects $pad -filter "direction==output"]
-  }
-  eco_step "cone electrical repair" {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  }
-  foreach net $diode_held {
-    unset_dont_touch $net
-  }
-  read_sdc constraints/fde_chip.sdc
-  set scan_en_pad [get_cells -of_objects [get_pins -of_objects [get_nets scan_en]]]
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_pins -of_objects $scan_en_pad -filter "direction==output"]
-  set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
-  eco_step "cone setup repair" {
-    repair_timing_holding_nets "cone setup repair" $repair_held_nets_max \
-      -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 \
-      -sequence "sizeup,swap,buffer,split,clone"
-  }
-  read_sdc constraints/fde_chip.sdc
-  eco_summary "after the cones' repair, placement estimates"
-
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cone_masters $name] && [dict get $cone_masters $name] eq [[$inst getMaster] getName] \
-          && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  dict for {name pins} [net_signatures $block] {
-    if {![dict exists $cone_before $name] || [dict get $cone_before $name] ne $pins} {
-      lappend cone_net_names $name
-    }
-  }
-  set cone_net_names [lsort -unique $cone_net_names]
-  puts "eco: logic: [llength $cone_net_names] nets to route again"
-}
-
 # Step 1: extracted parasitics at both corners, from SPEFs that
 # flow/extract_final.tcl wrote in a session of its own: extraction rewrites
 # the router's patches in the database it reads, and the detailed router
@@ -249,25 +126,6 @@ foreach corner {slow fast} {
     error "eco: no SPEF $spef; flow/extract_final.tcl writes it"
   }
   read_spef -corner $corner $spef
-}
-# the nets that the logic round changed keep their placement estimates,
-# not the SPEF's parasitics of their former pins; a single net's estimate
-# holds only after an estimate of every net (step 0), and stopped the
-# session with a segmentation fault without one
-if {$eco_scope eq "logic"} {
-  foreach name $cone_net_names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$sta_net eq ""} {
-      error "eco: net [$net getName] is not in the timer"
-    }
-    est::estimate_parasitic_net $sta_net
-  }
-  puts "eco: logic: [llength $cone_net_names] changed nets estimated, every other net extracted"
-  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 }
 eco_summary "before repair"
 
@@ -285,7 +143,7 @@ if {$eco_scope eq "shift_hold" && [worst_slack -min] >= 0.0} {
 # a removal under the incremental global router stopped on its first net
 # merge (GRT-0703 on run 16's database)
 set drv_chain_drivers {}
-if {$eco_scope in {drv drv_setup logic}} {
+if {$eco_scope in {drv drv_setup}} {
   source flow/drv_fix.tcl
   set drv_chain_drivers [drv_rebuffer_chains $block $drv_chain_min_length]
 }
@@ -332,6 +190,17 @@ pin_access
 global_route -congestion_iterations $grt_rounds -allow_congestion
 global_route -start_incremental
 
+# A repair step that the router stops is reported and the round goes on
+# with what that step did. Every step runs on Steiner estimates for the
+# nets it changes (with_steiner_estimates in flow/repair_steps.tcl).
+proc eco_step {label script} {
+  if {[catch {uplevel 1 [list with_steiner_estimates $script]} message]} {
+    puts "eco: WARNING: $label stopped: $message"
+    return 0
+  }
+  return 1
+}
+
 # Step 2: what the repair may change. Every instance's cell is noted, so
 # that only new and resized cells move in legalization.
 set masters [dict create]
@@ -365,13 +234,7 @@ source flow/repair_steps.tcl
 # routing source each buffer reruns the global router over the whole die,
 # and the global-route stage's hold pass had not ended after 35 minutes
 # (run 16).
-if {$eco_scope eq "logic"} {
-  # Step 4 (logic): no repair here. Every resizer command after the cones'
-  # estimates stopped on EST-0104 (inconsistent parasitics state); the
-  # drv_setup round that follows reads the changed nets extracted.
-  puts "eco: logic: repair left to the drv_setup round"
-  set drv_antenna_found {}
-} elseif {$eco_scope in {drv drv_setup}} {
+if {$eco_scope in {drv drv_setup}} {
   # Step 4 (drv): the misses read on the extracted wires, with the constant
   # test nets free as in the func round; the stronger drivers keep their
   # nets' extracted parasitics, so the second reading is exact, and the
@@ -548,17 +411,7 @@ dict for {name pins} $after {
   }
 }
 puts "eco: $changed nets changed, $destroyed routed wires removed"
-foreach name $cone_net_names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-if {$eco_scope in {drv drv_setup logic}} {
+if {$eco_scope in {drv drv_setup}} {
   foreach pair $drv_chain_drivers {
     lassign $pair inst_name term_name
     set net [[[$block findInst $inst_name] findITerm $term_name] getNet]

@@ -241,3 +241,13 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 0 router violations; drc not run
      - --
      - ``close_18.rst``, ``reports/signoff_run18b_timing.txt``, ``reports/skew_deviation_run18.txt``
+   * - 19
+     - run 17f's drv_setup database; 7010eab for the logic cones and their probe
+     - cones placed and repaired in a probe session; the logic round stopped before routing
+     - -0.48 with the kit's Liberty on placement estimates (-0.11 for run 17f's database on the same estimates)
+     - -2.30 (placement estimates)
+     - --
+     - --
+     - --
+     - --
+     - ``close_19.rst``, ``reports/cone_probe_run19.txt``, ``reports/msub_mapping.txt``

@@ -34,10 +34,6 @@ step function signoff run signoff/fde_chip.toml --only lock,design,bench,coverag
 # four-state simulation of the chip from an unknown start
 step xcheck tests/xcheck/run.sh
 
-# the logic cones of the logic eco round proved equal to the RTL's stages,
-# with a flipped output bit refuted
-step cones tests/cones/run.sh build/ci/cones
-
 # flow through global placement, held to the floorplan targets and the constraints
 step flow make flow-ci
 

@@ -193,6 +193,16 @@ Open:
   that a move touched, so a gate leaving or joining a net changed its
   neighbours' clock-gate delay by up to 0.28 ns unseen. The step is not
   part of the flow.
+- A logic eco of the solver multiplier's stages 3 and 4 (run 19,
+  `runs/close_19.rst`) mapped both for delay and proved them equal to the
+  RTL. Without wires they gain 1.3 to 1.7 ns. Put into the finished rows,
+  they read -0.48 ns with the kit's Liberty on placement estimates, where
+  the signed-off database reads -0.11 ns: the sign select `conj_2` feeds
+  about 130 gates through a 1.94 ns buffer tree, and the cells land in
+  the row gaps away from their registers. The round is not part of the
+  flow. Setup against revision 0.1.4 needs the conjugation applied ahead
+  of stage 1 and the multiplier mapped for delay in synthesis, then a
+  full flow run.
 - The Liberty timing models of `make views` give the supply pins as
   plain input pins, without power-pin attributes. They are built from the
   kit's standard-cell Liberty (revision 0.1.4), which the flow reads, and
