@@ -187,7 +187,7 @@ gds: final
 
 # the views read only a finished run's final database and GDS, so no stage of it is rebuilt
 VIEWS_OUT ?= $(FLOW_OUT)/views
-VIEWS_INPUTS := $(FLOW_OUT)/6_final.odb flow/views.tcl flow/settings.tcl flow/late_settings.tcl \
+VIEWS_INPUTS := $(FLOW_OUT)/6_final.odb flow/views.tcl flow/liberty_pg.tcl flow/settings.tcl flow/late_settings.tcl \
   flow/extract.tcl constraints/fde_chip.sdc
 VIEWS_FILES := fde_chip.gds fde_chip.lef fde_chip.v fde_chip_func.sdc fde_chip_shift.sdc fde_chip_bist.sdc \
   fde_chip_slow.lib fde_chip_typ.lib fde_chip_fast.lib fde_chip_slow.spef fde_chip_typ.spef fde_chip_fast.spef

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 source flow/late_settings.tcl
 source flow/extract.tcl
+source flow/liberty_pg.tcl
 set input $::env(VIEWS_INPUT)
 set views $::env(VIEWS_OUT)
 set session $::env(VIEWS_SESSION)
@@ -26,6 +27,40 @@ proc corner_libs {corner} {
   }
   error "views: unknown corner $corner"
 }
+
+# The timing models read the Liberty that sign-off reads: the flow
+# platform's standard cells (revision 0.1.3) and memories, and the kit's
+# pads. The flow's own sessions read the kit's copies.
+proc model_libs {corner} {
+  global kit platform
+  switch $corner {
+    slow {
+      set cells sg13g2_stdcell_slow_1p08V_125C
+      set pads sg13g2_io_slow_1p08V_3p0V_125C
+      set memory RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C
+    }
+    typ {
+      set cells sg13g2_stdcell_typ_1p20V_25C
+      set pads sg13g2_io_typ_1p2V_3p3V_25C
+      set memory RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C
+    }
+    fast {
+      set cells sg13g2_stdcell_fast_1p32V_m40C
+      set pads sg13g2_io_fast_1p32V_3p6V_m40C
+      set memory RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C
+    }
+    default {
+      error "views: unknown corner $corner"
+    }
+  }
+  return [list $platform/lib/$cells.lib $kit/sg13g2_io/lib/$pads.lib $platform/lib/$memory.lib]
+}
+
+# supply voltages of each corner's Liberty, core and pad ring
+set supply_volts [dict create \
+  slow {VDD 1.08 VSS 0.0 IOVDD 3.0 IOVSS 0.0} \
+  typ {VDD 1.20 VSS 0.0 IOVDD 3.3 IOVSS 0.0} \
+  fast {VDD 1.32 VSS 0.0 IOVDD 3.6 IOVSS 0.0}]
 
 proc require_file {file} {
   if {![file exists $file] || [file size $file] == 0} {
@@ -60,7 +95,13 @@ file mkdir $views $run
 foreach lef [list $tech_lef $cell_lef $io_lef $sram_lef $bondpad_lef] {
   read_lef $lef
 }
-foreach lib [corner_libs $corner] {
+if {$session in {slow typ fast}} {
+  set libs [model_libs $corner]
+} else {
+  set libs [corner_libs $corner]
+}
+foreach lib $libs {
+  require_file $lib
   read_liberty $lib
 }
 read_db $input
@@ -175,4 +216,29 @@ if {$session in {slow typ fast}} {
     dict incr types $type
   }
   puts "views: $lib_file, $pins pins, $arcs timing arcs ([join $types {, }])"
+
+  # Step 6: the supply ports as power and ground pins, with the corner's
+  # voltages (flow/liberty_pg.tcl); then the file must read back in the
+  # timer as a library with one cell
+  set supplies [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      dict set supplies [$bterm getName] [$bterm getSigType]
+    }
+  }
+  set text [liberty_pg_pins $text [dict get $supply_volts $corner] $supplies]
+  set output [open $lib_file w]
+  puts -nonewline $output $text
+  close $output
+  set check_script $run/liberty_read_$corner.tcl
+  set output [open $check_script w]
+  puts $output "read_liberty $lib_file"
+  puts $output "puts \"liberty_read: \[llength \[get_lib_cells fde_chip_$corner/fde_chip\]\] cell\""
+  close $output
+  set reading [exec sta -no_init -no_splash -exit $check_script 2>@1]
+  if {![string match "*liberty_read: 1 cell*" $reading] || [string match "*Error*" $reading]} {
+    error "views: $lib_file does not read back: $reading"
+  }
+  set pg_pins [dict size $supplies]
+  puts "views: $lib_file, $pg_pins supply ports as pg_pin groups, read from [join [model_libs $corner] {, }]"
 }

@@ -83,7 +83,7 @@ commit a5cb6a4 from the post-route repair to the GDS
 | `make eco`, `make eco-shift`, `make eco-drv`, `make eco-drv-setup` | Post-route repair on extracted parasitics with incremental routing, a hold round with the `shift` constraints, then the drv round: rebuffer chains that buffer no distance removed, slew and capacitance misses mended at their drivers on extracted wires, setup by sizing and hold; then the drv_setup round: the same, after buffer removal on the paths within 0.1 ns of setup, and with a stronger driver or a buffer at each stage of those paths over 0.5 ns of transition; `make eco2` runs a second `func` round instead |
 | `make final` | Filler and the final database |
 | `make gds` | The GDS with seal ring and fill |
-| `make views` | The hand-off views of the final database in `$(FLOW_OUT)/views` (`VIEWS_OUT`): GDS, abstract LEF, netlist without physical-only cells, SDC per mode, SPEF and Liberty timing model per corner |
+| `make views` | The hand-off views of the final database in `$(FLOW_OUT)/views` (`VIEWS_OUT`): GDS, abstract LEF, netlist without physical-only cells, SDC per mode, SPEF and Liberty timing model per corner; the models come from sign-off's Liberty, with the supply ports as `pg_pin` groups and each corner's `voltage_map` |
 | `make reports` | Timing and clocks at three corners with extracted parasitics, utilization, spare distance, decap gaps and pictures |
 | `make pinout` | `doc/pinout.rst` from the database |
 | `make ir-bist` | Static IR drop of memory BIST: the bench's `bist` run on the database's netlist for the activity, the drop of VDD and VSS fed at the supply pads (`IR_BIST_INPUT`, default `6_final.odb`); then supply electromigration of every rail, strap and via against 70% of the LEF DC limit |
@@ -144,7 +144,13 @@ Closed at this commit:
   database).
 - Hand-off views (`make views`): GDS, abstract LEF, netlist without
   physical-only cells, SDC per mode, SPEF and Liberty timing model per
-  corner, written for run 17f (`runs/reports/views_run17f.txt`).
+  corner, written for run 17f (`runs/reports/views_run17f_pg.txt`). The
+  timing models read the Liberty that sign-off reads (the flow
+  platform's standard cells, revision 0.1.3, and memories; the kit's
+  pads). They give VDD, VSS, IOVDD and IOVSS as `pg_pin` groups with the
+  corner's `voltage_map`, and each model reads back in OpenSTA
+  (`flow/liberty_pg.tcl`, with its bad input in
+  `tests/flow/liberty_pg_test.sh`).
 - `make signoff` builds the flow to the GDS and runs the sign-off command
   and the project's own scripts on its final database. On run 17f's
   database, with the flow stages kept (`-o gds`), it ends with SIGNOFF
@@ -203,10 +209,6 @@ Open:
   flow. Setup against revision 0.1.4 needs the conjugation applied ahead
   of stage 1 and the multiplier mapped for delay in synthesis, then a
   full flow run.
-- The Liberty timing models of `make views` give the supply pins as
-  plain input pins, without power-pin attributes. They are built from the
-  kit's standard-cell Liberty (revision 0.1.4), which the flow reads, and
-  not from sign-off's revision 0.1.3.
 - The worst Metal1 rail segment into a cell pin carries 68.15% of its DC
   limit in the BIST window, 1.85 points under the 70% that the straps
   and vias are held to.
