@@ -106,9 +106,14 @@ Decision
 --------
 
 Run 17f stays the signed-off database. The logic round is out of the
-flow. Closing setup against revision 0.1.4 needs a change before
-placement: the conjugation applied ahead of stage 1, so that
-``conj_2`` leaves stage 3, and the multiplier mapped for delay in
-synthesis, whose stage-2 Booth products then lose 0.72 to 0.85 ns of
-zero-wire slack (``reports/msub_mapping.txt``). Both need a full flow
+flow. Closing setup against revision 0.1.4 needs the change before
+placement, so that global placement places the new logic with its
+registers. A delay mapping of the whole multiplier does not serve: its
+stage-2 Booth products lose 0.72 to 0.85 ns of zero-wire slack
+(``reports/msub_mapping.txt``), more than the 0.14 ns that the routed
+stage-2 paths hold with the kit's Liberty
+(``reports/liberty_endpoints_run17f.txt``). Stages 3 and 4 need the delay
+mapping and stage 2 the area mapping, so the stages need modules of
+their own in synthesis. A cone with ``conj_2`` in it also needs the
+conjugation applied ahead of stage 1. Each of these needs a full flow
 run. Run 19 made no GDS and no sign-off run.

@@ -2,7 +2,8 @@
 # the standard cells from one of the two Liberty copies on the machine:
 # LIBERTY_SOURCE kit (the kit's libs.ref, which the flow reads) or platform
 # (the flow platform's copy, which sign-off reads). One corner a session.
-# Environment: FLOW_OUT, FLOW_INPUT, SPEF, LIBERTY_SOURCE.
+# Environment: FLOW_OUT, FLOW_INPUT, SPEF, LIBERTY_SOURCE; ENDPOINT_SLACK_MAX
+# (optional, ns) lists every core_clk endpoint up to that slack.
 source flow/settings.tcl
 
 # views
@@ -38,3 +39,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
 }
 puts "liberty_probe: $violators setup endpoints below 0"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -path_group core_clk
+if {[info exists ::env(ENDPOINT_SLACK_MAX)]} {
+  report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format end \
+    -path_group core_clk -slack_max $::env(ENDPOINT_SLACK_MAX)
+}

@@ -206,9 +206,10 @@ Open:
   the signed-off database reads -0.11 ns: the sign select `conj_2` feeds
   about 130 gates through a 1.94 ns buffer tree, and the cells land in
   the row gaps away from their registers. The round is not part of the
-  flow. Setup against revision 0.1.4 needs the conjugation applied ahead
-  of stage 1 and the multiplier mapped for delay in synthesis, then a
-  full flow run.
+  flow. Setup against revision 0.1.4 needs stages 3 and 4 mapped for
+  delay in synthesis and stage 2 left to the area mapping (a delay
+  mapping of the whole multiplier costs the Booth stage 0.72 to 0.85 ns,
+  `runs/reports/msub_mapping.txt`), then a full flow run.
 - The worst Metal1 rail segment into a cell pin carries 68.15% of its DC
   limit in the BIST window, 1.85 points under the 70% that the straps
   and vias are held to.
