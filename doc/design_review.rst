@@ -162,7 +162,11 @@ First round
        skew by clock-gate moves on the routed database (run 18) reached
        +0.095 ns at sign-off but failed hold by 0.018 ns, since the moves'
        timer did not see the changed loads of the nets they touched; it
-       is not part of the flow (open)
+       is not part of the flow (open); a logic eco of the solver
+       multiplier's stages 3 and 4, mapped for delay (run 19), read
+       -0.48 ns with the kit's Liberty on placement estimates against
+       -0.11 ns for run 17f, since the new cells land in the finished
+       rows' gaps; it is not part of the flow (open)
 
 Second round
 ------------
