@@ -223,7 +223,6 @@ Open:
   input pin a capacitance range, whose upper end, which the timer takes
   for late paths, is 11.3% above revision 0.1.3's single value on average
   (`runs/liberty_compare.py`, `runs/reports/liberty_compare_slow.txt`).
-  Every stage of the worst path is 2% to 4% slower for it.
   The SIGNOFF PASS holds for revision 0.1.3 only.
 - Cell count: 89,188 against the plan's 31,000.
 - With the reset training count of 4 blocks, three users need about 10
