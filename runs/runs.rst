@@ -251,3 +251,23 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - --
      - ``close_19.rst``, ``reports/cone_probe_run19.txt``, ``reports/msub_mapping.txt``
+   * - 20
+     - 7c312bf, from an empty folder (the flow files of run 17f)
+     - in progress
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - synthesis, placement and clock-tree databases identical to run 17's (same checksums)
+   * - 21
+     - the commit that adds this row: stages 3 and 4 of the solver multiplier mapped for delay in synthesis
+     - detailed placement; the later stages in progress
+     - -0.39 at placement, ideal clocks, kit Liberty (run 17: -0.15); the multiplier's stage-3 product registers +1.04 ns and stage-4 low-half registers +1.43 ns (run 17: -0.15 ns and 0.00 ns)
+     - -1.10 (run 17: -0.23)
+     - --
+     - --
+     - --
+     - 1,176,938 (synthesis; run 17: 1,167,437)
+     - ``reports/place_compare_run21.txt``

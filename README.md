@@ -185,6 +185,19 @@ Closed at this commit:
   (`runs/reports/scan_run17f.txt`); the simulation runs in CI on the
   stitched database, with a short chain as its own bad input.
 
+In progress at this commit:
+
+- Synthesis maps the solver multiplier's stages 3 and 4 for delay in a
+  module of their own, and the rest as before. On the placed database
+  (run 21) those registers gain 1.2 to 1.7 ns against run 17 at the slow
+  corner with the kit's Liberty, and the stage-2 products keep their
+  slack (`runs/place_compare.tcl`, `runs/reports/place_compare_run21.txt`).
+  Run 21 takes this synthesis through the flow; no routed figure exists
+  yet. Run 17f, which is signed off, used the previous synthesis.
+- Run 20 runs the flow files of commit 7c312bf, those of run 17f, from
+  an empty folder. Its synthesis, placement and clock-tree databases are
+  identical to run 17's.
+
 Open:
 
 - The plan's routed setup budget of +0.15 ns before antenna repair, fill,
