@@ -64,7 +64,9 @@ select -set stage_inputs @stage_flops {%ci1:+[D]} @stage_flops {%d}
 select -set stage_logic @stage_inputs {%ci*:-$_DFF_PN0_[Q]} {t:*} {%i} {t:$_DFF_PN0_} {%d}
 tee -o $out/1_synth_sums.txt select -count @stage_flops
 tee -a $out/1_synth_sums.txt select -count @stage_logic
-submod -name $sums_module @stage_logic
+# private port names: public ones are numbered in a different order from
+# run to run, and the netlist with them
+submod -hidden -name $sums_module @stage_logic
 yosys cd ..
 
 # the generic ABC pass of synth's fine step, on everything else
