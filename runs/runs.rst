@@ -262,10 +262,10 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - synthesis, placement and clock-tree databases identical to run 17's (same checksums)
    * - 21
-     - the commit that adds this row: stages 3 and 4 of the solver multiplier mapped for delay in synthesis
+     - b0a76e5: stages 3 and 4 of the solver multiplier mapped for delay in synthesis
      - detailed placement; the later stages in progress
-     - -0.39 at placement, ideal clocks, kit Liberty (run 17: -0.15); the multiplier's stage-3 product registers +1.04 ns and stage-4 low-half registers +1.43 ns (run 17: -0.15 ns and 0.00 ns)
-     - -1.10 (run 17: -0.23)
+     - +0.02 at placement, ideal clocks, kit Liberty (run 17: -0.15); the multiplier's stage-3 product registers +1.30 ns and stage-4 low-half registers +1.71 ns (run 17: -0.15 ns and 0.00 ns)
+     - 0.00 (run 17: -0.23)
      - --
      - --
      - --

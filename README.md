@@ -189,9 +189,11 @@ In progress at this commit:
 
 - Synthesis maps the solver multiplier's stages 3 and 4 for delay in a
   module of their own, and the rest as before. On the placed database
-  (run 21) those registers gain 1.2 to 1.7 ns against run 17 at the slow
-  corner with the kit's Liberty, and the stage-2 products keep their
-  slack (`runs/place_compare.tcl`, `runs/reports/place_compare_run21.txt`).
+  (run 21, ideal clocks, kit Liberty, slow corner) setup reads +0.02 ns
+  against -0.15 ns for run 17; those registers gain 1.32 to 1.71 ns, and
+  the stage-2 products keep their slack (`runs/place_compare.tcl`,
+  `runs/reports/place_compare_run21.txt`). Two synthesis runs give the
+  same netlist.
   Run 21 takes this synthesis through the flow; no routed figure exists
   yet. Run 17f, which is signed off, used the previous synthesis.
 - Run 20 runs the flow files of commit 7c312bf, those of run 17f, from
