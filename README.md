@@ -8,19 +8,27 @@ second-order phase loop, re-estimates every channel by LMS, and sends the
 decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits and 57 pads.
 
-The design is signed off on run 17f: the whole sign-off run on its final
-database gives SIGNOFF PASS with 29 groups passing in `func`, `shift` and
-`bist` at every corner, and an empty pending list, at commit f7cab26
-(`runs/reports/signoff_run17f.txt`) and again through `make signoff` at
-commit f58dc51 (`runs/reports/make_signoff_run17f.txt`). Setup is +0.016 ns at the slow
+Run 17f is the best routed database. The whole sign-off run on it gives
+SIGNOFF PASS with 29 groups passing in `func`, `shift` and `bist` at
+every corner, and an empty pending list, at commit f7cab26
+(`runs/reports/signoff_run17f.txt`) and again through `make signoff`
+with its flow stages kept at commit f58dc51
+(`runs/reports/make_signoff_run17f.txt`). Setup is +0.016 ns at the slow
 corner and hold +0.115 ns at the fast corner, with sign-off's
 standard-cell Liberty (the flow platform's copy, revision 0.1.3); against
-the kit's own revision 0.1.4 setup misses by 0.23 ns (State, Open). Drc, lvs, antenna, clocks,
-electrical, crossings, equiv, rtl, gatesim, ir and mutants pass. The
-flow runs from RTL to a GDS with seal ring and fill on the full chip:
-repair on the global routes, detailed route with no router violation, a
-post-route round in `func`, a hold round in `shift`, two drv rounds on
-extracted parasitics, filler.
+the kit's own revision 0.1.4 setup misses by 0.23 ns (State, Open). Drc,
+lvs, antenna, clocks, electrical, crossings, equiv, rtl, gatesim, ir and
+mutants pass. Run 17f's stages ran at several commits, so no single
+`make signoff` from an empty `build/` has yet given SIGNOFF PASS, and the
+design is not yet signed off in that sense. The flow files of commit
+7c312bf differ from those that ran run 17f's stages only in code that
+those stages do not run. Run 20 runs them from an empty folder; its
+synthesis, placement and clock-tree databases are identical to run 17's. The synthesis of this commit maps
+the solver multiplier's stages 3 and 4 for delay (run 21, in progress).
+The flow runs from RTL to a GDS with seal ring and fill on the full
+chip: repair on the global routes, detailed route with no router
+violation, a post-route round in `func`, a hold round in `shift`, two
+drv rounds on extracted parasitics, filler.
 
 ![routed layout of run 17f: SRAM strips in two columns with their pin channels, logic in the centre column, pads and seal ring round it](runs/images/6_final_layout_run17f.png)
 
