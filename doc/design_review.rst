@@ -166,7 +166,10 @@ First round
        multiplier's stages 3 and 4, mapped for delay (run 19), read
        -0.48 ns with the kit's Liberty on placement estimates against
        -0.11 ns for run 17f, since the new cells land in the finished
-       rows' gaps; it is not part of the flow (open)
+       rows' gaps; it is not part of the flow (open); synthesis now maps
+       those two stages for delay in a module of their own, and the
+       placed database of run 21 reads +0.02 ns with the kit's Liberty
+       against -0.15 ns for run 17 (routed figure open)
 
 Second round
 ------------
