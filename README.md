@@ -201,12 +201,18 @@ In progress at this commit:
   against -0.15 ns for run 17; those registers gain 1.32 to 1.71 ns, and
   the stage-2 products keep their slack (`runs/place_compare.tcl`,
   `runs/reports/place_compare_run21.txt`). Two synthesis runs give the
-  same netlist.
-  Run 21 takes this synthesis through the flow; no routed figure exists
-  yet. Run 17f, which is signed off, used the previous synthesis.
-- Run 20 runs the flow files of commit 7c312bf, those of run 17f, from
-  an empty folder. Its synthesis, placement and clock-tree databases are
-  identical to run 17's.
+  same netlist. At the end of the global-route stage run 21 reads
+  -0.21 ns (TNS -0.21 ns) against -0.76 ns (TNS -2.68 ns) for run 17,
+  but leaves 122 gcells in overflow, 168 of its 203 tracks at the mouths
+  of the east column's pin channels (x 2,100 to 2,200 um), and the route
+  stage stops on it (`runs/reports/grt_run21.txt`,
+  `runs/images/5_1_grt_congestion_run21.png`). Run 17f, the best routed
+  database, used the previous synthesis.
+- Run 20 runs the flow files of commit 7c312bf from an empty folder.
+  Its synthesis, placement and clock-tree databases are identical to run
+  17's; after the global-route stage its cells, places and nets are
+  identical (the same DEF), while the database file differs. Its detailed
+  route had not ended at this commit.
 
 Open:
 
