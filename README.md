@@ -218,9 +218,9 @@ Open:
 
 - At this commit the flow stops at the route stage on run 21's overflow,
   so `make signoff` does not reach the GDS. The flow of commit 7c312bf
-  reaches it (run 17f's stages). The overflow sits where run 17 had 2
-  gcells, at the pin channels' mouths, so the synthesis change tips a
-  route that was at its capacity there.
+  reaches it (run 17f's stages). Run 21's overflow sits at the mouths of
+  the pin channels of both columns; run 17 left 2 gcells over at the
+  west column's mouths.
 - The plan's routed setup budget of +0.15 ns before antenna repair, fill,
   decap and spares is not held: the signed margin at the slow corner is
   +0.016 ns with all of them in (review finding B5).
