@@ -27,7 +27,7 @@ synth:
 	mkdir -p $(FLOW_OUT)
 	python3 flow/design_files.py $(DESIGN) > $(FLOW_OUT)/files.txt
 	$(STAGE) 1_synth --design $(DESIGN) --env LANES \
-	  --inputs flow/synth.tcl flow/abc_delay.script flow/settings.tcl $(FLOW_OUT)/files.txt \
+	  --inputs flow/synth.tcl flow/settings.tcl $(FLOW_OUT)/files.txt \
 	  --outputs $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/1_synth_stat.json \
 	  -- yosys -c flow/synth.tcl
 	python3 flow/cell_count.py $(FLOW_OUT)/1_synth_stat.json \

@@ -166,10 +166,12 @@ First round
        multiplier's stages 3 and 4, mapped for delay (run 19), read
        -0.48 ns with the kit's Liberty on placement estimates against
        -0.11 ns for run 17f, since the new cells land in the finished
-       rows' gaps; it is not part of the flow (open); synthesis now maps
-       those two stages for delay in a module of their own, and the
-       placed database of run 21 reads +0.02 ns with the kit's Liberty
-       against -0.15 ns for run 17 (routed figure open)
+       rows' gaps; it is not part of the flow (open); run 21 maps those
+       two stages for delay in synthesis, in a module of their own: its
+       placed database reads +0.02 ns with the kit's Liberty against
+       -0.15 ns for run 17, but global routing leaves 122 gcells of
+       overflow at the pin channels' mouths and the route stage stops;
+       the change is not part of the flow (open)
 
 Second round
 ------------

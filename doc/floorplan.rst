@@ -387,12 +387,8 @@ changes (``flow/stage.py`` keeps a hash of each stage's inputs).
      - Stage
      - Output
    * - ``make synth``
-     - Yosys with ``read_slang``, hierarchy kept for the cell count, ABC's
-       area script under the period at the slow corner; the solver
-       multiplier's stages 3 and 4 (the four-term sums, alignment and
-       low add, 152 registers) go into a module of their own, which keeps
-       its Han-Carlson carry trees and is mapped against 2.5 ns without
-       area rewriting (``flow/abc_delay.script``)
+     - Yosys with ``read_slang``, hierarchy kept for the cell count, ABC
+       mapped for delay at the slow corner
      - ``1_synth.v``, ``1_synth_cells.txt``
    * - ``make floorplan``
      - ABC buffers removed, scan flops, die, pads, memories, blockages, rows,

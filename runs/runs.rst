@@ -262,7 +262,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - synthesis, placement and clock-tree databases identical to run 17's (same checksums)
    * - 21
-     - b0a76e5: stages 3 and 4 of the solver multiplier mapped for delay in synthesis
+     - b0a76e5: stages 3 and 4 of the solver multiplier mapped for delay in synthesis (not part of the flow after it)
      - global route; the route stage stops on 189 gcells of overflow (limit 100)
      - +0.02 at placement, ideal clocks, kit Liberty (run 17: -0.15), the multiplier's stage-3 product registers +1.30 ns and stage-4 low-half registers +1.71 ns (run 17: -0.15 ns and 0.00 ns); -0.21 at the end of the global-route stage (run 17: -0.76)
      - -0.21 at the end of the global-route stage (run 17: -2.68)

@@ -20,11 +20,11 @@ the kit's own revision 0.1.4 setup misses by 0.23 ns (State, Open). Drc,
 lvs, antenna, clocks, electrical, crossings, equiv, rtl, gatesim, ir and
 mutants pass. Run 17f's stages ran at several commits, so no single
 `make signoff` from an empty `build/` has yet given SIGNOFF PASS, and the
-design is not yet signed off in that sense. The flow files of commit
-7c312bf differ from those that ran run 17f's stages only in code that
-those stages do not run. Run 20 runs them from an empty folder; its
-synthesis, placement and clock-tree databases are identical to run 17's. The synthesis of this commit maps
-the solver multiplier's stages 3 and 4 for delay (run 21, in progress).
+design is not yet signed off in that sense. The flow files of this
+commit, the same as those of commit 7c312bf, differ from those that ran
+run 17f's stages only in code that those stages do not run. Run 20 runs
+them from an empty folder; its synthesis, placement and clock-tree
+databases are identical to run 17's.
 The flow runs from RTL to a GDS with seal ring and fill on the full
 chip: repair on the global routes, detailed route with no router
 violation, a post-route round in `func`, a hold round in `shift`, two
@@ -195,32 +195,28 @@ Closed at this commit:
 
 In progress at this commit:
 
-- Synthesis maps the solver multiplier's stages 3 and 4 for delay in a
-  module of their own, and the rest as before. On the placed database
-  (run 21, ideal clocks, kit Liberty, slow corner) setup reads +0.02 ns
-  against -0.15 ns for run 17; those registers gain 1.32 to 1.71 ns, and
-  the stage-2 products keep their slack (`runs/place_compare.tcl`,
-  `runs/reports/place_compare_run21.txt`). Two synthesis runs give the
-  same netlist. At the end of the global-route stage run 21 reads
-  -0.21 ns (TNS -0.21 ns) against -0.76 ns (TNS -2.68 ns) for run 17,
-  but leaves 122 gcells in overflow, 168 of its 203 tracks at the mouths
-  of the east column's pin channels (x 2,100 to 2,200 um), and the route
-  stage stops on it (`runs/reports/grt_run21.txt`,
-  `runs/images/5_1_grt_congestion_run21.png`). Run 17f, the best routed
-  database, used the previous synthesis.
-- Run 20 runs the flow files of commit 7c312bf from an empty folder.
-  Its synthesis, placement and clock-tree databases are identical to run
+- Run 20 runs the flow files of this commit from an empty folder. Its
+  synthesis, placement and clock-tree databases are identical to run
   17's; after the global-route stage its cells, places and nets are
-  identical (the same DEF), while the database file differs. Its detailed
-  route had not ended at this commit.
+  identical (the same DEF), while the database file differs. Its
+  detailed route had not ended at this commit.
 
 Open:
 
-- At this commit the flow stops at the route stage on run 21's overflow,
-  so `make signoff` does not reach the GDS. The flow of commit 7c312bf
-  reaches it (run 17f's stages). Run 21's overflow sits at the mouths of
-  the pin channels of both columns; run 17 left 2 gcells over at the
-  west column's mouths.
+- Run 21 (commit b0a76e5) mapped the solver multiplier's stages 3 and 4
+  for delay in synthesis, in a module of their own, and the rest as
+  before; two synthesis runs give the same netlist. On the placed
+  database (ideal clocks, kit Liberty, slow corner) setup reads +0.02 ns
+  against -0.15 ns for run 17, those registers 1.32 to 1.71 ns better
+  and the stage-2 products at their former slack (`runs/place_compare.tcl`,
+  `runs/reports/place_compare_run21.txt`). At the end of the
+  global-route stage it reads -0.21 ns (TNS -0.21 ns) against -0.76 ns
+  (TNS -2.68 ns) for run 17, but leaves 122 gcells in overflow, 168 of
+  its 203 tracks at the mouths of the east column's pin channels
+  (x 2,100 to 2,200 um; run 17 left 2 gcells over at the west column's
+  mouths), and the route stage stops on it (`runs/reports/grt_run21.txt`,
+  `runs/images/5_1_grt_congestion_run21.png`). The synthesis change is
+  not part of the flow until that overflow is removed.
 - The plan's routed setup budget of +0.15 ns before antenna repair, fill,
   decap and spares is not held: the signed margin at the slow corner is
   +0.016 ns with all of them in (review finding B5).
