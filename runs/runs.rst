@@ -253,14 +253,14 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - ``close_19.rst``, ``reports/cone_probe_run19.txt``, ``reports/msub_mapping.txt``
    * - 20
      - 7c312bf, from an empty folder (the flow files of run 17f)
-     - in progress
+     - detailed route (4,453 s at 10 threads, beside other runs); the post-route rounds in progress
      - --
      - --
      - --
      - --
      - --
      - --
-     - synthesis, placement and clock-tree databases identical to run 17's (same checksums)
+     - synthesis, placement, clock-tree and detailed-route databases identical to run 17's (same checksums); after the global-route stage the same DEF, a different database file
    * - 21
      - b0a76e5: stages 3 and 4 of the solver multiplier mapped for delay in synthesis (not part of the flow after it)
      - global route; the route stage stops on 189 gcells of overflow (limit 100)

@@ -23,8 +23,8 @@ mutants pass. Run 17f's stages ran at several commits, so no single
 design is not yet signed off in that sense. The flow files of this
 commit, the same as those of commit 7c312bf, differ from those that ran
 run 17f's stages only in code that those stages do not run. Run 20 runs
-them from an empty folder; its synthesis, placement and clock-tree
-databases are identical to run 17's.
+them from an empty folder; its synthesis, placement, clock-tree and
+detailed-route databases are identical to run 17's.
 The flow runs from RTL to a GDS with seal ring and fill on the full
 chip: repair on the global routes, detailed route with no router
 violation, a post-route round in `func`, a hold round in `shift`, two
@@ -196,10 +196,11 @@ Closed at this commit:
 In progress at this commit:
 
 - Run 20 runs the flow files of this commit from an empty folder. Its
-  synthesis, placement and clock-tree databases are identical to run
-  17's; after the global-route stage its cells, places and nets are
-  identical (the same DEF), while the database file differs. Its
-  detailed route had not ended at this commit.
+  synthesis, placement, clock-tree and detailed-route databases are
+  identical to run 17's (the same checksums). After the global-route
+  stage its cells, places and nets are identical (the same DEF), while
+  the database file differs. Its post-route rounds had not ended at this
+  commit.
 
 Open:
 
