@@ -166,7 +166,7 @@ Closed at this commit:
   IR drop and supply electromigration passing, every routed report
   passing and 12 hand-off views (commit f58dc51,
   `runs/reports/make_signoff_run17f.txt`). A run from an empty `build/`
-  has not been made at this commit.
+  has not ended (run 20, In progress).
 - Mutants: 26 of 30 on the default draw (bar 85%).
 - The flow's own checks (utilization, decap gaps, spare distance, clock
   report, GDS stage, pinout, congestion picture, supply electromigration)
@@ -204,6 +204,11 @@ In progress at this commit:
 
 Open:
 
+- No single `make signoff` from an empty `build/` has given SIGNOFF PASS
+  yet, so the design is not signed off in the requirements' sense. Run
+  20 reproduces run 17f's stages from an empty folder and has reached the
+  routed database; its post-route rounds (about 4 hours) and the whole
+  sign-off run (about 2 hours) remain.
 - Run 21 (commit b0a76e5) mapped the solver multiplier's stages 3 and 4
   for delay in synthesis, in a module of their own, and the rest as
   before; two synthesis runs give the same netlist. On the placed
