@@ -277,13 +277,14 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 # the reports and views read the database that gds has just built, so they
 # run without their own prerequisites
+TIMED := flow/timed.sh
 signoff: gds
-	signoff run signoff/fde_chip.toml -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	tests/scan/run.sh $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/3_2_scan_chains.rpt
-	tests/xcheck/run.sh
-	$(MAKE) ir-bist IR_BIST_INPUT=6_final.odb
-	flow/final_reports.sh
-	$(MAKE) views
+	$(TIMED) signoff_run signoff run signoff/fde_chip.toml -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(TIMED) scan_sim tests/scan/run.sh $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/3_2_scan_chains.rpt
+	$(TIMED) xcheck tests/xcheck/run.sh
+	$(TIMED) ir_bist $(MAKE) ir-bist IR_BIST_INPUT=6_final.odb
+	$(TIMED) reports flow/final_reports.sh
+	$(TIMED) views $(MAKE) views
 
 # the checks of every landing, as CI runs them
 .PHONY: ci

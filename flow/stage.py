@@ -6,6 +6,24 @@ import subprocess
 import sys
 import time
 
+
+def source_commit():
+    """The commit whose files ran the stage, marked when the tree differs from it."""
+    head = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True, text=True)
+    if head.returncode != 0:
+        return "unknown"
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    return head.stdout.strip() + ("-dirty" if dirty.stdout.strip() else "")
+
+
+def append_record(out, name, state, seconds):
+    """One line per stage and make call, so that a run that spans stops shows where each stage ran."""
+    commit_path = os.path.join(out, f"{name}.commit")
+    commit = open(commit_path).read().strip() if os.path.exists(commit_path) else "unrecorded"
+    when = time.strftime("%Y-%m-%dT%H:%M:%SZ", time.gmtime())
+    with open(os.path.join(out, "stages.log"), "a") as handle:
+        handle.write(f"{when} {name} {state} commit={commit} seconds={seconds}\n")
+
 parser = argparse.ArgumentParser()
 parser.add_argument("name")
 parser.add_argument("--design", help="design.json, whose RTL files count as inputs")
@@ -41,6 +59,9 @@ if outputs_present and os.path.exists(stamp_path):
     with open(stamp_path) as handle:
         if handle.read().strip() == stamp:
             print(f"STAGE {arguments.name}: inputs unchanged, kept")
+            seconds_path = os.path.join(out, f"{arguments.name}.seconds")
+            seconds = open(seconds_path).read().strip() if os.path.exists(seconds_path) else "unrecorded"
+            append_record(out, arguments.name, "kept", seconds)
             sys.exit(0)
 
 # run
@@ -60,10 +81,14 @@ if result.returncode != 0 or missing:
         tail = handle.readlines()[-25:]
     sys.stdout.write("".join(tail))
     print(f"STAGE {arguments.name}: FAILED (exit {result.returncode}, missing {missing}) after {seconds:.0f} s")
+    append_record(out, arguments.name, "failed", f"{seconds:.1f}")
     sys.exit(1)
 
 with open(stamp_path, "w") as handle:
     handle.write(stamp + "\n")
 with open(os.path.join(out, f"{arguments.name}.seconds"), "w") as handle:
     handle.write(f"{seconds:.1f}\n")
+with open(os.path.join(out, f"{arguments.name}.commit"), "w") as handle:
+    handle.write(source_commit() + "\n")
+append_record(out, arguments.name, "ran", f"{seconds:.1f}")
 print(f"STAGE {arguments.name}: done in {seconds:.0f} s")

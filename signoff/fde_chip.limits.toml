@@ -103,3 +103,9 @@ min = 40000
 [[goal]]
 figure = "bench_max_block_cycles"       # throughput: a block is processed before the next may start: the
 max = 35990                             # 36,000-cycle minimum spacing at the pins, less the synchronizer's spread
+
+# Outline at RTL freeze: 52% utilization (standard cells without fill and decap, and the
+# twelve SRAMs, over the core) gives a 2,569.44 x 2,570.40 um core in a 3,271 um square die.
+[[goal]]
+figure = "die_area_um2"
+max = 10699441                          # 3,271 x 3,271 um

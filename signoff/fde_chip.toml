@@ -75,8 +75,3 @@ reason = "the four scan chains are stitched on the placed database; the RTL has 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where chain 3 leaves the smp_clk branch of the test clock, so that the next flop captures the old bit whatever the skew between the branches"
-
-# die area: the specification's goal at RTL freeze (Die area)
-[[goal]]
-figure = "die_area_um2"
-max = 10699441
