@@ -6,7 +6,7 @@ seabed acoustic gateway. It takes four hydrophone streams on its sample port,
 separates up to three cyclic-prefixed QPSK users in each 512-symbol block, and
 sends each user's decisions on its symbol port a constant 40,000 core cycles
 after the block's last sample. The chip is built in IHP SG13G2 with 57 pads,
-12 single-port SRAMs of 512 x 64 bits and about 31,000 standard cells, at a
+12 single-port SRAMs of 512 x 64 bits and about 89,000 standard cells, at a
 core clock of 115 MHz.
 
 This chapter gives the function of a block. The pins and their timing are in
@@ -81,36 +81,109 @@ receiver. The figure and the run that measured it are in the model chapter.
 Size
 ----
 
-``LANES`` is 2. The first synthesis of the full design (``make synth``, Yosys
-with Booth multipliers and Han-Carlson carry trees, commit 34493df) gave
-these counts, without buffers and ties:
+``LANES`` is 2. The requirements accept two to three lanes once synthesis
+gives the area, and two is the lowest of that range. The planned size of
+about 31,000 cells is corrected to about 89,000 cells at LANES = 2. The
+design is neither padded nor cut to reach that figure. Sign-off's ceiling
+for the synthesized netlist is 93,000 cells (1.5 x 62,000).
+
+The table gives each unit of the synthesized netlist of run 20 (``make
+synth``, counted by ``flow/cell_count.py``). Cells exclude buffers and tie
+cells, which have a column of their own. Areas are those of the slow
+corner's Liberty.
 
 .. list-table::
    :header-rows: 1
 
-   * - LANES
+   * - Module
+     - Instances
      - Cells
      - Flops
-     - Cell area (um2)
-     - Block cycles (bench)
-   * - 2
-     - 82,584
-     - 8,997
-     - 1,131,511
-     - 32,622
-   * - 3
-     - 94,463
-     - 9,781
-     - 1,277,106
-     - 30,564
+     - Area (um2)
+     - Buffers and ties
+   * - ``fde_decide``
+     - 1
+     - 26,480
+     - 2,540
+     - 342,262
+     - 2,377
+   * - ``fde_solver``
+     - 1
+     - 19,808
+     - 2,413
+     - 285,563
+     - 1,398
+   * - ``fde_lane``
+     - 2
+     - 17,264
+     - 1,420
+     - 228,507
+     - 1,174
+   * - ``fde_xform``
+     - 1
+     - 5,594
+     - 580
+     - 72,442
+     - 527
+   * - ``fde_seq``
+     - 1
+     - 4,560
+     - 195
+     - 45,634
+     - 458
+   * - ``fde_sram_slice``
+     - 12
+     - 4,524
+     - 2,004
+     - 130,354
+     - 96
+   * - ``fde_core``
+     - 1
+     - 1,660
+     - 0
+     - 12,392
+     - 133
+   * - ``fde_framer``
+     - 1
+     - 1,616
+     - 281
+     - 24,472
+     - 93
+   * - ``fde_sym_tx``
+     - 1
+     - 700
+     - 146
+     - 11,690
+     - 39
+   * - ``fde_smp_rx``
+     - 1
+     - 611
+     - 133
+     - 10,558
+     - 47
+   * - ``fde_mbist``
+     - 1
+     - 207
+     - 35
+     - 3,170
+     - 2
+   * - ``fde_reset_sync``, ``fde_sync``, ``fde_clock_mux``
+     - 4
+     - 15
+     - 6
+     - 394
+     - 2
+   * - Total
+     -
+     - 83,039
+     - 9,753
+     - 1,167,437
+     - 6,346
 
-Two lanes come nearest the plan's 31,000 cells and meet the 35,990-cycle
-budget. A third lane adds 11,900 cells and shortens only the channel update,
-since the transform is bound by memory and the solver by its own multiplier.
-Both counts are far above the plan's 31,000. The locked ceiling of the
-synthesized netlist is 93,000 cells (1.5 times 62,000), so the design fits
-it with 11% to spare. The largest units are the decision unit (25,982 cells),
-the solver (20,789) and the two lanes (16,880).
+The decision unit, the solver and the two lanes hold 76% of the cells. A
+third lane adds about 11,900 cells (94,463 cells at LANES = 3, commit
+34493df) and shortens only the channel update, since the transform is
+bound by memory and the solver by its own multiplier.
 
 Die area
 --------

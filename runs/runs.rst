@@ -6,6 +6,12 @@ corner (1.08 V, 125 C) with 5% derates, 0.26 ns setup uncertainty, and ideal
 clocks up to run 8 (propagated clocks from run 9). WNS is the worst setup slack of ``core_clk`` paths; the symbol port's
 ideal-clock figure is left out (see run 1). TNS is OpenSTA's total over all
 groups. Hold, overflow and DRC count wait for the clock tree and routing.
+Wall time is the sum of the stages' times that ``flow/stage.py`` records
+(``*.seconds``, and ``stages.log`` from run 20), at the pinned thread
+counts (4 from synthesis to detailed placement and for the GDS, 8 for the
+clock tree, the global route, extraction and filler, 10 for detailed
+routing and the post-route repair); "--" marks a run whose
+stages ran at several commits or whose times were not kept.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +25,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - Overflow
      - DRC
      - Cell area (um2)
+     - Wall time
      - Record
    * - 1
      - f75d134
@@ -29,6 +36,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - --
      - 1,162,417 (synthesis)
+     - --
      - ``place_01_ripple.rst``
    * - 2
      - 34493df
@@ -39,12 +47,14 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - --
      - 1,131,511 (synthesis)
+     - --
      - ``place_02_carry_trees.rst``
    * - 3
      - 34493df + setup repair
      - detailed placement
      - -0.50
      - -27.4
+     - --
      - --
      - --
      - --
@@ -59,12 +69,14 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - --
      - 1,165,676 (synthesis)
+     - --
      - ``place_04_rebuffer_chain.rst``
    * - 5
      - ad8c10a + rebuffer removal
      - detailed placement, scan stitched
      - -25.37
      - -175,732
+     - --
      - --
      - --
      - --
@@ -79,6 +91,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - --
      - --
+     - --
      - ``place_06_sizing_repair.rst``
    * - 7
      - 78937e6
@@ -89,6 +102,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - --
      - 3,216,288 (design, 52%)
+     - --
      - ``place_06_sizing_repair.rst``, ``reports/``, ``images/``
    * - 8
      - the commit that adds run 8
@@ -99,6 +113,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - --
      - 3,217,978 (design, 52%)
+     - --
      - ``place_08_normalizer.rst``, ``reports/``, ``images/``
    * - 9
      - 6e04b88 (flow files before it was committed)
@@ -109,6 +124,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - not converged
      - --
      - 1,612,655 (cells after the tree)
+     - --
      - ``cts_09_clock_balance.rst``
    * - 10
      - 6e04b88
@@ -119,6 +135,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 10,708 after 2 rounds
      - --
      - --
+     - --
      - ``grt_10_channels.rst``
    * - 11
      - db53d76
@@ -127,6 +144,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - -0.03
      - +0.10 slow, +0.10 fast, after the tree
      - 6,390 after 25 rounds
+     - --
      - --
      - --
      - ``grt_11_detour.rst``, ``images/5_1_grt_congestion.png``
@@ -140,6 +158,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 28,019 after 25 rounds
      - --
      - --
+     - --
      - ``grt_13_anchors.rst``, ``images/5_1_grt_congestion_run12.png``
    * - 13
      - 3217024
@@ -150,6 +169,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 3 after 25 rounds
      - 0 router violations; 3 antenna nets
      - 1,623,727 (routed, 51.86%)
+     - --
      - ``grt_13_anchors.rst``, ``images/6_final_layout_run13.png``, ``reports/6_final_*_run13.txt``
    * - 14
      - 4c523e4 (post-route repair of 6f7b0c2)
@@ -159,6 +179,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - -0.011 fast, routed (sign-off ``slack``)
      - 1 after 25 rounds
      - 0 router violations; antenna passes (sign-off)
+     - --
      - --
      - ``eco_14.rst``, ``images/6_final_layout_run14.png``, ``reports/*_run14.txt``
    * - 15
@@ -170,6 +191,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 0 after 25 rounds
      - 0 router violations after the repair round
      - --
+     - --
      - ``close_15.rst``, ``images/6_final_layout_run15.png``, ``reports/*_run15*.txt``
    * - 16
      - ec85a8e
@@ -179,6 +201,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - +0.010, every mode and corner (sign-off ``slack``)
      - 0, and 0 after the repair's fresh route
      - 0 router violations; sign-off drc passes on the placed die
+     - --
      - --
      - ``close_16.rst``, ``images/6_final_layout_run16.png``, ``reports/signoff_run16_*.txt``
    * - 17
@@ -190,6 +213,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 2 gcells (1 each in two), first route and the repair's fresh route
      - 0 router violations; sign-off drc fails 7 fill rules (fill off the drawing grid; four width or space faults); sign-off antenna: one net
      - 1,678,820 (sign-off)
+     - --
      - ``close_17.rst``, ``images/6_final_layout_run17.png``, ``reports/signoff_run17.txt``, ``reports/signoff_run17_paths.txt``
    * - 17d
      - run 17's ``shift``-round database; e02c88f from the drv round
@@ -200,6 +224,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - as run 17
      - 0 router violations; sign-off drc and antenna pass
      - 1,675,300 (sign-off)
+     - --
      - ``close_17.rst``, ``images/6_final_layout_run17d.png``, ``reports/5_5_drv_run17d.txt``, ``reports/signoff_run17d.txt``, ``reports/signoff_run17d_paths.txt``
    * - 17e
      - run 17d's drv database; 50c5ff5 from the drv_setup round, without buffer removal
@@ -209,6 +234,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - +0.115, every mode and corner (sign-off ``slack``)
      - as run 17
      - 0 router violations; drc not run
+     - --
      - --
      - ``close_17.rst``, ``reports/5_6_drv_setup_run17e.txt``
    * - 17f
@@ -220,6 +246,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - as run 17
      - 0 router violations; sign-off drc, lvs and antenna pass
      - 1,675,810 (sign-off)
+     - --
      - ``close_17.rst``, ``images/6_final_layout_run17f.png``, ``reports/5_6_drv_setup_run17f.txt``, ``reports/signoff_run17f.txt``, ``reports/signoff_run17f_paths.txt``, ``reports/make_signoff_run17f.txt``, ``reports/ir_bist_run17f.txt``, ``reports/views_run17f.txt``
    * - 18a
      - run 17f's drv_setup database; 8981131 for the skew round
@@ -229,6 +256,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - -0.003 at the fast corner (``u_lane[0].lane_out[5]`` to ``u_xform`` ``hold_x[5]``)
      - as run 17
      - 0 router violations; drc not run
+     - --
      - --
      - ``close_18.rst``, ``reports/skew_probe_run17f.txt``, ``reports/signoff_run18a_timing.txt``, ``reports/skew_deviation_run18.txt``
    * - 18b
@@ -240,6 +268,7 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - as run 17
      - 0 router violations; drc not run
      - --
+     - --
      - ``close_18.rst``, ``reports/signoff_run18b_timing.txt``, ``reports/skew_deviation_run18.txt``
    * - 19
      - run 17f's drv_setup database; 7010eab for the logic cones and their probe
@@ -250,10 +279,12 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - --
      - --
      - --
+     - --
      - ``close_19.rst``, ``reports/cone_probe_run19.txt``, ``reports/msub_mapping.txt``
    * - 20
      - 7c312bf, from an empty folder (the flow files of run 17f)
      - detailed route (4,453 s at 10 threads, beside other runs); the post-route rounds in progress
+     - --
      - --
      - --
      - --
@@ -270,4 +301,5 @@ groups. Hold, overflow and DRC count wait for the clock tree and routing.
      - 122 gcells, 203 tracks after repair, 168 of them at x 2,100 to 2,200 um, the mouths of the east column's pin channels (run 17: 2)
      - --
      - 1,176,938 (synthesis; run 17: 1,167,437)
+     - --
      - ``reports/place_compare_run21.txt``, ``reports/grt_run21.txt``, ``images/5_1_grt_congestion_run21.png``
