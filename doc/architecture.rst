@@ -246,6 +246,16 @@ then to the formatter. The framer writes the filling bank, which no engine
 uses. An assertion in ``fde_seq`` checks that no memory grants two requests in
 one cycle.
 
+The framer also writes zeros into the filling bank, so that a short block's
+missing samples read as zero. The zero fill starts at each block event on
+the bank that fills next: the other bank after an accepted block, the same
+bank again after a discarded one. It writes one address of both memories a
+cycle from address 511 down, pauses in each cycle in which the framer writes
+a data word into the same bank, and ends where it meets the data, which grow
+from address 0. From a block's event on, the fill of its bank stops at the
+data extent of that event. ``fde_seq`` starts no transform on a bank while
+the framer still requests it.
+
 Block record and release timers
 -------------------------------
 

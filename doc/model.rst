@@ -200,8 +200,10 @@ channel clear is all zero, because the channel estimates are zero.
      - 0: no mark; 1, 2: zero frame with mark; 3, 4: mark, valid data
    * - ``backtoback``
      - three packets at CP 0 with one idle cycle between them (the second is
-       discarded), then a packet truncated to 5,001 bytes
-     - 0: no mark; 2: mark, valid data; 3: zero frame with mark
+       discarded), then a packet truncated to 5,001 bytes; then a complete
+       packet that ends 35,667 cycles after that one's event (discarded),
+       and one idle cycle after it a packet truncated to 193 bytes (24 words)
+     - 0: no mark; 2: mark, valid data; 3, 5: zero frame with mark
    * - ``reset``
      - blocks 0 and 1; block 2 in processing while packet 3 arrives;
        ``rst_n`` low 200 ns after 3,000 bytes of packet 3, whose bytes go on

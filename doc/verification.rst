@@ -187,6 +187,20 @@ Each check runs in every run. The outputs are sampled at every falling edge of
        no ``bist_done``, and the packet whose tag is sampled at the second
        ``core_clk`` edge after ``rst_n`` rises raises ``bist_done`` 4 to 12
        core cycles after its last byte.
+   * - Zero fill
+     - A short sample packet that is processed right after a discarded
+       complete sample packet is written into the discarded packet's
+       receive bank. Its missing samples read as zero (interface chapter,
+       Block rules), and the framer writes the zeros into the bank
+       (architecture chapter, Phases). Each of the bank's two single-port
+       memories takes one write a cycle, so all 512 words of each are
+       written after the discarded packet's event at T_last + 3.
+       The receive transform takes 5,200 cycles (model chapter, Schedule).
+       The MMSE phase of the short block therefore rises at least 5,715
+       cycles after the T_last of the discarded packet. No reset or BIST
+       may come after the discarded packet starts. Every such block of a
+       run must show its MMSE phase, and the ``backtoback`` run must hold
+       one.
    * - Memory BIST
      - After ``bist_mode`` rises, ``bist_done`` rises within 5,304 core
        cycles and stays high. It rises no sooner than 5,120 cycles, the
@@ -275,8 +289,13 @@ Runs
    * - ``backtoback``
      - Three packets one idle cycle apart, then a short packet. The second
        block is discarded with no frame, the third carries ``sym_err`` with
-       valid data, the last is marked.
-     - L2, contract item 4
+       valid data, the fourth is marked. Then a complete packet ends 35,667
+       cycles after the fourth block's event and is discarded, and a short
+       packet of 24 words one idle cycle after it is processed in the same
+       bank while the zero fill that the discard restarts still runs. Its
+       frame is all zero with ``sym_err``, and its MMSE phase waits for the
+       fill.
+     - L2, contract item 4, zero fill
    * - ``reset``
      - A 200 ns reset in the middle of a packet while the block before it is
        processed. Both are lost. A configuration packet that sets U = 2 comes
@@ -345,47 +364,47 @@ processor time of each run as Verilator reports it.
      - 3
      - 32,622
      - 144,824
-     - 1.22
+     - 1.28
    * - ``ucp``
      - 4
      - 33,134
      - 171,855
-     - 1.40
+     - 1.52
    * - ``cp_edges``
      - 3
      - 32,622
      - 135,153
-     - 1.10
+     - 1.16
    * - ``spacing``
      - 4
      - 32,622
      - 170,907
-     - 1.41
+     - 1.49
    * - ``framing``
      - 5
      - 32,622
      - 207,484
-     - 1.70
+     - 2.48
    * - ``backtoback``
-     - 3
+     - 4
      - 32,622
-     - 136,715
-     - 1.28
+     - 172,828
+     - 1.80
    * - ``reset``
      - 3
      - 32,622
      - 167,452
-     - 1.38
+     - 1.54
    * - ``pivots``
      - 4
      - 33,134
      - 171,245
-     - 1.44
+     - 1.70
    * - ``doppler``
      - 4
      - 32,622
      - 172,093
-     - 1.45
+     - 1.89
    * - ``discard``
      - 3
      - 32,622
@@ -395,7 +414,7 @@ processor time of each run as Verilator reports it.
      - 0
      - --
      - 59,017
-     - 0.47
+     - 0.51
    * - ``scan``
      - 0
      - --
@@ -403,7 +422,7 @@ processor time of each run as Verilator reports it.
      - 0.04
 
 Every run passed, and every frame had a latency of exactly 40,000 cycles.
-The runs take 15.3 s together. ``bist_cycles`` is 5,129. The blocks with a
+The runs take 16.8 s together. ``bist_cycles`` is 5,129. The blocks with a
 clear of the channel estimates take 512 cycles more (33,134). The workload's
 power window is 299,957 ns to 380,603 ns. Sample bytes arrive in 6,714 of
 its 9,275 cycles, since at the minimum spacing no packet is long enough to
@@ -412,7 +431,11 @@ after the last byte of the packet sent after reset. The same check measured
 99.2% of lines and 98.5% of branches covered.
 
 The spacing run placed its four packets' last bytes 5.0, 0.3, 4.3 and
-8.3 ns before their T_last edges.
+8.3 ns before their T_last edges. In the ``backtoback`` run the MMSE phase
+of the short block after the discarded packet rose 5,735 cycles after that
+packet's T_last, 20 cycles above the zero fill's bound of 5,715. That is
+5,281 cycles after its rise of ``bist_done``, where a block whose bank is
+free shows 5,205.
 
 Bench self-check
 ----------------
@@ -470,50 +493,136 @@ flag then toggles at every element change while the test runs. A test cut in
 the last cycle of its end sequence leaves the drain count at 1, and with the
 flag high that count raises ``bist_done`` 516 cycles into the restarted test.
 
-These survivors of the default draw change no output that the interface
-chapter fixes. Those among all modules:
+Survivors of the default draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``fde_clock_gate``: the test enable of user 0's phase-loop gate stuck low.
-  With ``scan_mode`` low the gate is unchanged. In ``scan_mode`` the mutant
-  stops user 0's phase and frequency registers from loading in cycles without
-  a loop update. These registers reach the pins only through the slicer's
-  decisions, and in ``scan_mode`` the decisions reach ``sym_data`` only
-  through the disabled memories' data-in registers, whose data the interface
-  chapter gives no function. A ``scan_mode`` run of three full blocks, outside
-  the bench list, showed every output equal in every cycle with and without
-  the mutant. The scan chains that the layout flow inserts observe the
-  registers.
-- ``fde_decide``: bit 21 of the ``wk0`` write data while the slice pass
-  drives no ``wk0`` request. With ``scan_mode`` low, the channel update only
-  reads ``wk0``, a read ignores write data, and the data-in register reloads
-  with the next enabled request before any write. In ``scan_mode`` the read
-  capture register loads the data-in register, so the bit reaches the
-  operands of the slice pass and the channel update, and from there only the
-  ``scan_mode`` data above. The same three-block run showed no output change.
-- ``fde_chan_update``: the condition of the write address cut down to its
-  hydrophone compare. The mutant is equivalent. Products 2k and 2k + 1 share
-  user and bin and run in one cycle on lanes 0 and 1, so both lanes always
-  write a channel memory together: lane 0 the even hydrophone, lane 1 the odd
-  one. Lane 1 carries only odd hydrophones. The design and the mutant
-  therefore both take the address from lane 1 in every write cycle, and the
-  request carries the write address only in write cycles. No workload gives
-  the two lanes different bins, since the schedule puts both on one bin in
-  each cycle.
-- ``fde_xform``: lane 1 valid in memory 1's slots while its element 1 is
+Each survivor of the default draw was applied by hand to a copy of the RTL
+outside the repository, and the bench was run on that copy and on the RTL.
+The four in the framer fail the ``backtoback`` run on the zero fill check.
+The other four change no output of the RTL in any cycle, for the reasons
+below. The sign-off mutant check has not been run with the zero fill check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 12 25 25
+
+   * - Mutant
+     - Change
+     - Test
+     - Result on the mutant
+     - Result on the RTL
+   * - 16 (all)
+     - ``fde_clock_gate.sv:8``: ``SCE`` of user 0's phase-loop gate stuck
+       at 0
+     - none
+     - all 12 runs pass; every output equal to the RTL's in every cycle,
+       also in six full blocks in ``scan_mode``
+     - all 12 runs pass
+   * - 24 (all)
+     - ``fde_decide.sv:76``: bit 21 of ``u_sram_wk0``'s write data set
+       while the slice pass drives no ``wk0`` request
+     - none
+     - as for 16
+     - all 12 runs pass
+   * - 27 (all)
+     - ``fde_chan_update.sv:741``: the write address's condition cut to
+       its hydrophone compare
+     - none
+     - all 12 runs pass; every output equal in every cycle
+     - all 12 runs pass
+   * - 28 (all)
+     - ``fde_xform.sv:598``: memory 1's lane 1 valid in every issued slot
+     - none
+     - all 12 runs pass; every output equal in every cycle
+     - all 12 runs pass
+   * - 90 (control)
+     - ``fde_framer.sv:390``: ``restart_now`` inverted
+     - ``backtoback``, zero fill
+     - fails: MMSE phase 5,661 cycles after the discarded packet's T_last
+     - passes: 5,735
+   * - 92 (control)
+     - ``fde_framer.sv:366``: ``write_pending`` stuck at 0 in
+       ``clear_stall``
+     - ``backtoback``, zero fill
+     - fails: 5,711
+     - passes: 5,735
+   * - 100 (control)
+     - ``fde_framer.sv:367``: ``clear_stall`` inverted in ``clear_step``
+     - ``backtoback``, zero fill
+     - fails: 5,659
+     - passes: 5,735
+   * - 108 (control)
+     - ``fde_framer.sv:414``: ``finish_now`` inverted as the condition of
+       ``clear_active <= 1'b0``
+     - ``backtoback``, zero fill
+     - fails: 5,659
+     - passes: 5,735
+
+The four framer mutants act on the zero fill of a receive bank. Mutants 90,
+100 and 108 let the transform of the short block start with no wait for the
+fill, and mutant 92 lets the fill step through the cycles of the short
+packet's own data writes, which leaves one stale word in each of them. All
+four pass the other eleven runs, since a marked block's frame is all zero
+and makes no update, and the fill's only trace at the pins is the start of
+the MMSE phase. Mutant 90 also moves the MMSE phase of the marked blocks in
+``framing`` by 2 cycles, which no check bounds.
+
+Mutants 16 and 24 act only on data, and only in ``scan_mode`` do those data
+differ. In ``scan_mode`` every memory is disabled, and each read returns its
+slice's data-in register (``fde_sram_slice.sv:157``), which holds the request
+data of the cycle before (``fde_sram_slice.sv:52``). No data outlives the
+cycle after its write, and ``scan_out`` is tied low in the RTL
+(``fde_core.sv:550``). The formatter reads a block's frame from
+``u_sram_wk1`` 40,000 cycles after its T_last. The next block is then at
+most in its receive transform or the start of its MMSE phase, so no value
+of the phase loops or of the slice pass is on ``u_sram_wk1``'s request. The
+status pins follow the block timing, which no data moves. A copy of the
+bench that sends six full blocks of random bytes 36,000 cycles apart in
+``scan_mode`` showed ``sym_data`` zero in every frame word and every output
+equal with and without each of the two mutants.
+
+- 16: ``fde_phase_loop.sv:120``, the clock gate of user 0's phase and
+  frequency registers. Its test enable ``SCE`` holds the gate open in
+  ``scan_mode``, so that scan shift and capture clock every flop of the
+  group (interface chapter, Scan). With ``SCE`` stuck at 0 the registers
+  load in ``scan_mode`` only with a loop update or a clear. With
+  ``scan_mode`` low the gate is unchanged. Only the scan chains, which the
+  layout flow inserts, observe these flops, and the shift simulation of the
+  stitched netlist (scan chapter, Shift simulation) does not yet check that
+  each gated flop captures.
+- 24: ``fde_decide.sv:73`` to 80, the multiplexer that gives ``u_sram_wk0``
+  the slice pass's request while the slice pass drives one, and the channel
+  update's otherwise. The channel update only reads ``wk0``, so its request
+  carries zero write data (``fde_chan_update.sv:793``). With ``scan_mode``
+  low, write data reach only the data-in register, which loads with an
+  enabled request alone (``u_input_gate``) and feeds only the macro's write
+  port. The write request that follows reloads it in the same edge as the
+  write enable, so the set bit is never written. In ``scan_mode`` the bit
+  reaches the operands of the slice pass and the channel update, and from
+  there only data as above.
+
+Mutants 27 and 28 are equivalent by construction:
+
+- 27: ``fde_chan_update.sv:741`` to 744, the choice of the lane whose bin
+  addresses each channel memory's write. Products 2k and 2k + 1 share user
+  and bin and run in one cycle on lanes 0 and 1 (``fde_chan_update.sv:25``),
+  so both lanes always write a channel memory together: lane 0 the even
+  hydrophone, lane 1 the odd one. In every cycle that writes a memory both
+  lanes carry the same bin, and the request carries the write address only
+  in write cycles (``fde_chan_update.sv:791``). The narrower change, only
+  ``written_valid`` stuck at 1, gave the same result in the same 12 runs.
+- 28: ``fde_xform.sv:598``, the valid bits of memory 1's operands. The
+  mutant sets lane 1 valid in memory 1's slots while its element 1 is
   inactive, which holds the decision half of ``wk1`` in the pair transforms.
-  The mutant is equivalent at the pins. The extra result lands only in lane
-  halves of inactive elements, which the write mask and the peak leave out.
-  Memory 0 takes lane results only in its own slots, where lane 1 shows
-  memory 0's operation or, with that element inactive too, a value that is
-  neither written nor counted in the peak. The extra valid reaches the
-  channel update only with a zero tag, which selects no sum and no update.
-  The channel update's operations reload every lane register that they use,
-  with the accumulator cleared. With ``scan_mode`` high every lane register
-  loads in every cycle, so only the valid bits differ.
-- ``fde_framer`` (control, four survivors): the zero fill of a short packet's
-  receive bank. A marked block's frame is all zero and makes no update, so
-  the fill's only trace is a later start of processing, which the interface
-  chapter does not fix.
+  The extra result lands only in lane halves of inactive elements, which the
+  write mask and the peak leave out. Memory 0 takes lane results only in its
+  own slots, where lane 1 shows memory 0's operation or, with that element
+  inactive too, a value that is neither written nor counted in the peak. The
+  extra valid reaches the channel update only with a zero tag, which selects
+  no sum and no update. The channel update's operations reload every lane
+  register that they use, with the accumulator cleared. With ``scan_mode``
+  high every lane register loads in every cycle, so only the valid bits
+  differ.
 
 The ``--seed 2`` draw also leaves survivors that a test could reach: a
 stuck-at on an exponent bit of the solver's ``w1``, which only a block with a
@@ -541,8 +650,8 @@ What the bench does not check
   function to the disabled memories' data.
 - The start and length of processing are bounded and not checked exactly.
   The interface chapter fixes the rise of ``bist_done`` and the 35,990-cycle
-  budget, and no more, so the zero fill of a short packet's receive bank,
-  whose only trace at the pins is a later start of processing in some cases,
-  is not checked.
+  budget, and no more. The zero fill check adds only a lower bound on the
+  MMSE phase of a short block after a discarded packet. A fill that waits
+  longer than the RTL's, or a zero fill of any other bank, is not checked.
 - A reset in each cycle of a byte's transfer between the clocks is not yet a
   run.

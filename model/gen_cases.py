@@ -8,6 +8,9 @@ import fde_model
 # exactly 36,000 cycles of 8.695 ns
 EXACT_SPACING = 15651
 SPACING = 15700
+# the short packet after a discarded one in backtoback: its tag and 24 words of 8 bytes,
+# so that it ends within the 512 cycles of the zero fill that the discarded packet restarts
+FILL_SHORT_BYTES = 1 + 24 * 8
 START = 400
 
 
@@ -124,8 +127,15 @@ def case_backtoback():
     stream.sample_packet(users.block(users.symbols(True), 0))
     stream.sample_packet(users.block(users.symbols(True), 0))
     end = stream.sample_packet(users.block(users.symbols(True), 0))[1]
-    stream.sample_packet(users.block(users.symbols(False), 0), keep=5001, end_cycle=end + SPACING)
-    return stream, {"frames": [(0, 0), (2, 1), (3, 1)], "zero": [3]}
+    end = stream.sample_packet(users.block(users.symbols(False), 0), keep=5001, end_cycle=end + SPACING)[1]
+
+    # a full packet that ends too soon is discarded, and the framer zero-fills its bank
+    # again; a short packet one idle cycle after it is accepted into that bank before
+    # the fill ends, so its transform waits for the fill
+    short = [fde_model.SAMPLE_TAG] + list(users.block(users.symbols(False), 0).astype("<i2").tobytes())
+    stream.sample_packet(users.block(users.symbols(False), 0), end_cycle=end + SPACING - 1 - FILL_SHORT_BYTES)
+    stream.packet(short[:FILL_SHORT_BYTES])
+    return stream, {"frames": [(0, 0), (2, 1), (3, 1), (5, 1)], "zero": [3, 5]}
 
 
 def case_reset():

@@ -39,6 +39,12 @@ module fde_tb;
   localparam int BIST_GAP_CYCLES = 8;
   localparam int BLOCK_BYTES = 16 * 512;
   localparam int SCAN_PACKET_BYTES = 17;
+  // zero fill of a receive bank: each of the bank's two memories takes one write a cycle,
+  // and the receive transform takes 5,200 cycles (the model chapter, Schedule)
+  localparam longint ACCEPT_CYCLES = 3;
+  localparam longint BANK_WORDS = 512;
+  localparam longint FFT_RX_CYCLES = 5200;
+  localparam longint FILL_MMSE_MIN = ACCEPT_CYCLES + BANK_WORDS + FFT_RX_CYCLES;
 
   // bench timing; every time that the sample side sets is a multiple of 5 ps and every core_clk
   // edge is 1 ps off that grid, so that no two edges of the two clocks ever coincide
@@ -131,6 +137,11 @@ module fde_tb;
   longint stream_cycles = 0;
   longint stream_pause_ns = 0;
   bit reset_access_seen = 1'b0;
+  longint packet_bytes [MAX_PACKETS];
+  bit packet_fill [MAX_PACKETS];
+  int packets_before_mode_op = 0;
+  int fill_blocks = 0;
+  int fill_checked = 0;
 
   // failures
   int failures = 0;
@@ -195,6 +206,7 @@ module fde_tb;
   longint bist_cycles = 0;
   bit prev_done = 1'b0;
   bit prev_fail = 1'b0;
+  int busy_packet = -1;
   longint busy_run = 0;
   longint max_busy = 0;
   longint mmse_rise_ps = 0;
@@ -428,12 +440,14 @@ module fde_tb;
               packet_block_bytes[current] = 1 + 16 * (cp_len + 512);
               packet_start_cycle[current] = stream_cycles;
               packet_has_frame[current] = 1'b0;
+              packet_bytes[current] = 0;
               packet_total++;
             end
             if (reset_ns == RESET_MIN_NS && stream_cycles == reset_cycle + RESET_MIN_NS / 20 + ACCESS_CYCLES)
               reset_access_seen = 1'b1;
           end
           if (current >= 0) begin
+            packet_bytes[current]++;
             if (stream_cycles - packet_start_cycle[current] < packet_block_bytes[current])
               packet_last_cycle[current] = stream_cycles;
             packet_pauses[current] = pauses;
@@ -464,13 +478,14 @@ module fde_tb;
           reset_cycle = stream_cycles;
           reset_ns = word[23:0];
           cp_len = 0;
+          packets_before_mode_op = packet_total;
         end
         OP_PAUSE: begin
           pauses++;
           stream_pause_ns += word[23:0];
         end
-        OP_BIST: begin
-        end
+        OP_BIST:
+          packets_before_mode_op = packet_total;
         OP_END:
           ended = 1'b1;
         default: begin
@@ -536,6 +551,24 @@ module fde_tb;
       frame_count++;
       at += 1 + users * WORDS_PER_USER;
     end
+  endtask
+
+  // A complete sample packet that is discarded leaves its 512 words in each memory of its
+  // bank, and the next sample packet is written into the same bank. When that packet is
+  // short and processed, its missing samples must read as zero, so every word of each
+  // memory, its own data and the zeros, is written after the discarded packet's event.
+  // A reset or BIST after the discarded packet's start could move the bank, so none may
+  // come.
+  task automatic find_fill_blocks();
+    for (int p = 1; p < packet_total; p++) begin
+      packet_fill[p] = packet_has_frame[p] && packet_bytes[p] < packet_block_bytes[p]
+                       && !packet_has_frame[p - 1] && packet_bytes[p - 1] >= packet_block_bytes[p - 1]
+                       && p - 1 >= packets_before_mode_op;
+      if (packet_fill[p])
+        fill_blocks++;
+    end
+    if (test_name == "backtoback" && fill_blocks == 0)
+      fail("the backtoback run has no short processed packet after a discarded complete packet");
   endtask
 
   // clocks; a pause follows the first whole low phase that starts after the op
@@ -947,6 +980,8 @@ module fde_tb;
       mmse_rise_ps = now_ps();
       mmse_overlap = 0;
       mmse_length = 0;
+      if (busy_packet >= 1 && packet_fill[busy_packet])
+        check_fill(busy_packet);
     end
     if (bist_fail)
       mmse_length++;
@@ -958,6 +993,19 @@ module fde_tb;
       best_mmse_start_ps = mmse_rise_ps;
       best_mmse_end_ps = now_ps();
     end
+  endtask
+
+  // the receive transform cannot start before the bank's 512 writes per memory, so the
+  // MMSE phase after it cannot start sooner
+  task automatic check_fill(input int packet);
+    longint after;
+    after = core_edges - packet_tlast[packet - 1];
+    fill_checked++;
+    $display("bench: sample packet %0d, short, in the bank of discarded packet %0d: MMSE phase %0d core cycles after that packet's T_last",
+             packet, packet - 1, after);
+    if (after < FILL_MMSE_MIN)
+      fail($sformatf("zero fill: the MMSE phase of sample packet %0d rose %0d core cycles after the T_last of discarded packet %0d, not at least %0d",
+                     packet, after, packet - 1, FILL_MMSE_MIN));
   endtask
 
   task automatic busy_rise();
@@ -979,6 +1027,7 @@ module fde_tb;
       delay = core_edges - packet_tlast[p];
       if (packet_tlast_known[p] && delay >= STATUS_RISE_MIN && delay <= STATUS_RISE_MAX) begin
         packet_busy_seen[p] = 1'b1;
+        busy_packet = p;
         matched = 1'b1;
       end
     end
@@ -1028,6 +1077,9 @@ module fde_tb;
   // verdict
   // a busy time that the end of the run cuts is no block time
   task automatic finish_run();
+    if (failures == 0 && fill_checked != fill_blocks)
+      fail($sformatf("zero fill: %0d of %0d short blocks after a discarded packet showed their MMSE phase",
+                     fill_checked, fill_blocks));
     if (failures == 0 && test_name == "workload" && best_overlap == 0)
       fail("no MMSE phase (bist_fail high) while a sample packet arrives, so the power window is undefined");
     if (failures == 0) begin
@@ -1077,6 +1129,8 @@ module fde_tb;
       packet_has_frame[p] = 1'b0;
       packet_block_bytes[p] = 0;
       packet_start_cycle[p] = 0;
+      packet_bytes[p] = 0;
+      packet_fill[p] = 1'b0;
     end
     read_settings();
     load_cases();
@@ -1084,6 +1138,8 @@ module fde_tb;
       parse_stimulus();
     if (failures == 0)
       parse_expected();
+    if (failures == 0)
+      find_fill_blocks();
     if (watchdog_ns == 0)
       watchdog_ns = RESET_RELEASE_PS / 1000 + stream_cycles * 20 + stream_pause_ns
                     + (WATCHDOG_CYCLES * core_period_ps) / 1000;
