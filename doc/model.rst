@@ -314,11 +314,74 @@ is the MSE between the two receivers.
 
 The fixed-point receiver stays within 0.3 dB of the floating-point one in
 every case. At high SNR both are limited by the misadjustment of the LMS
-update, not by the arithmetic. The per-bin LMS converges slowly for three
-users: at update shift 2 it needs about 10 training blocks, so the short
-bench cases never reach a converged estimate at U = 3. Update shift 1 or 0
-makes it unstable, because the step of a bin grows with that bin's decision
-power.
+update, not by the arithmetic. The per-bin LMS converges slowly: at update
+shift 2 the estimate settles after 21 to 28 training blocks, and three users
+need 11 to 12 training blocks before the decisions are free of errors
+(Training convergence below), so the short bench cases never reach a
+converged estimate at U = 3. Update shift 1 or 0 makes it unstable, because
+the step of a bin grows with that bin's decision power.
+
+Training convergence
+--------------------
+
+``check_model.py`` runs the bit-exact receiver on the channel simulator's
+cases with the quality run's settings: CP 16, four taps, update shift 2, the
+reset loop gains and the noise variance of the case. Each case trains for 40
+blocks. The estimate error is the energy of the estimate's difference from
+the true channel response, over users, hydrophones and bins, against the
+energy of that response, in dB. Its final value is the mean over training
+blocks 36 to 40. The estimate has settled after the first training block
+from which its error stays within 1 dB of the final value. A second run
+trains for the settle count, then decides 10 data blocks (5,120 symbols a
+user each), which must carry no decision error. "Clean from" is the first
+block from which the first run's own decisions carry no error.
+
+.. list-table:: Training convergence at update shift 2 (``python3 model/check_model.py``)
+   :header-rows: 1
+
+   * - Case (SNR per hydrophone, seed)
+     - Final error
+     - Settled after
+     - Clean from
+     - Decision errors in 10 data blocks
+   * - U = 1, 25 dB, 310
+     - -34.5 dB
+     - 21 blocks
+     - block 7
+     - 0
+   * - U = 1, 30 dB, 311
+     - -38.6 dB
+     - 22 blocks
+     - block 7
+     - 0
+   * - U = 2, 25 dB, 303
+     - -33.3 dB
+     - 25 blocks
+     - block 9
+     - 0
+   * - U = 2, 30 dB, 312
+     - -30.6 dB
+     - 23 blocks
+     - block 9
+     - 0
+   * - U = 3, 25 dB, 305
+     - -28.6 dB
+     - 28 blocks
+     - block 12
+     - 0
+   * - U = 3, 30 dB, 306
+     - -26.4 dB
+     - 27 blocks
+     - block 11
+     - 0
+
+The seeds 303, 305 and 306 are those of the quality run's cases. The
+decisions become free of errors long before the estimate settles. The host's
+rule for
+``train_blocks`` in the specification (Training) follows from the settle
+counts. The check's bad input is the reset value of ``train_blocks``, 4, at
+U = 3: the 10 data blocks after it carry 10,760 decision errors at 25 dB and
+11,103 at 30 dB, and the check requires that they carry some.
 
 Schedule
 --------
@@ -381,11 +444,13 @@ Checks
 that tones and full-scale patterns never saturate a butterfly, the
 reciprocal's mantissa (at most 4 LSB from ``2^29 / m``), the solver against
 a floating-point solve (median relative error 2e-4), the LFSR's period and
-seed spacing, fixed against floating point on two channel runs, that
-``tests/cases`` matches the generator, and the schedule against the hard
-limit. Each check was seen to fail on a broken input: a shift threshold one
-bit too low (180 saturated outputs), a wrong reciprocal seed (9.9 LSB), and
-one edited word of an expected file.
+seed spacing, fixed against floating point on two channel runs, the
+training convergence above, that ``tests/cases`` matches the generator, and
+the schedule against the hard limit. Each check was seen to fail on a broken
+input: a shift threshold one bit too low (180 saturated outputs), a wrong
+reciprocal seed (9.9 LSB), one edited word of an expected file, and 4 in
+place of the settle count as the training of the six convergence runs (20
+to 11,103 decision errors in the 10 data blocks, all six cases failed).
 
 The Doppler check runs the block-level ``Receiver`` for 16 blocks at U = 1,
 with H = 1 on every hydrophone and bin, CP 0, update shift 3, the reset loop

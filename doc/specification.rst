@@ -40,6 +40,37 @@ A block passes through these steps, in this order:
 Training blocks use each user's known sequence in place of its decisions in
 steps 5 to 7. Marked blocks skip step 7 and freeze the phase loops.
 
+Training
+--------
+
+``train_blocks`` (the interface chapter, Configuration fields) is the count
+of training blocks after each clear of the channel estimates. At update
+shift 2 the host sets it by the user count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Users
+     - ``train_blocks``
+     - Settle count in the model, 25 and 30 dB
+   * - 1
+     - at least 24
+     - 21, 22
+   * - 2
+     - at least 28
+     - 25, 23
+   * - 3
+     - at least 32
+     - 28, 27
+
+Each count is the larger settle count of its row plus 2 blocks, rounded up
+to a multiple of 4. The settle count is the number of training blocks after
+which the model's channel estimate stays within 1 dB of its final error, and
+the 10 data blocks that follow that many training blocks carry no decision
+error (the model chapter, Training convergence). The reset value of 4 is too
+few for any user count: at three users the 10 data blocks after 4 training
+blocks carry 10,760 decision errors at 25 dB and 11,103 at 30 dB.
+
 Modes
 -----
 

@@ -6,6 +6,7 @@ import tempfile
 
 import numpy as np
 
+import channel
 import fde_model
 import gen_cases
 import reference
@@ -183,6 +184,105 @@ def doppler_estimate_holds():
            "%d decision errors in the last block" % (unrotated["last"], unrotated["blocks"], unrotated["errors"]))
 
 
+# Training convergence at update shift 2, with the quality run's settings (CP 16, four
+# taps, reset loop gains). Each case runs TRAINING_RUN_BLOCKS training blocks; the final
+# estimate error is the mean over the last FINAL_BLOCKS of them, and the estimate has
+# settled after the first block from which its error stays within SETTLE_DB of that
+# final value. A second run trains for the settle count and then decides DATA_BLOCKS
+# blocks, which must carry no decision error.
+TRAINING_RUN_BLOCKS = 40
+FINAL_BLOCKS = 5
+SETTLE_DB = 1.0
+DATA_BLOCKS = 10
+TRAINING_CP = 16
+TRAINING_SHIFT = 2
+
+# users, SNR per hydrophone in dB, channel seed; 303, 305 and 306 are the quality run's
+# cases U = 2 at 25 dB and U = 3 at 25 and 30 dB
+TRAINING_CASES = [(1, 25.0, 310), (1, 30.0, 311), (2, 25.0, 303), (2, 30.0, 312), (3, 25.0, 305), (3, 30.0, 306)]
+
+# the host's train_blocks for each user count (the specification, Training)
+HOST_TRAIN_BLOCKS = {1: 24, 2: 28, 3: 32}
+
+# the bad input: the reset value of train_blocks at three users
+SHORT_TRAIN_BLOCKS = 4
+
+
+def training_run(users, snr_db, seed, train_blocks, blocks):
+    """per block: the estimate error in dB against the true channel, and the decision errors"""
+    source = channel.Users(users, seed=seed, snr_db=snr_db)
+    cfg = dict(fde_model.RESET_FIELDS)
+    cfg.update(users=users, noise_var=max(1, source.noise_var()), update_shift=TRAINING_SHIFT,
+               train_blocks=train_blocks, cp_len=TRAINING_CP)
+    receiver = fde_model.Receiver()
+
+    # the estimate is held in units of 2^-H_FRAC against samples of amplitude AMPLITUDE,
+    # with its bins in the transform's bit-reversed order
+    scale = source.level * 2.0 ** fde_model.H_FRAC / fde_model.AMPLITUDE
+    response = np.fft.fft(source.channels, n=fde_model.N, axis=2)[:, :, fde_model.BRV9] * scale
+    reference_energy = np.sum(np.abs(response) ** 2)
+
+    errors_db = []
+    decision_errors = []
+    for b in range(blocks):
+        symbols = source.symbols(b < train_blocks)
+        samples = source.block(symbols, TRAINING_CP)[TRAINING_CP:]
+        receiver.process(samples[:, :, 0].T.copy(), samples[:, :, 1].T.copy(), cfg, False)
+        estimate = receiver.h_i[:users] + 1j * receiver.h_q[:users]
+        errors_db.append(10 * math.log10(np.sum(np.abs(estimate - response) ** 2) / reference_energy))
+        sent = reference.symbol_bits(symbols)
+        decision_errors.append(int(np.sum(receiver.block_log[-1]["bits"] != sent)))
+    return errors_db, decision_errors
+
+
+def settle_count(errors_db):
+    final_db = sum(errors_db[-FINAL_BLOCKS:]) / FINAL_BLOCKS
+    for count in range(1, len(errors_db) + 1):
+        if all(error <= final_db + SETTLE_DB for error in errors_db[count - 1:]):
+            return count, final_db
+    return None, final_db
+
+
+def data_errors(users, snr_db, seed, train_blocks):
+    _, decision_errors = training_run(users, snr_db, seed, train_blocks, train_blocks + DATA_BLOCKS)
+    return sum(decision_errors[train_blocks:])
+
+
+def training_convergence():
+    settled = {}
+    for users, snr_db, seed in TRAINING_CASES:
+        errors_db, decision_errors = training_run(users, snr_db, seed, TRAINING_RUN_BLOCKS, TRAINING_RUN_BLOCKS)
+        count, final_db = settle_count(errors_db)
+
+        # the first block from which the training run's own decisions carry no error
+        clean_from = next((b + 1 for b in range(TRAINING_RUN_BLOCKS) if not any(decision_errors[b:])), None)
+        if count is None:
+            expect(False, "U=%d, %.0f dB: the estimate error does not stay within %.0f dB of its final %.1f dB" % (
+                users, snr_db, SETTLE_DB, final_db))
+            continue
+        settled[users] = max(settled.get(users, 0), count)
+        missed = data_errors(users, snr_db, seed, count)
+        expect(missed == 0,
+               "U=%d, %.0f dB, update shift %d: estimate error %.1f dB at its end, within %.0f dB of it after %d "
+               "training blocks (%.1f dB), decisions clean from block %s; trained %d blocks, %d decision errors "
+               "in the %d data blocks after" % (
+                   users, snr_db, TRAINING_SHIFT, final_db, SETTLE_DB, count, errors_db[count - 1], clean_from,
+                   count, missed, DATA_BLOCKS))
+
+    for users in sorted(settled):
+        expect(HOST_TRAIN_BLOCKS[users] >= settled[users],
+               "host train_blocks for U=%d: %d, settle count at most %d" % (
+                   users, HOST_TRAIN_BLOCKS[users], settled[users]))
+
+    # bad input: too few training blocks must break the error-free condition
+    for users, snr_db, seed in TRAINING_CASES:
+        if users == 3:
+            missed = data_errors(users, snr_db, seed, SHORT_TRAIN_BLOCKS)
+            expect(missed > 0,
+                   "U=3, %.0f dB trained %d blocks fails the condition: %d decision errors in the %d data blocks after" % (
+                       snr_db, SHORT_TRAIN_BLOCKS, missed, DATA_BLOCKS))
+
+
 def cases_current():
     folder = tempfile.mkdtemp()
     saved = sys.stdout
@@ -215,6 +315,7 @@ def main():
     fixed_against_float()
     faded_bin()
     doppler_estimate_holds()
+    training_convergence()
     cases_current()
     schedule_inside_limit()
     print("%d checks failed" % len(failures) if failures else "all model checks pass")
