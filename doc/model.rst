@@ -315,8 +315,8 @@ is the MSE between the two receivers.
 The fixed-point receiver stays within 0.3 dB of the floating-point one in
 every case. At high SNR both are limited by the misadjustment of the LMS
 update, not by the arithmetic. The per-bin LMS converges slowly: at update
-shift 2 the estimate settles after 21 to 28 training blocks, and three users
-need 11 to 12 training blocks before the decisions are free of errors
+shift 2 the estimate settles after 21 to 28 training blocks, while at three
+users the decisions carry no error from the 11th or 12th training block on
 (Training convergence below), so the short bench cases never reach a
 converged estimate at U = 3. Update shift 1 or 0 makes it unstable, because
 the step of a bin grows with that bin's decision power.

@@ -456,7 +456,10 @@ and in ``framing`` when the bytes after a complete block moved T_last. The
 lower bound of the BIST time failed in the ``bist`` run on the RTL mutant that
 inverts the drain flag of ``fde_mbist`` at an element change: after the cut 3
 cycles before the end, the restarted test raised ``bist_done`` after 516
-cycles.
+cycles. The zero fill check failed in the ``backtoback`` run on the four
+framer mutants of the Mutants section, on a ``backtoback`` stimulus with no
+short block after a discarded packet, and in a copy of the bench that never
+measures the MMSE phase of such a block.
 
 Mutants
 -------
