@@ -364,52 +364,52 @@ processor time of each run as Verilator reports it.
      - 3
      - 32,622
      - 144,824
-     - 1.28
+     - 1.26
    * - ``ucp``
      - 4
      - 33,134
      - 171,855
-     - 1.52
+     - 1.48
    * - ``cp_edges``
      - 3
      - 32,622
      - 135,153
-     - 1.16
+     - 1.18
    * - ``spacing``
      - 4
      - 32,622
      - 170,907
-     - 1.49
+     - 1.47
    * - ``framing``
      - 5
      - 32,622
      - 207,484
-     - 2.48
+     - 2.09
    * - ``backtoback``
      - 4
      - 32,622
      - 172,828
-     - 1.80
+     - 1.48
    * - ``reset``
      - 3
      - 32,622
      - 167,452
-     - 1.54
+     - 1.46
    * - ``pivots``
      - 4
      - 33,134
      - 171,245
-     - 1.70
+     - 1.56
    * - ``doppler``
      - 4
      - 32,622
      - 172,093
-     - 1.89
+     - 2.05
    * - ``discard``
      - 3
      - 32,622
      - 145,713
-     - 1.39
+     - 1.26
    * - ``bist``
      - 0
      - --
@@ -422,7 +422,7 @@ processor time of each run as Verilator reports it.
      - 0.04
 
 Every run passed, and every frame had a latency of exactly 40,000 cycles.
-The runs take 16.8 s together. ``bist_cycles`` is 5,129. The blocks with a
+The runs take 15.8 s together. ``bist_cycles`` is 5,129. The blocks with a
 clear of the channel estimates take 512 cycles more (33,134). The workload's
 power window is 299,957 ns to 380,603 ns. Sample bytes arrive in 6,714 of
 its 9,275 cycles, since at the minimum spacing no packet is long enough to
