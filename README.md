@@ -117,6 +117,7 @@ PASS signs the design off; run 17f has it (commits f7cab26 and f58dc51).
 | `doc/verification.rst` | Bench runs and what each covers |
 | `doc/floorplan.rst` | Die, pads, macros, power grid, clock trees, flow |
 | `doc/scan.rst` | Scan chains and test time |
+| `doc/integration.rst` | Pads, supplies, board loads, clocks and port timing, reset, host rules, scan and BIST procedures, power, IR drop and hand-off views, for the board and the tester |
 | `doc/design_review.rst` | Review findings and their tests |
 | `runs/` | Run table, run records, pictures and report excerpts |
 
