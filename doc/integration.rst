@@ -462,11 +462,12 @@ stream after reset with a new packet.
 The first processed block after reset needs no further clear of the channel
 estimates. A good first block is a training block. Its frame is all zero,
 because the estimates start at zero (the model chapter, Cases), and it
-leaves 40,000 cycles after the block's last sample, as every frame does. The
-bench's
-``reset`` run sends a configuration packet whose first byte is driven exactly
-3 ``smp_clk`` cycles after ``rst_n`` rises, and the block after it matches
-the model (sign-off ``bench`` on the RTL, in run 17f's sign-off run).
+leaves 40,000 cycles after the block's last sample, as every frame does.
+
+The bench's ``reset`` run sends a configuration packet whose first byte is
+driven exactly 3 ``smp_clk`` cycles after ``rst_n`` rises, and the block
+after it matches the model (sign-off ``bench`` on the RTL, in run 17f's
+sign-off run).
 
 Leaving scan or BIST needs ``rst_n``. In ``scan_mode`` the synchronizers are
 bypassed and ``rst_n`` resets every flop directly. The first byte that can
