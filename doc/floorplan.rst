@@ -319,8 +319,8 @@ derates. Every input is driven by ``sg13g2_buf_4``, every output carries
      - sample port 2 to 9 ns from ``smp_clk``; symbol port 0 to 14 ns to
        ``sym_clk``
    * - ``shift``
-     - ``scan_mode`` 1; ``smp_valid`` and ``smp_data`` 0, ``rst_n`` 1 (the
-       tester holds them); ``scan_en``, ``scan_in`` and ``bist_mode`` free
+     - ``scan_mode`` 1, ``bist_mode`` 0; ``smp_valid`` and ``smp_data`` 0,
+       ``rst_n`` 1 (the tester holds them); ``scan_en`` and ``scan_in`` free
      - scan inputs 1 to 10 ns, scan outputs 0 to 10 ns, from ``core_clk``
    * - ``bist``
      - ``scan_mode`` 0, ``bist_mode`` 1, ``scan_en`` 0, ``scan_in`` 0
@@ -348,9 +348,6 @@ clocks on the sample domain in the timer's clock network.
    * - the same, from ``rst_n``
      - ``func``, ``bist``
      - asserts asynchronously, deasserts through each domain's synchronizer
-   * - the same, from ``bist_mode``
-     - ``shift``
-     - static, synchronized by two flops
    * - ``set_max_delay -ignore_clock_latency 8.695`` to ``bist_done`` and
        ``bist_fail``
      - all
