@@ -868,13 +868,17 @@ final_log_path = os.path.join(arguments.flow, "logs", "6_final.log")
 final_lines = read_lines(final_log_path)
 fillers = line_match(final_log_path, final_lines, r"^\[INFO DPL-0001\] Placed (\d+) filler instances\.$",
                      "the filler count")
+filler_path = os.path.join(arguments.reports, "filler_gaps.log")
+filler_lines = read_lines(filler_path)
+empty = line_match(filler_path, filler_lines, r"^DECAP_GAPS gaps checked (\d+); gaps of 1 sites or more: (\d+)$",
+                   "the empty-site count")
+line_match(filler_path, filler_lines, r"^DECAP_GAPS pass$", "DECAP_GAPS pass")
 checklist.row(
     "Filler in the rest of the rows",
     "no empty site after filler",
-    f"{grouped(int(fillers[1]))} filler cells placed; no check counts the empty sites of the final database",
-    NOT_MEASURED,
-    "``6_final.log``; the empty sites to come from ``flow/checks/decap_gaps.py --min-sites 1`` on "
-    "``6_final.odb``", commits["flow"])
+    f"{grouped(int(fillers[1]))} filler cells placed; {empty[2]} empty gaps of 1 site or more",
+    state(int(empty[2]) == 0),
+    "``6_final.log``; ``flow/checks/decap_gaps.py --min-sites 1``, ``filler_gaps.log``", commits["reports"])
 
 spare_path = os.path.join(arguments.reports, "spare_distance.log")
 spare_lines = read_lines(spare_path)

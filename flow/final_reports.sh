@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Reports of the routed database: timing and clocks at each corner with
 # extracted parasitics (one corner a session), utilization, spare distance,
-# decap gaps before routing, the congestion picture and the layout picture.
+# decap gaps before routing, filler in every gap after it, the congestion
+# picture and the layout picture.
 # usage: flow/final_reports.sh, with FLOW_OUT set (build/flow by default)
 set -u
 cd "$(dirname "$0")/.."
@@ -47,6 +48,7 @@ wait
 run utilization "${python[@]}" flow/checks/utilization.py "$out/6_final.odb" --target 52
 run spare_distance "${python[@]}" flow/checks/spare_distance.py "$out/6_final.odb"
 run decap_gaps "${python[@]}" flow/checks/decap_gaps.py "$out/5_1_grt.odb"
+run filler_gaps "${python[@]}" flow/checks/decap_gaps.py "$out/6_final.odb" --min-sites 1
 
 # Step 4: pictures
 run congestion_map "${python[@]}" flow/congestion_map.py "$out/5_1_grt.odb" \
@@ -55,7 +57,7 @@ run layout_image env FLOW_OUT="$out" IMAGE_STAGE=6_final klayout -zz -r flow/lay
 
 # Step 5: the count; a step without a verdict failed
 for name in extraction timing_slow timing_typ timing_fast clock_slow clock_typ clock_fast \
-    utilization spare_distance decap_gaps congestion_map layout_image; do
+    utilization spare_distance decap_gaps filler_gaps congestion_map layout_image; do
   if [ "$(cat "$reports/$name.status" 2>/dev/null)" != pass ]; then
     failed=$((failed + 1))
   fi
