@@ -2,7 +2,7 @@
 # Reports of the routed database: timing and clocks at each corner with
 # extracted parasitics (one corner a session), utilization, spare distance,
 # decap gaps before routing, filler in every gap after it, the congestion
-# picture and the layout picture.
+# picture, the layout picture and the picture of the GDS.
 # usage: flow/final_reports.sh, with FLOW_OUT set (build/flow by default)
 set -u
 cd "$(dirname "$0")/.."
@@ -54,10 +54,11 @@ run filler_gaps "${python[@]}" flow/checks/decap_gaps.py "$out/6_final.odb" --mi
 run congestion_map "${python[@]}" flow/congestion_map.py "$out/5_1_grt.odb" \
   "$out/5_1_grt_congestion.rpt" "$reports/5_1_grt_congestion.png"
 run layout_image env FLOW_OUT="$out" IMAGE_STAGE=6_final klayout -zz -r flow/layout_image.py
+run gds_image env FLOW_OUT="$out" klayout -zz -r flow/gds_image.py
 
 # Step 5: the count; a step without a verdict failed
 for name in extraction timing_slow timing_typ timing_fast clock_slow clock_typ clock_fast \
-    utilization spare_distance decap_gaps filler_gaps congestion_map layout_image; do
+    utilization spare_distance decap_gaps filler_gaps congestion_map layout_image gds_image; do
   if [ "$(cat "$reports/$name.status" 2>/dev/null)" != pass ]; then
     failed=$((failed + 1))
   fi
