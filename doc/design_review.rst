@@ -132,7 +132,10 @@ First round
    * - B5
      - The setup-margin budget contradicted itself; the read path was short.
      - serious
-     - Placed gate -0.43 ns; routed +0.15 ns before late steps; macro clock
+     - Placed gate -0.43 ns; the final database, with antenna repair,
+       decap, spares and filler in, meets setup at the slow corner with
+       the kit's standard-cell Liberty (revision 0.1.4), restated at
+       closure from +0.15 ns routed before the late steps; macro clock
        advance of at least 0.5 ns.
      - Placed and routed timing at the slow corner; read-path slack
      - routed (run 15), one post-route repair round: sign-off ``slack``
@@ -171,7 +174,14 @@ First round
        placed database reads +0.02 ns with the kit's Liberty against
        -0.15 ns for run 17, but global routing leaves 122 gcells of
        overflow at the pin channels' mouths and the route stage stops;
-       the change is not part of the flow (open)
+       the change is not part of the flow (open); run 20, the signed-off
+       database made by one ``make signoff`` of commit ba62da0 (the same
+       final DEF as run 17f), reads -0.23 ns with the kit's revision on
+       sign-off's SPEF against the restated bar (not met, open); run 22
+       widens the pin channels to 220 um: with the delay mapping of run
+       21 its global route leaves 10 gcells (14 tracks) of overflow after
+       repair and the stage ends at +0.15 ns on placement estimates
+       (``runs/close_22.rst``)
 
 Second round
 ------------

@@ -282,16 +282,16 @@ stages ran at several commits or whose times were not kept.
      - --
      - ``close_19.rst``, ``reports/cone_probe_run19.txt``, ``reports/msub_mapping.txt``
    * - 20
-     - 7c312bf, from an empty folder (the flow files of run 17f)
-     - detailed route (4,453 s at 10 threads, beside other runs); the post-route rounds in progress
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
-     - synthesis, placement, clock-tree and detailed-route databases identical to run 17's (same checksums); after the global-route stage the same DEF, a different database file
+     - ba62da0, one ``make signoff`` from an empty folder (the stages up to the detailed route kept across a stop by their content hashes)
+     - GDS; whole sign-off run (SIGNOFF PASS, 30 checks pass, ``record`` included); scan, four-state, ``make ir-bist``, reports and views pass
+     - +0.016 routed (sign-off ``slack``); -0.23 with the kit's Liberty revision 0.1.4
+     - 0 (sign-off)
+     - +0.115, every mode and corner (sign-off ``slack``)
+     - as run 17
+     - 0 router violations; sign-off drc, lvs and antenna pass
+     - 1,675,810 (sign-off)
+     - flow 23,617 s; ``make signoff`` 31,716 s (8.81 h)
+     - ``run_20.rst``, ``reports/make_signoff_run20.txt``, ``reports/liberty_revision_run20.txt``, ``reports/ir_bist_run20.txt``, ``reports/scan_run20.txt``, ``reports/6_final_checks_run20.txt``, ``images/6_final_gds_run20.png``; final DEF and netlist identical to run 17f's
    * - 21
      - b0a76e5: stages 3 and 4 of the solver multiplier mapped for delay in synthesis (not part of the flow after it)
      - global route; the route stage stops on 189 gcells of overflow (limit 100)
@@ -303,3 +303,14 @@ stages ran at several commits or whose times were not kept.
      - 1,176,938 (synthesis; run 17: 1,167,437)
      - --
      - ``reports/place_compare_run21.txt``, ``reports/grt_run21.txt``, ``images/5_1_grt_congestion_run21.png``
+   * - 22
+     - branch ``r22`` on ba62da0: run 21's synthesis, pin channels 220 um, outline of RTL freeze, global-route setup repair without buffering (not part of the flow)
+     - global route; two detailed-route attempts stopped for memory beside run 20's sign-off run
+     - -0.09 at placement, ideal clocks, kit Liberty (the stage-1 ``c_1`` inputs; the multiplier's stages 3 and 4 +0.50 ns and more); +0.06 after the tree; -1.92 on the fresh global routes; +0.15 at the end of the global-route stage
+     - 0.00 at the end of the global-route stage
+     - -0.05 at the end of the global-route stage
+     - 10 gcells, 14 tracks after repair (run 21: 122 and 203)
+     - --
+     - --
+     - global route 2,575 s (run 20: 5,631 s)
+     - ``close_22.rst``, ``reports/mouths_run22.txt``, ``reports/grt_capacity_run21.txt``, ``images/5_1_grt_congestion_run22.png``, ``reports/msub_mapping_conj.txt``
