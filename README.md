@@ -10,16 +10,17 @@ core runs at 115 MHz with 12 SRAMs of 512 x 64 bits, 57 pads and about
 89,000 standard cells, with full scan and memory BIST.
 
 The design is signed off at commit ba62da0. One `make signoff` of that
-commit from an empty flow folder (run 20) ends with SIGNOFF PASS: 29
-groups pass in `func`, `shift` and `bist` at every corner, and the pending
-list is empty. The scan simulation, the four-state check, `make ir-bist`,
+commit from an empty flow folder (run 20) ends with SIGNOFF PASS: 30
+checks pass in `func`, `shift` and `bist` at every corner, `record`
+among them, and the pending list is empty. The scan simulation, the four-state check, `make ir-bist`,
 the routed reports and the hand-off views pass on the same final database
 (`runs/run_20.rst`, `runs/reports/make_signoff_run20.txt`). Setup holds
 +0.016 ns at the slow corner and hold +0.115 ns at the fast corner with
 sign-off's standard-cell Liberty (revision 0.1.3). Against the kit's own
 revision 0.1.4 setup misses by 0.23 ns (Open). Commits after ba62da0
-change the bench, the documents, `runs/` and the reports' scripts, not
-the flow stages.
+change the bench and its cases, the model's checks, the documents,
+`runs/` and the reports' scripts, not the flow stages; no `make signoff`
+of a later commit has run.
 
 ![fde_chip: run 20's GDS with seal ring, pads, the two columns of six SRAM strips, the power grid and fill](runs/images/6_final_gds_run20.png)
 
@@ -50,7 +51,7 @@ met.
 | Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` on the final database at the BIST window's activity: straps 11.92% at most (Metal4), vias 3.92% at most (TopVia1); the worst Metal1 rail segment into a cell pin 68.15% | met | `runs/reports/ir_bist_run20.txt` |
 | Spare cells within 150 um of every cell | 115.2 um at worst over 106,592 cells (2,563 spare cells) | met | `runs/reports/6_final_checks_run20.txt` |
 | LVS | sign-off `lvs` on the routed GDS: 24 of 24 items | met | `runs/reports/make_signoff_run20.txt` |
-| Antenna, decap, filler, DRC, density | sign-off `antenna` passes; sign-off `drc` on the routed GDS with seal ring and fill: every rule passes, density and extra rules included; no empty site after filler (`flow/checks/decap_gaps.py`, one site) | met | `runs/reports/make_signoff_run20.txt`; filler: run 17f's final database, the same DEF |
+| Antenna, decap, filler, DRC, density | sign-off `antenna` passes; sign-off `drc` on the routed GDS with seal ring and fill: every rule passes, density and extra rules included; no empty site after filler (`flow/checks/decap_gaps.py`, one site) | met | `runs/reports/make_signoff_run20.txt`, `runs/reports/6_final_checks_run20.txt` |
 | Slew, capacitance and fanout limits | sign-off `electrical`: 28 of 28 items | met | `runs/reports/make_signoff_run20.txt` |
 
 | Verification figure | Value | Run |
@@ -62,7 +63,7 @@ met.
 | Crossings, listed schemes | 10 of 10 | sign-off `crossings`, run 20 |
 | Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage`, run 20 |
 | Mutants caught, all modules; control logic | 26 of 30 (bar 85%); 16 of 20 (bar 70%). The four control survivors are the framer's zero fill, which the bench of later commits catches (`doc/verification.rst`) | sign-off `mutants`, default seed, run 20 (bench of commit ba62da0) |
-| Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh` |
+| Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh`, run 20 |
 
 ## Commands
 
