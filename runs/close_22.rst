@@ -7,7 +7,7 @@ route left 122 gcells in overflow, 168 of 203 tracks at x 2,100 to
 2,200 um, and the route stage stopped. Run 22 finds the cause, widens
 the pin channels, and takes the rebuffer move out of the global-route
 stage's setup repair. It runs the flow files of branch ``r22`` (commits
-7688402 and 355ed34 on top of commit ba62da0).
+7688402 and 355ed34 on top of commit ba62da0; ``run22_flow.patch``).
 
 Cause of the overflow
 ---------------------
@@ -136,6 +136,63 @@ On the fresh routes the worst ``core_clk`` path of run 22 ends at
 ``u_sram_rx1.din_q[58]``: an ``sg13g2_a21oi_1`` drives 0.36 pF into the
 west column with a 4.61 ns transition. Without the rebuffer move the
 setup repair leaves such long nets to the post-route rounds.
+
+Result after detailed route
+--------------------------
+
+The route stage ran at 8 threads (run 20: 10), beside run 20's sign-off
+run. Two earlier attempts were stopped to keep the sign-off run's memory
+(4 GB left, then the kernel's out-of-memory stop). The third ends with
+no router violation after two antenna rounds (5,379 s). Its log reads
+"route: 2 gcells in overflow at global route".
+
+Both routed databases, before any post-route round, extracted, slow
+corner, kit Liberty (``reports/route_compare_run22.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 20 (as run 17)
+     - Run 22
+   * - WNS, TNS
+     - -2.15 ns, -40.50 ns
+     - -2.12 ns, -122.01 ns
+   * - Stage 2 products, high byte
+     - +0.153 ns
+     - +0.510 ns
+   * - Stage 2 products, low byte
+     - -1.172 ns (3 below 0)
+     - +0.634 ns
+   * - Stage 3 sums (``product_*``)
+     - -0.491 ns (9 below 0)
+     - +0.683 ns
+   * - Aligned products
+     - -0.395 ns (2 below 0)
+     - +0.652 ns
+   * - Stage 4 low half (``low_*``)
+     - -0.560 ns (3 below 0)
+     - +1.184 ns
+   * - Stage 1 ``c`` inputs
+     - +0.397 ns
+     - -0.039 ns (1 below 0)
+   * - Slices' write data (``din_q``)
+     - -2.154 ns (19 below 0)
+     - -0.522 ns (22 below 0)
+
+Every endpoint of the kit-revision miss of run 20 (``product_im_3``,
+``low_im_4``, ``p_im_aligned``) holds more than +0.6 ns in run 22 before
+any post-route round. Run 22's worst paths move elsewhere: a lane's
+product to ``lane_out`` (-2.12 ns) and the channel update's
+``lane_in`` registers (-1.65 ns), and its TNS is three times run 20's.
+Without the rebuffer move the global-route stage leaves these long nets
+to the post-route rounds, which on run 20 took -2.15 ns to +0.016 ns.
+
+Run 22 has no post-route round and no sign-off run. Its flow is not part
+of the flow of this repository's commits; ``run22_flow.patch`` holds it
+against commit ba62da0. The next step is the post-route rounds on run
+22's routed database, judged on sign-off's SPEF with both Liberty
+revisions.
 
 The conjugation select
 ----------------------

@@ -157,10 +157,14 @@ Open:
   estimates), the delay mapping of stages 3 and 4 in synthesis (run 21,
   stopped at the route stage on 122 gcells of overflow), and that mapping
   with 220 um pin channels and no rebuffering at global route (run 22,
-  branch `r22`: 10 gcells of overflow, +0.15 ns at the end of the
-  global-route stage on placement estimates; its detailed route has not
-  yet finished, `runs/close_22.rst`). Run 22's flow is not part of this
-  commit's flow.
+  `runs/close_22.rst`). Run 22's global route leaves 10 gcells of
+  overflow, and on its routed database, before any post-route round,
+  every register of the multiplier's stages 2 to 4 holds +0.51 ns or
+  more with the kit's Liberty, where run 20's reads -1.17 ns; its TNS
+  is -122.01 ns against run 20's -40.50 ns, on long nets elsewhere
+  (`runs/reports/route_compare_run22.txt`). Run 22 has had no
+  post-route round and no sign-off run. Its flow
+  (`runs/run22_flow.patch`) is not part of this commit's flow.
 - `make signoff` from an empty folder takes about 8.6 hours (flow
   6.56 hours, sign-off 1.6 hours, scripts about 0.5 hours), against an
   aim of about 6 hours. The global-route stage's repair (94 minutes) and
