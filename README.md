@@ -165,13 +165,25 @@ Open:
   (`runs/reports/route_compare_run22.txt`). Run 22 has had no
   post-route round and no sign-off run. Its flow
   (`runs/run22_flow.patch`) is not part of this commit's flow.
-- `make signoff` from an empty folder takes about 8.6 hours (flow
-  6.56 hours, sign-off 1.6 hours, scripts about 0.5 hours), against an
-  aim of about 6 hours. The global-route stage's repair (94 minutes) and
-  the four post-route rounds (4.1 hours) take most of it; run 22's
-  global-route stage took 43 minutes without rebuffering.
+- `make signoff` from an empty folder took 8.81 hours on run 20 (flow
+  6.56 hours, sign-off run 1.61 hours, the project's scripts 0.64
+  hours), beside other runs, against an aim of about 6 hours. The
+  global-route stage (94 minutes) and the four post-route rounds (3.5
+  hours) take 57% of it; run 22's global-route stage took 43 minutes
+  without rebuffering.
 - The worst Metal1 rail segment into a cell pin carries 68.15% of its DC
   limit in the BIST window, 1.85 points under 70%.
+- The conjugation of the solver multiplier's b operand stays in stage 3.
+  Taken ahead of stage 1 it was proved equal to the RTL, but it costs the
+  stage-1 operand path 2.89 ns, while the select it removes holds
+  +5.01 ns on run 22's placement (`runs/close_22.rst`,
+  `runs/conj_ahead_of_stage1.patch`).
+- Weaknesses of the bench: the zero-fill check catches framer mutant 92
+  by 4 cycles (the RTL clears its bound by 20); mutant 90 also moves the
+  MMSE phase of marked blocks in `framing` by 2 cycles, which no check
+  bounds; the scan shift simulation does not check that every gated flop
+  captures in `scan_mode`, so mutant 16 shows only there
+  (`doc/verification.rst`).
 - Cell count 89,188 against the plan's original 31,000; the corrected
   plan is about 89,000.
 - The sign-off `rtl` check rests 594 of 32,962 compare points on 20,000
