@@ -188,7 +188,27 @@ product to ``lane_out`` (-2.12 ns) and the channel update's
 Without the rebuffer move the global-route stage leaves these long nets
 to the post-route rounds, which on run 20 took -2.15 ns to +0.016 ns.
 
-Run 22 has no post-route round and no sign-off run. Its flow is not part
+The first post-route round (``5_3_eco``, the flow's own figures on
+extracted wires, kit Liberty) started on run 22's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Run 20
+     - Run 22
+   * - Before repair
+     - -3.49 ns, TNS -65.42 ns
+     - -3.09 ns, TNS -146.09 ns
+   * - After setup repair
+     - -0.31 ns, TNS -1.57 ns
+     - -1.97 ns, TNS -2.11 ns
+
+Run 22's setup repair leaves one path group far from the rest (WNS
+-1.97 ns within a TNS of -2.11 ns); its path had not been read when
+this record was written.
+
+Run 22 has no finished post-route round and no sign-off run. Its flow is not part
 of the flow of this repository's commits; ``run22_flow.patch`` holds it
 against commit ba62da0. The next step is the post-route rounds on run
 22's routed database, judged on sign-off's SPEF with both Liberty
