@@ -265,11 +265,39 @@ ir-bist:
 	  $(IR_BIST_OUT)/VSS.em.csv $(IR_BIST_OUT)/VSS.geometry.csv > $(IR_BIST_OUT)/supply_em.rpt; \
 	  status=$$?; cat $(IR_BIST_OUT)/supply_em.rpt; exit $$status
 
+# supply electromigration at 1.25 times the MMSE window's power: sign-off's
+# ir currents of that window, on the supply geometry that make ir-bist
+# writes of the same database, against 70% of the LEF's DC limit
+EM_MMSE_OUT ?= build/em_mmse
+EM_MMSE_SCALE ?= 1.25
+.PHONY: em-mmse
+em-mmse:
+	mkdir -p $(EM_MMSE_OUT)
+	python3 flow/checks/supply_em.py --scale $(EM_MMSE_SCALE) $(TECH_LEF) \
+	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(IR_BIST_OUT)/VDD.geometry.csv \
+	  $(SIGNOFF_OUT)/ir/VSS.current.csv $(IR_BIST_OUT)/VSS.geometry.csv > $(EM_MMSE_OUT)/supply_em.rpt; \
+	  status=$$?; cat $(EM_MMSE_OUT)/supply_em.rpt; exit $$status
+
+# memory BIST on the final netlist: March C- passes on the kit's memory
+# model, and one stuck bit in a named macro raises bist_fail at bist_done
+BIST_OUT ?= build/bist
+.PHONY: bist-netlist
+bist-netlist:
+	env THREADS=$(THREADS) tests/bist/run.sh $(FLOW_OUT)/6_final.v $(BIST_OUT)
+
+# the views read back, each by a tool that uses it, and their manifest
+VIEWS_MANIFEST ?= $(VIEWS_OUT)/manifest.rst
+RUN_NAME ?= $(FLOW_OUT)
+.PHONY: views-check
+views-check:
+	flow/views_check.sh $(VIEWS_OUT) $(VIEWS_MANIFEST) "$(RUN_NAME)"
+
 # The whole sign-off from a clean checkout: the flow to the GDS with every
 # round, the sign-off run on the final database, then the project's own
 # scripts on the same database: scan flush and capture, the four-state
-# check, memory BIST with its IR drop and supply electromigration, the
-# routed reports and the hand-off views
+# check, memory BIST with its IR drop and supply electromigration, memory
+# BIST with a stuck bit, supply electromigration at 1.25 times the MMSE
+# power, the routed reports and the hand-off views, read back
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 6
 # --record, for a run whose figures go into runs/signoff.csv
@@ -283,8 +311,11 @@ signoff: gds
 	$(TIMED) scan_sim tests/scan/run.sh $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/3_2_scan_chains.rpt
 	$(TIMED) xcheck tests/xcheck/run.sh
 	$(TIMED) ir_bist $(MAKE) ir-bist IR_BIST_INPUT=6_final.odb
+	$(TIMED) bist $(MAKE) bist-netlist
+	$(TIMED) em_mmse $(MAKE) em-mmse
 	$(TIMED) reports flow/final_reports.sh
 	$(TIMED) views $(MAKE) views
+	$(TIMED) views_check $(MAKE) views-check
 
 # the checks of every landing, as CI runs them
 .PHONY: ci

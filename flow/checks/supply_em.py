@@ -3,9 +3,11 @@ supply grid against the technology LEF's limit, from the segment currents
 that analyze_power_grid writes with -enable_em and the net's geometry that
 flow/supply_geometry.tcl writes.
 
-usage: python3 flow/checks/supply_em.py TECH.lef EM.csv GEOMETRY.csv [EM.csv GEOMETRY.csv ...]
+usage: python3 flow/checks/supply_em.py [--scale FACTOR] TECH.lef EM.csv GEOMETRY.csv [EM.csv GEOMETRY.csv ...]
 
-Each EM file comes with the geometry file of the same net.
+Each EM file comes with the geometry file of the same net. --scale
+multiplies every current: the static solver is linear in its sources, so
+the currents at 1.25 times a window's power are 1.25 times its currents.
 
 The limit of a layer is its DCCURRENTDENSITY AVERAGE: mA per um of width on
 a routing layer, mA per cut on a cut layer. A wire or a via may carry 70%
@@ -318,11 +320,25 @@ def record(worst_by_layer, layer_name, kind, figures):
 
 
 # Step 1: arguments and the LEF's layers
-usage = "usage: supply_em.py TECH.lef EM.csv GEOMETRY.csv [EM.csv GEOMETRY.csv ...]"
-if len(sys.argv) < 4 or len(sys.argv) % 2 != 0:
+usage = "usage: supply_em.py [--scale FACTOR] TECH.lef EM.csv GEOMETRY.csv [EM.csv GEOMETRY.csv ...]"
+arguments = sys.argv[1:]
+scale = 1.0
+if arguments and arguments[0] == "--scale":
+    if len(arguments) < 2:
+        fail(usage)
+    try:
+        scale = finite(arguments[1])
+    except ValueError:
+        fail(f"--scale {arguments[1]} is no number")
+    if scale <= 0:
+        fail(f"--scale {arguments[1]} is not positive")
+    arguments = arguments[2:]
+if len(arguments) < 3 or len(arguments) % 2 != 1:
     fail(usage)
-lef_path = sys.argv[1]
-pairs = list(zip(sys.argv[2::2], sys.argv[3::2]))
+lef_path = arguments[0]
+pairs = list(zip(arguments[1::2], arguments[2::2]))
+if scale != 1.0:
+    print(f"Currents scaled by {scale:g}")
 layers = read_layers(lef_path)
 index = {layer["name"]: position for position, layer in enumerate(layers)}
 
@@ -344,7 +360,7 @@ for em_path, geometry_path in pairs:
         try:
             x0, y0 = units(fields[1]), units(fields[2])
             x1, y1 = units(fields[4]), units(fields[5])
-            current_ma = abs(finite(fields[6])) * 1e3
+            current_ma = abs(finite(fields[6])) * 1e3 * scale
         except ValueError:
             fail(f"{where} does not parse: '{line}'")
         if not name0 or not name1:

@@ -26,11 +26,29 @@ else
   failed=1
 fi
 
+# Step 1b: the good pair at 1.1 times its currents: met2 carries 68.20%
+scaled_log=$work/scaled.log
+if python3 flow/checks/supply_em.py --scale 1.1 "$lef" $cases/supply_em_good.csv $cases/supply_em_good.geometry.csv \
+    > "$scaled_log" 2>&1 \
+    && grep -q "^Currents scaled by 1.1$" "$scaled_log" \
+    && grep -q "SUPPLY_EM PASS: worst 68.20% of the DC limit" "$scaled_log"; then
+  echo "pass: supply_em: good pair at 1.1 times its currents passes at 68.20%"
+else
+  echo "FAIL: supply_em: good pair at 1.1 times its currents, see $scaled_log"
+  failed=1
+fi
+
 # Step 2: bad inputs, each with the reason it must give
 expect_fail() {
   local name=$1 reason=$2
   shift 2
-  if python3 flow/checks/supply_em.py "$lef" "$@" > "$work/$name.log" 2>&1; then
+  # a leading --scale FACTOR goes ahead of the LEF, as the usage wants it
+  local options=()
+  if [ "${1:-}" = "--scale" ]; then
+    options=(--scale "$2")
+    shift 2
+  fi
+  if python3 flow/checks/supply_em.py "${options[@]}" "$lef" "$@" > "$work/$name.log" 2>&1; then
     echo "FAIL: supply_em: $name passed"
     failed=1
   elif grep -q "SUPPLY_EM FAIL: .*$reason" "$work/$name.log"; then
@@ -56,4 +74,8 @@ expect_fail missing "supply_em_missing.csv does not exist" \
 expect_fail missing_geometry "supply_em_missing.geometry.csv does not exist" \
   $cases/supply_em_good.csv $cases/supply_em_missing.geometry.csv
 expect_fail no_geometry "usage: supply_em.py" $cases/supply_em_good.csv
+# the good pair at 1.25 times its currents: 77.50% on met2
+expect_fail scaled_over "worst 77.50% of the DC limit exceeds 70%" --scale 1.25 $(pair good)
+expect_fail scale_text "--scale x is no number" --scale x $(pair good)
+expect_fail scale_zero "--scale 0 is not positive" --scale 0 $(pair good)
 exit $failed
