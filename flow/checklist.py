@@ -9,6 +9,10 @@ usage: python3 flow/checklist.py --run NAME --out doc/checklist.rst
     --scan SCAN.txt --scan-commit HASH
     --xcheck XCHECK_DIR --xcheck-commit HASH
     --liberty-probe PROBE.txt --liberty-probe-commit HASH
+    --em-mmse EM_MMSE_DIR --em-mmse-commit HASH
+    --bist BIST_DIR --bist-commit HASH
+    --views-manifest MANIFEST.rst --views-manifest-commit HASH
+    --pinout PINOUT.rst --pinout-commit HASH
     [--limits signoff/fde_chip.limits.toml] [--settings flow/settings.tcl]
     [--scan-doc doc/scan.rst]
 
@@ -36,6 +40,8 @@ SCAN_CHAINS = 4
 SCAN_SPREAD = 1
 # the requirements (Verification and sign-off): 5% OCV
 DERATE_PERCENT = 5
+# the requirements (Pads): 57 pads
+PADS = 57
 # the runs of tests/xcheck/run.sh
 XCHECK_MODES = ("func", "bist", "scan")
 GOAL_TITLES = {
@@ -275,6 +281,10 @@ inputs = (
     ("scan", "the output of tests/scan/run.sh"),
     ("xcheck", "the folder of tests/xcheck/run.sh's logs"),
     ("liberty_probe", "the output of runs/liberty_probe.tcl"),
+    ("em_mmse", "the folder that make em-mmse writes"),
+    ("bist", "the folder that tests/bist/run.sh writes"),
+    ("views_manifest", "the manifest that flow/views_check.sh writes"),
+    ("pinout", "the pinout table that flow/pinout.py writes"),
 )
 for name, text in inputs:
     option = name.replace("_", "-")
@@ -780,34 +790,50 @@ checklist.row(
     state(judge(value, sense, bar), passed([annotated])),
     signoff("power"), signoff_run)
 
+def em_rows(em_path, window, source, run):
+    """One row per layer of a supply_em.py report."""
+    em_lines = read_lines(em_path)
+    em_verdict = line_match(em_path, em_lines,
+                            rf"^SUPPLY_EM (PASS|FAIL): worst ({NUMBER})% of the DC limit, allowed ({NUMBER})%$",
+                            "the SUPPLY_EM verdict")
+    em_allowed = float(em_verdict[3])
+    rows = table_rows(em_path, em_lines,
+                      r"^Layer\s+Kind\s+Items\s+Size\s+Limit mA\s+Worst mA\s+Worst %\s+Where$",
+                      rf"^(\w+)\s+(wire|via)\s+(\d+)\s+({NUMBER}) (um|cuts)\s+({NUMBER})\s+({NUMBER})\s+"
+                      rf"({NUMBER})\s+(\S+\.csv line \d+)", "layer")
+    kinds = {found[2] for found in rows}
+    if "Metal1" not in {found[1] for found in rows} or kinds != {"wire", "via"}:
+        fail(f"{em_path}: the layer table lacks the Metal1 rails, the straps or the vias")
+    for found in rows:
+        layer, kind = found[1], found[2]
+        worst_ma, limit_ma, worst_pct = float(found[7]), float(found[6]), float(found[8])
+        if kind == "via":
+            what = "vias"
+        elif layer == "Metal1":
+            what = "wires (cell rails)"
+        else:
+            what = "wires"
+        checklist.row(
+            f"Supply EM, {layer} {what}, {window}",
+            f"< {em_allowed:g}% of the LEF DC limit",
+            f"{worst_pct:.2f}% ({worst_ma:.4f} of {limit_ma:.3f} mA, {found[4]} {found[5]}), "
+            f"{grouped(int(found[3]))} {'vias' if kind == 'via' else 'segments'}",
+            state(worst_pct < em_allowed),
+            source, run)
+    return em_lines
+
+
 em_path = os.path.join(arguments.ir_bist, "supply_em.rpt")
-em_lines = read_lines(em_path)
-em_verdict = line_match(em_path, em_lines,
-                        rf"^SUPPLY_EM (PASS|FAIL): worst ({NUMBER})% of the DC limit, allowed ({NUMBER})%$",
-                        "the SUPPLY_EM verdict")
-em_allowed = float(em_verdict[3])
-em_rows = table_rows(em_path, em_lines, r"^Layer\s+Kind\s+Items\s+Size\s+Limit mA\s+Worst mA\s+Worst %\s+Where$",
-                     rf"^(\w+)\s+(wire|via)\s+(\d+)\s+({NUMBER}) (um|cuts)\s+({NUMBER})\s+({NUMBER})\s+"
-                     rf"({NUMBER})\s+(\S+\.csv line \d+)", "layer")
-kinds = {found[2] for found in em_rows}
-if "Metal1" not in {found[1] for found in em_rows} or kinds != {"wire", "via"}:
-    fail(f"{em_path}: the layer table lacks the Metal1 rails, the straps or the vias")
-for found in em_rows:
-    layer, kind = found[1], found[2]
-    worst_ma, limit_ma, worst_pct = float(found[7]), float(found[6]), float(found[8])
-    if kind == "via":
-        what = "vias"
-    elif layer == "Metal1":
-        what = "wires (cell rails)"
-    else:
-        what = "wires"
-    checklist.row(
-        f"Supply EM, {layer} {what}, memory BIST",
-        f"< {em_allowed:g}% of the LEF DC limit",
-        f"{worst_pct:.2f}% ({worst_ma:.4f} of {limit_ma:.3f} mA, {found[4]} {found[5]}), "
-        f"{grouped(int(found[3]))} {'vias' if kind == 'via' else 'segments'}",
-        state(worst_pct < em_allowed),
-        "``flow/checks/supply_em.py``, ``supply_em.rpt``", commits["ir_bist"])
+em_rows(em_path, "memory BIST", "``flow/checks/supply_em.py``, ``supply_em.rpt``", commits["ir_bist"])
+
+# the MMSE window's currents of sign-off's ir, scaled to 1.25 times its power
+em_mmse_path = os.path.join(arguments.em_mmse, "supply_em.rpt")
+em_mmse_lines = em_rows(em_mmse_path, f"MMSE phase at {LOAD_FACTOR:g}x",
+                        "``make em-mmse`` (``flow/checks/supply_em.py --scale``), ``supply_em.rpt``",
+                        commits["em_mmse"])
+em_scale = line_match(em_mmse_path, em_mmse_lines, rf"^Currents scaled by ({NUMBER})$", "the current scale")
+if float(em_scale[1]) != LOAD_FACTOR:
+    fail(f"{em_mmse_path} scales the currents by {em_scale[1]}, not by {LOAD_FACTOR:g}")
 
 
 # Step 3f: floorplan and cells
@@ -895,12 +921,22 @@ checklist.row(
     state(spare_um <= spare_limit),
     "``flow/checks/spare_distance.py``, ``spare_distance.log``", commits["reports"])
 
+pinout_path = arguments.pinout
+pinout_lines = read_lines(pinout_path)
+pinout_source = line_match(pinout_path, pinout_lines, r"^\.\. Generated by flow/pinout\.py from the database$",
+                           "the generator's line")
+pinout_database = line_match(pinout_path, pinout_lines, r"^\s+(\S+\.odb); do not edit", "the database's name")
+pinout_count = line_match(pinout_path, pinout_lines,
+                          r"^``fde_chip`` has (\d+) pads: (\d+) signal pads and (\d+) supply pads\.$",
+                          "the pad count")
+pad_rows = sum(1 for line in pinout_lines if re.match(r"^\s+\* - ``u_pad_", line))
 checklist.row(
     "Pinout of the final database",
-    "57 pads in the order of the floorplan",
-    "no input of the run holds it",
-    NOT_MEASURED,
-    "to come from ``flow/pinout.py`` on ``6_final.odb``", "none")
+    f"{PADS} pads, each edge in the floorplan's order (``flow/pinout.py`` writes no table otherwise)",
+    f"{pad_rows} pad rows; {pinout_count[2]} signal and {pinout_count[3]} supply pads, from "
+    f"``{pinout_database[1]}``",
+    state(pad_rows == PADS, int(pinout_count[1]) == PADS),
+    "``flow/pinout.py``, ``doc/pinout.rst``", commits["pinout"])
 
 
 # Step 3g: scan and memory BIST
@@ -1012,6 +1048,27 @@ checklist.row(
     f"{sim_failures[1]} bench failures",
     state(sim_period <= bist_clock["period_ns"], int(sim_done[2]) == 0, int(sim_failures[1]) == 0),
     "``flow/ir_bist_sim.sh``, ``sim.log``", commits["ir_bist"])
+
+bist_path = os.path.join(arguments.bist, "bist.rpt")
+bist_lines = read_lines(bist_path)
+bist_kit = line_match(bist_path, bist_lines,
+                      r"^run 1, kit's model: bist_done after (\d+) core cycles, bist_fail (\d), bench passes$",
+                      "run 1's result")
+bist_macro = line_match(bist_path, bist_lines,
+                        r"^run 2, stuck-at-1 at address (\d+) bit (\d+) from access \d+ in (\S+)$",
+                        "run 2's fault")
+bist_fault = line_match(bist_path, bist_lines,
+                        r"^run 2: bist_done after (\d+) core cycles, bist_fail (\d), at the stuck bit in (\S+)$",
+                        "run 2's result")
+line_match(bist_path, bist_lines, r"^BIST PASS: ", "BIST PASS")
+checklist.row(
+    "Memory BIST finds a stuck bit on the final netlist",
+    "``bist_fail`` high at ``bist_done`` with one stuck bit, the macro named; low without",
+    f"kit's model: ``bist_done`` after {grouped(int(bist_kit[1]))} cycles, ``bist_fail`` {bist_kit[2]}; "
+    f"stuck-at-1 at address {bist_macro[1]} bit {bist_macro[2]} of ``{bist_macro[3].split('.', 2)[-1]}``: "
+    f"``bist_done`` after {grouped(int(bist_fault[1]))} cycles, ``bist_fail`` {bist_fault[2]}",
+    state(int(bist_kit[2]) == 0, int(bist_fault[2]) == 1, bist_kit[1] == bist_fault[1]),
+    "``tests/bist/run.sh``, ``bist.rpt``", commits["bist"])
 
 
 # Step 3h: verification
@@ -1135,6 +1192,34 @@ checklist.row(
     "``tests/xcheck/run.sh``", commits["xcheck"])
 
 
+# Step 3h2: hand-off views
+
+checklist.section("Hand-off views")
+manifest_path = arguments.views_manifest
+manifest_lines = read_lines(manifest_path)
+line_match(manifest_path, manifest_lines, r"^Generated by flow/views_check\.sh from the views of .+; do not edit\.$",
+           "the generator's line")
+view_files = []
+for number, line in enumerate(manifest_lines):
+    found = re.match(r"^\s+\* - (fde_chip\S*)$", line)
+    if found:
+        if number + 3 >= len(manifest_lines):
+            fail(f"{manifest_path} line {number + 1}: {found[1]} has no size, checksum or reader")
+        size = re.match(r"^\s+- (\d+)$", manifest_lines[number + 1])
+        digest = re.match(r"^\s+- ([0-9a-f]{64})$", manifest_lines[number + 2])
+        reader = re.match(r"^\s+- (OpenROAD|OpenSTA|KLayout)", manifest_lines[number + 3])
+        if not size or not digest or not reader:
+            fail(f"{manifest_path} line {number + 1}: {found[1]} has no size, checksum or reader")
+        view_files.append((found[1], reader[1]))
+readers = sorted({reader for _, reader in view_files})
+checklist.row(
+    "Hand-off views: GDS, abstract LEF, netlist, SDC per mode, Liberty and SPEF per corner",
+    "12 files, each read back by a tool that uses it",
+    f"{len(view_files)} files with size and SHA-256, read back by {', '.join(readers)}",
+    state(len(view_files) == 12, readers == ["KLayout", "OpenROAD", "OpenSTA"]),
+    "``flow/views_check.sh``, manifest", commits["views_manifest"])
+
+
 # Step 3i: the verdict
 
 checklist.section("Sign-off verdict")
@@ -1193,6 +1278,10 @@ input_files = {
     "scan": [arguments.scan],
     "xcheck": [os.path.join(arguments.xcheck, f"{mode}.log") for mode in XCHECK_MODES],
     "liberty_probe": [arguments.liberty_probe],
+    "em_mmse": [em_mmse_path],
+    "bist": [bist_path],
+    "views_manifest": [manifest_path],
+    "pinout": [pinout_path],
 }
 for name, text in inputs:
     lines += [
