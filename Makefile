@@ -292,6 +292,50 @@ RUN_NAME ?= $(FLOW_OUT)
 views-check:
 	flow/views_check.sh $(VIEWS_OUT) $(VIEWS_MANIFEST) "$(RUN_NAME)"
 
+# setup at the slow corner on sign-off's SPEF with each of the two copies of
+# the standard-cell Liberty: the kit's (revision 0.1.4), which the flow
+# reads, and the platform's (0.1.3), which sign-off reads
+LIBERTY_PROBE_OUT ?= build/liberty_probe.txt
+KIT_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PLATFORM_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+.PHONY: liberty-probe
+liberty-probe:
+	rm -f $(LIBERTY_PROBE_OUT)
+	for source in kit platform; do \
+	  echo "== LIBERTY_SOURCE=$$source" >> $(LIBERTY_PROBE_OUT); \
+	  env FLOW_OUT=$(FLOW_OUT) FLOW_INPUT=6_final.odb SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    LIBERTY_SOURCE=$$source ENDPOINT_SLACK_MAX=0 $(OPENROAD) runs/liberty_probe.tcl \
+	    > $(LIBERTY_PROBE_OUT).$$source.log 2>&1 || exit 1; \
+	  grep -E '^(liberty_probe:|worst slack|tns|Endpoint|---|u_)' $(LIBERTY_PROBE_OUT).$$source.log >> $(LIBERTY_PROBE_OUT); \
+	  echo >> $(LIBERTY_PROBE_OUT); \
+	done
+	echo "== revision lines of the two files" >> $(LIBERTY_PROBE_OUT)
+	for lib in $(KIT_SLOW_LIB) $(PLATFORM_SLOW_LIB); do \
+	  echo "$$lib:" >> $(LIBERTY_PROBE_OUT); \
+	  grep -m2 -E '^\s*(date|revision)\s*:' $$lib >> $(LIBERTY_PROBE_OUT) || exit 1; \
+	done
+	cat $(LIBERTY_PROBE_OUT)
+
+# the checklist of one run, from the outputs of make signoff at one commit
+RUN_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
+SCAN_SIM_OUT ?= build/scan_sim.txt
+XCHECK_OUT ?= build/xcheck/run
+.PHONY: checklist
+checklist:
+	python3 flow/checklist.py --run "$(RUN_NAME)" --out doc/checklist.rst \
+	  --report $(SIGNOFF_OUT)/report.json --commit $(RUN_COMMIT) \
+	  --flow $(FLOW_OUT) --flow-commit $(RUN_COMMIT) \
+	  --reports $(FLOW_OUT)/reports --reports-commit $(RUN_COMMIT) \
+	  --chains $(FLOW_OUT)/3_2_scan_chains.rpt --chains-commit $(RUN_COMMIT) \
+	  --ir-bist $(IR_BIST_OUT) --ir-bist-commit $(RUN_COMMIT) \
+	  --scan $(SCAN_SIM_OUT) --scan-commit $(RUN_COMMIT) \
+	  --xcheck $(XCHECK_OUT) --xcheck-commit $(RUN_COMMIT) \
+	  --liberty-probe $(LIBERTY_PROBE_OUT) --liberty-probe-commit $(RUN_COMMIT) \
+	  --em-mmse $(EM_MMSE_OUT) --em-mmse-commit $(RUN_COMMIT) \
+	  --bist $(BIST_OUT) --bist-commit $(RUN_COMMIT) \
+	  --views-manifest $(VIEWS_MANIFEST) --views-manifest-commit $(RUN_COMMIT) \
+	  --pinout doc/pinout.rst --pinout-commit $(RUN_COMMIT)
+
 # The whole sign-off from a clean checkout: the flow to the GDS with every
 # round, the sign-off run on the final database, then the project's own
 # scripts on the same database: scan flush and capture, the four-state
@@ -308,7 +352,7 @@ SIGNOFF_ARGS ?=
 TIMED := flow/timed.sh
 signoff: gds
 	$(TIMED) signoff_run signoff run signoff/fde_chip.toml -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(TIMED) scan_sim tests/scan/run.sh $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/3_2_scan_chains.rpt
+	$(TIMED) scan_sim bash -o pipefail -c "tests/scan/run.sh $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/3_2_scan_chains.rpt | tee $(SCAN_SIM_OUT)"
 	$(TIMED) xcheck tests/xcheck/run.sh
 	$(TIMED) ir_bist $(MAKE) ir-bist IR_BIST_INPUT=6_final.odb
 	$(TIMED) bist $(MAKE) bist-netlist
@@ -316,6 +360,8 @@ signoff: gds
 	$(TIMED) reports flow/final_reports.sh
 	$(TIMED) views $(MAKE) views
 	$(TIMED) views_check $(MAKE) views-check
+	$(TIMED) liberty_probe $(MAKE) liberty-probe
+	$(TIMED) pinout $(MAKE) pinout
 
 # the checks of every landing, as CI runs them
 .PHONY: ci
