@@ -59,10 +59,20 @@ if outputs_present and os.path.exists(stamp_path):
     with open(stamp_path) as handle:
         if handle.read().strip() == stamp:
             print(f"STAGE {arguments.name}: inputs unchanged, kept")
+            if os.environ.get("STAGE_CHECK") == "1":
+                sys.exit(0)
             seconds_path = os.path.join(out, f"{arguments.name}.seconds")
             seconds = open(seconds_path).read().strip() if os.path.exists(seconds_path) else "unrecorded"
             append_record(out, arguments.name, "kept", seconds)
             sys.exit(0)
+
+# STAGE_CHECK=1: say whether the stage would run, and run nothing; a stage
+# that would run ends make there, so that no later stage is judged on
+# outputs that are out of date
+if os.environ.get("STAGE_CHECK") == "1":
+    reason = "outputs missing" if not outputs_present else "inputs changed"
+    print(f"STAGE {arguments.name}: would run ({reason})")
+    sys.exit(1)
 
 # run
 os.makedirs(os.path.join(out, "logs"), exist_ok=True)
