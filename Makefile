@@ -278,6 +278,15 @@ em-mmse:
 	  $(SIGNOFF_OUT)/ir/VSS.current.csv $(IR_BIST_OUT)/VSS.geometry.csv > $(EM_MMSE_OUT)/supply_em.rpt; \
 	  status=$$?; cat $(EM_MMSE_OUT)/supply_em.rpt; exit $$status
 
+# pictures of the VDD drop: sign-off's ir in the MMSE window, make ir-bist
+# in the BIST window (blue no drop, red the worst drop of each picture)
+IR_MAPS_OUT ?= build/ir_maps
+.PHONY: ir-maps
+ir-maps:
+	mkdir -p $(IR_MAPS_OUT)
+	python3 flow/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv 1.2 POWER $(IR_MAPS_OUT)/ir_mmse_vdd.png
+	python3 flow/ir_map.py $(IR_BIST_OUT)/VDD.voltage.csv 1.2 POWER $(IR_MAPS_OUT)/ir_bist_vdd.png
+
 # memory BIST on the final netlist: March C- passes on the kit's memory
 # model, and one stuck bit in a named macro raises bist_fail at bist_done
 BIST_OUT ?= build/bist
@@ -357,6 +366,7 @@ signoff: gds
 	$(TIMED) ir_bist $(MAKE) ir-bist IR_BIST_INPUT=6_final.odb
 	$(TIMED) bist $(MAKE) bist-netlist
 	$(TIMED) em_mmse $(MAKE) em-mmse
+	$(TIMED) ir_maps $(MAKE) ir-maps
 	$(TIMED) reports flow/final_reports.sh
 	$(TIMED) views $(MAKE) views
 	$(TIMED) views_check $(MAKE) views-check
