@@ -204,15 +204,55 @@ extracted wires, kit Liberty) started on run 22's routed database:
      - -0.31 ns, TNS -1.57 ns
      - -1.97 ns, TNS -2.11 ns
 
-Run 22's setup repair leaves one path group far from the rest (WNS
--1.97 ns within a TNS of -2.11 ns); its path had not been read when
-this record was written.
+Post-route rounds
+-----------------
 
-Run 22 has no finished post-route round and no sign-off run. Its flow is not part
-of the flow of this repository's commits; ``run22_flow.patch`` holds it
-against commit ba62da0. The next step is the post-route rounds on run
-22's routed database, judged on sign-off's SPEF with both Liberty
-revisions.
+Run 22 went on through its first post-route round and the drv round
+(``reports/eco_paths_run22.txt``, kit Liberty, slow corner). Each round's
+repair reaches about -2 ns and a TNS of a few ns on its own estimates;
+routing and extraction then bring TNS back to -127 ns and -118 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before repair
+     - After repair, on estimates
+     - Routed and extracted
+   * - ``5_3_eco``
+     - -3.09 ns, TNS -146.09 ns
+     - -1.97 ns, TNS -7.87 ns (after hold)
+     - -2.21 ns, TNS -126.96 ns
+   * - ``5_4_shift_eco``
+     - ``shift``: +1.74 ns, nothing to repair
+     - --
+     - --
+   * - ``5_5_drv``
+     - -3.10 ns, TNS -151.04 ns
+     - -2.35 ns, TNS -7.70 ns
+     - -1.76 ns, TNS -117.73 ns
+
+After the first round every register of the multiplier's stages 2 to 4
+holds +0.50 ns or more. The failing endpoints lie elsewhere: the lanes'
+outputs, the channel update's ``lane_in``, the transform's ``lane_peak``
+and 33 of the slices' 768 write-data registers. Each worst path carries
+one long net on a small gate: an ``sg13g2_o21ai_1`` or a flop output
+drives 0.23 to 0.42 pF with 2.7 to 4.5 ns of slew, 2.0 to 3.4 ns of the
+path. The repairs time nets on Steiner trees
+(``flow/repair_steps.tcl``), which do not see the detours round the
+memory columns, so they find these nets short. In run 20 the
+global-route stage's setup repair had buffered the same nets. Run 22's
+change that stopped that buffering is the cause; the multiplier's
+delay mapping and the wider pin channels did what they were for.
+
+The drv_setup round was stopped after 202 s: a round of sizing and
+buffer removal on paths within 0.1 ns of setup cannot recover a TNS of
+-118 ns. Run 22 ends there, as the third attempt, missed.
+
+Run 24 takes run 22's folder from the ``4_1_shift_hold`` stage on, kept
+by content hashes, with the global-route stage's setup repair buffering
+again (branch ``r24``). Its flow is not part of the flow of this
+repository's commits.
 
 The conjugation select
 ----------------------

@@ -1,7 +1,8 @@
 # Setup at the slow corner of a routed database on its extracted SPEF, kit
 # Liberty, with the worst slack of the solver multiplier's register groups
 # and of the slices' write-data registers.
-# Environment: FLOW_OUT (the run folder, read at 5_2_route.odb), SPEF.
+# Environment: FLOW_OUT (the run folder), FLOW_INPUT (its database,
+# 5_2_route.odb unless set), SPEF.
 source flow/settings.tcl
 
 # views, database, constraints and parasitics
@@ -11,7 +12,11 @@ foreach lef [list $tech_lef $cell_lef $io_lef $sram_lef $bondpad_lef] {
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db $::env(FLOW_OUT)/5_2_route.odb
+if {[info exists ::env(FLOW_INPUT)]} {
+  read_db $::env(FLOW_OUT)/$::env(FLOW_INPUT)
+} else {
+  read_db $::env(FLOW_OUT)/5_2_route.odb
+}
 set ::clock_tree_built 1
 read_sdc constraints/fde_chip.sdc
 read_spef $::env(SPEF)
@@ -47,3 +52,6 @@ foreach pattern $groups {
   }
   puts [format "group: %-40s %5d D pins, worst %7.3f ns, %d below 0" $pattern $count $worst $failing]
 }
+
+# the worst endpoints of core_clk, one path each
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -path_group core_clk

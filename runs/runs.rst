@@ -305,12 +305,12 @@ stages ran at several commits or whose times were not kept.
      - ``reports/place_compare_run21.txt``, ``reports/grt_run21.txt``, ``images/5_1_grt_congestion_run21.png``
    * - 22
      - branch ``r22`` on ba62da0: run 21's synthesis, pin channels 220 um, outline of RTL freeze, global-route setup repair without buffering (not part of the flow)
-     - detailed route (third attempt; two stopped for memory beside run 20's sign-off run); no post-route round
+     - detailed route (two stopped for memory beside run 20's sign-off run); first post-route round and drv round; stopped in the drv_setup round (third attempt, missed)
      - -0.09 at placement, ideal clocks, kit Liberty (the stage-1 ``c_1`` inputs; the multiplier's stages 3 and 4 +0.50 ns and more); +0.06 after the tree; +0.15 at the end of the global-route stage; routed, extracted, kit Liberty: -2.12 (run 20: -2.15), the multiplier's stages 2 to 4 +0.51 ns and more (run 20: -1.17)
-     - -122.01 routed, extracted (run 20: -40.50)
+     - -122.01 routed, extracted (run 20: -40.50); -126.96 after the first post-route round, -117.73 after the drv round (run 20: -7.56 and -1.97); worst -2.21 and -1.76, long unbuffered nets round the memory columns
      - -0.05 at the end of the global-route stage
      - 10 gcells, 14 tracks after repair (run 21: 122 and 203)
      - 0 router violations
      - --
-     - global route 2,575 s (run 20: 5,631 s); detailed route 5,379 s at 8 threads
-     - ``close_22.rst``, ``reports/mouths_run22.txt``, ``reports/grt_capacity_run21.txt``, ``images/5_1_grt_congestion_run22.png``, ``reports/msub_mapping_conj.txt``, ``reports/route_compare_run22.txt``
+     - global route 2,575 s (run 20: 5,631 s); detailed route 5,379 s at 8 threads; first round 3,750 s, drv round 2,550 s
+     - ``close_22.rst``, ``reports/mouths_run22.txt``, ``reports/grt_capacity_run21.txt``, ``images/5_1_grt_congestion_run22.png``, ``reports/msub_mapping_conj.txt``, ``reports/route_compare_run22.txt``, ``reports/eco_paths_run22.txt``
