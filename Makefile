@@ -327,12 +327,14 @@ liberty-probe:
 
 # the checklist of one run, from the outputs of make signoff at one commit
 RUN_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
+# the commit of the sign-off run, where the steps after it ran at another
+SIGNOFF_COMMIT ?= $(RUN_COMMIT)
 SCAN_SIM_OUT ?= build/scan_sim.txt
 XCHECK_OUT ?= build/xcheck/run
 .PHONY: checklist
 checklist:
 	python3 flow/checklist.py --run "$(RUN_NAME)" --out doc/checklist.rst \
-	  --report $(SIGNOFF_OUT)/report.json --commit $(RUN_COMMIT) \
+	  --report $(SIGNOFF_OUT)/report.json --commit $(SIGNOFF_COMMIT) \
 	  --flow $(FLOW_OUT) --flow-commit $(RUN_COMMIT) \
 	  --reports $(FLOW_OUT)/reports --reports-commit $(RUN_COMMIT) \
 	  --chains $(FLOW_OUT)/3_2_scan_chains.rpt --chains-commit $(RUN_COMMIT) \

@@ -11,13 +11,17 @@ sample port on its own forwarded clock ``smp_clk`` at 50 MHz.
 This chapter gives what the gateway board and the tester see at the pads.
 The behaviour at the pins is defined in the interface chapter, and this
 chapter repeats only what the board and the test program need. Figures come
-from run 17f, the best routed database, unless a row names another run. The
-whole sign-off run on run 17f's final database gives SIGNOFF PASS in
+from run 23, the release run of release 1.0, unless a row names another run.
+Run 23 is ``make signoff`` at commit a99ed13 on the flow stages that run 20
+built from an empty ``build/`` at commit ba62da0; every stage's content hash
+is unchanged, so none ran again. Its sign-off run gives SIGNOFF PASS in
 ``func``, ``shift`` and ``bist`` at every corner, with the standard cells
-timed from the flow platform's Liberty, revision 0.1.3
-(``runs/reports/signoff_run17f.txt``). No ``make signoff`` from an empty
-``build/`` has given SIGNOFF PASS yet, so the design is not signed off in the
-sense of the requirements (Verification and sign-off).
+timed from the flow platform's Liberty, revision 0.1.3, and the kit's extra
+DRC rules included (``runs/reports/make_signoff_run23.txt``);
+``signoff run --release`` on the same database passes too
+(``runs/reports/signoff_release_run23.txt``). Run 23's final DEF and
+netlist are run 17f's, so figures of that database measured on run 17f
+stand for it where named.
 
 Pads
 ----
@@ -352,7 +356,7 @@ does not fix ``sym_clk`` while ``bist_mode`` is high.
 Clock trees
 ~~~~~~~~~~~
 
-.. list-table:: Clock trees of run 17f, slow corner unless a row says otherwise, extracted wires (``runs/reports/6_final_checks_run17f.txt``, ``runs/reports/signoff_run17f.txt``)
+.. list-table:: Clock trees of run 23, slow corner unless a row says otherwise, extracted wires (``runs/reports/6_final_checks_run23.txt``, ``runs/reports/make_signoff_run23.txt``)
    :header-rows: 1
 
    * - Figure
@@ -384,11 +388,11 @@ Port timing
 ~~~~~~~~~~~
 
 Sign-off reports the worst path of each path group for each mode and corner
-(``runs/reports/signoff_run17f_paths.txt``, run 17f). ``func`` and ``bist``
+(``runs/reports/signoff_run23_paths.txt``, run 23). ``func`` and ``bist``
 give the same figures. Where the worst path of a group is not a port path,
 the port's own slack is at least the figure shown, and the row says so.
 
-.. list-table:: Worst slack at the pins, run 17f (ns, slow / typical / fast)
+.. list-table:: Worst slack at the pins, run 23 (ns, slow / typical / fast)
    :header-rows: 1
 
    * - Mode
@@ -421,10 +425,10 @@ the port's own slack is at least the figure shown, and the row says so.
      - +0.277 / +0.208 / +0.115
 
 The symbol port's setup slack of 1.337 ns at the slow corner is the margin
-on the board's 14 ns budget (run 17f). Against the kit's own
-standard-cell Liberty, revision 0.1.4, run 17f misses ``core_clk`` setup at
+on the board's 14 ns budget (run 23). Against the kit's own
+standard-cell Liberty, revision 0.1.4, run 23 misses ``core_clk`` setup at
 the slow corner by 0.23 ns over 11 endpoints, all inside the solver
-(``runs/reports/liberty_revision_run17f.txt``). No port path is among them.
+(``runs/reports/liberty_revision_run23.txt``). No port path is among them.
 
 Reset
 -----
@@ -466,7 +470,7 @@ leaves 40,000 cycles after the block's last sample, as every frame does.
 
 The bench's ``reset`` run sends a configuration packet whose first byte is
 driven exactly 3 ``smp_clk`` cycles after ``rst_n`` rises, and the block
-after it matches the model (sign-off ``bench`` on the RTL, in run 17f's
+after it matches the model (sign-off ``bench`` on the RTL, in run 23's
 sign-off run).
 
 Leaving scan or BIST needs ``rst_n``. In ``scan_mode`` the synchronizers are
@@ -474,7 +478,7 @@ bypassed and ``rst_n`` resets every flop directly. The first byte that can
 then be accepted is the one sampled at the second rising edge of
 ``core_clk`` after ``rst_n`` rises.
 
-Reset recovery and removal pass at sign-off on run 17f. The worst recovery
+Reset recovery and removal pass at sign-off on run 23. The worst recovery
 slack is +1.798 ns and the worst removal slack +0.281 ns, both from the reset
 synchronizers' outputs.
 
@@ -626,13 +630,13 @@ can add one cycle when the edges come close, so K is 3 or 4.
    * - Processing time from acceptance
      - at most 35,990 cycles
      - 32,622 cycles, 33,134 with a clear of the estimates (sign-off
-       ``bench`` on the RTL, run 17f's sign-off run)
+       ``bench`` on the RTL, run 23's sign-off run)
    * - Latency, T_first - T_last
      - 40,000 cycles for every processed block, marked or not; 40,001 where
        the synchronizer adds its cycle on silicon
      - 40,000 for every frame of the 12 bench runs on the RTL, and on the
        synthesized and final netlists (sign-off ``bench`` and ``gatesim``,
-       run 17f)
+       run 23)
    * - Frame
      - U x 128 words, one each ``sym_clk`` period, with no gap
      - --
@@ -740,7 +744,7 @@ Every flop is a mux-D scan flop. The 9,713 scan flops form four chains from
 balanced to within one flop and shifted at 25 MHz on the ``core_clk`` pad.
 The chains are stitched on the placed database (the scan chapter).
 
-.. list-table:: Chains of run 17, kept by run 17f (``runs/reports/scan_run17f.txt``)
+.. list-table:: Chains of run 23, as run 20's scan stage stitched them (``runs/reports/scan_run23.txt``)
    :header-rows: 1
 
    * - Chain
@@ -786,7 +790,7 @@ low.
    * - Quantity
      - Value
    * - N, longest chain
-     - 2,429 flops (run 17)
+     - 2,429 flops (run 23)
    * - V, patterns
      - 1,000
    * - L = V x (N + 1) + N
@@ -800,7 +804,7 @@ The formula is that of the Survey of Partial Scan Methodologies, slide 4.
 Each pattern takes N shift cycles and one capture cycle, and the last
 response takes N more cycles to unload.
 
-.. list-table:: Shift simulation of run 17f's final netlist (``runs/reports/scan_run17f.txt``)
+.. list-table:: Shift simulation of run 23's final netlist (``runs/reports/scan_run23.txt``)
    :header-rows: 1
 
    * - Test
@@ -817,9 +821,9 @@ response takes N more cycles to unload.
      - --
      - Fails, as it must.
 
-``shift`` timing passes at sign-off on run 17f at every corner. At the slow
+``shift`` timing passes at sign-off on run 23 at every corner. At the slow
 corner setup reads +15.944 ns and hold +0.296 ns, and at the fast corner hold
-reads +0.115 ns (``runs/reports/signoff_run17f_paths.txt``).
+reads +0.115 ns (``runs/reports/signoff_run23_paths.txt``).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -850,16 +854,21 @@ The test runs in these steps:
      - Run
    * - ``bist_done`` after ``bist_mode`` rises at its pad
      - 5,129 cycles (44.597 us at 115 MHz), ``bist_fail`` low
-     - the bench's ``bist`` run on run 17f's final netlist
-       (``runs/reports/ir_bist_run17f.txt``) and on the RTL (sign-off
-       ``bench``, run 17f)
+     - the bench's ``bist`` run on run 23's final netlist
+       (``runs/reports/ir_bist_run23.txt``) and on the RTL (sign-off
+       ``bench``, run 23)
    * - Bound at the pins
      - 5,300 cycles (the interface chapter); the bench accepts 5,120 to
        5,304
      - --
    * - ``bist_done`` and ``bist_fail`` to their pads
      - bounded at 8.695 ns, +1.247 ns of slack at the slow corner
-     - run 17f
+     - run 23
+   * - One bit cell stuck at 1 (address 300, bit 37) in
+       ``u_core.u_sram_ch3.u_macro``
+     - ``bist_done`` after 5,129 cycles with ``bist_fail`` high
+     - ``tests/bist/run.sh`` on run 23's final netlist
+       (``runs/reports/bist_run23.txt``)
 
 In the first 4 cycles after ``bist_mode`` rises, ``bist_done`` and
 ``bist_fail`` still show their earlier state. While ``bist_mode`` is high
@@ -889,35 +898,35 @@ estimate.
        ``workload`` run (U = 3, CP = 255, blocks 36,000 cycles apart)
      - total
      - 66.78 mW
-     - sign-off ``power``, run 17f
+     - sign-off ``power``, run 23
    * - MMSE window
      - clock, sequential, combinational
      - 33.22, 19.11, 6.53 mW
-     - run 17f
+     - run 23
    * - MMSE window
      - 12 memories
      - 0.30 mW
-     - run 17f
+     - run 23
    * - MMSE window
      - pads
      - 7.62 mW
-     - run 17f
+     - run 23
    * - MMSE window
      - internal, switching, leakage
      - 43.35, 23.24, 0.18 mW
-     - run 17f
+     - run 23
    * - Memory BIST, 5,129 cycles of the ``bist`` run
      - total
      - 136.23 mW
-     - ``make ir-bist``, run 17f
+     - ``make ir-bist``, run 23
    * - BIST window
      - 12 memories
      - 94.28 mW
-     - run 17f
+     - run 23
    * - BIST window
      - pads, left out of the grid
      - 4.61 mW
-     - run 17f
+     - run 23
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. In the MMSE window sample bytes arrive in 6,714 of its 9,275
@@ -939,37 +948,40 @@ the signed one (the design review, finding B4).
      - 0.327% (3.92 mV)
      - 0.41%
      - 2% at 1.25 times (1.6% at the run's power)
-     - sign-off ``ir``, run 17f
+     - sign-off ``ir``, run 23
    * - ``func``, MMSE window, 66.78 mW
      - VSS
      - 0.280% (3.36 mV)
      - 0.35%
      - as above
-     - sign-off ``ir``, run 17f
-   * - ``func``, MMSE window, 63.47 mW
-     - worst rail
-     - 0.41% (4.9 mV)
-     - 0.51%
-     - as above
-     - sign-off ``ir``, run 13
+     - sign-off ``ir``, run 23
    * - ``bist``, BIST window, 136.23 mW
      - VDD
      - 0.577% (6.92 mV)
      - 0.721%
      - 2%
-     - ``make ir-bist``, run 17f
+     - ``make ir-bist``, run 23
    * - ``bist``, BIST window, 136.23 mW
      - VSS
      - 0.431% (5.17 mV)
      - 0.539%
      - 2%
-     - ``make ir-bist``, run 17f
+     - ``make ir-bist``, run 23
 
 A static drop scales with the current, so the column at 1.25 times is the
 drop times 1.25. The pads' own current is left out. IOVDD and IOVSS feed no
 core cell or memory and are not analysed.
 
-.. list-table:: Supply electromigration at the BIST window's activity, VDD and VSS, run 17f (``runs/reports/ir_bist_run17f.txt``, estimates)
+``make ir-maps`` draws the VDD drop of each window, blue at no drop and red
+at the window's worst drop, in 25 um bins:
+``runs/images/ir_mmse_vdd_run23.png`` (3.92 mV at worst) and
+``runs/images/ir_bist_vdd_run23.png`` (6.92 mV at worst). White bins hold
+no cell supply pin: the memory strips and the pad ring's gaps. In the MMSE
+window the drop rises towards the centre column of logic. In the BIST
+window it is spread over the centre column and the rows between the memory
+strips, whose cells drive the memories' BIST ports.
+
+.. list-table:: Supply electromigration at the BIST window's activity, VDD and VSS, run 23 (``runs/reports/ir_bist_run23.txt``, estimates)
    :header-rows: 1
 
    * - Layer
@@ -1033,15 +1045,86 @@ Targets). The worst strap reads 11.92% and the worst via 3.92%. The worst
 Metal1 rail segment into a cell pin reads 68.15%, 1.85 points under the
 limit. Electromigration was checked on VDD and VSS only.
 
+.. list-table:: Supply electromigration at 1.25 times the MMSE window's power (83.47 mW), VDD and VSS, run 23 (``runs/reports/em_mmse_run23.txt``, estimates)
+   :header-rows: 1
+
+   * - Layer
+     - Kind
+     - Worst current
+     - DC limit
+     - Share of the limit
+   * - Metal1
+     - wire, cell rail
+     - 0.1279 mA
+     - 0.260 mA
+     - 49.18%
+   * - Metal2
+     - wire
+     - 0.0187 mA
+     - 0.580 mA
+     - 3.23%
+   * - Metal3
+     - wire
+     - 2.355 mA
+     - 36.0 mA
+     - 6.54%
+   * - Metal4
+     - wire
+     - 2.069 mA
+     - 31.6 mA
+     - 6.55%
+   * - Metal5
+     - wire
+     - 2.355 mA
+     - 36.0 mA
+     - 6.54%
+   * - TopMetal1
+     - wire
+     - 11.86 mA
+     - 270.0 mA
+     - 4.39%
+   * - TopMetal2
+     - wire
+     - 1.841 mA
+     - 64.0 mA
+     - 2.88%
+   * - Via1 to Via4
+     - via, 10 cuts
+     - 0.0875 mA
+     - 4.0 mA
+     - 2.19%
+   * - TopVia1
+     - via, 20 cuts
+     - 0.621 mA
+     - 28.0 mA
+     - 2.22%
+   * - TopVia2
+     - via, 4 cuts
+     - 0.749 mA
+     - 40.0 mA
+     - 1.87%
+
+These currents are sign-off's ``ir`` currents of the MMSE window times
+1.25 (``make em-mmse``): the static solver is linear in its sources. The
+BIST window draws more current than 1.25 times the MMSE window, so it
+bounds the supply's electromigration.
+
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final database into
 ``$(FLOW_OUT)/views`` (``VIEWS_OUT``), after ``make gds``. Each file comes
-from its own OpenROAD session (``flow/views.tcl``). The views of run 17f were
-written at commit 65ba45d (``runs/reports/views_run17f_pg.txt``).
+from its own OpenROAD session (``flow/views.tcl``). ``make views-check``
+(``flow/views_check.sh``) then reads each file back in a tool that uses it:
+OpenROAD reads the LEF on the kit's technology LEF, OpenSTA links the
+netlist on sign-off's Liberty and reads each mode's SDC, each corner's SPEF
+and each corner's timing model, and KLayout reads the GDS. It fails on a
+read error, on an outline other than 3,271 x 3,271 um, or on a driver with
+loads and no parasitics. It writes ``doc/views_manifest.rst`` with each
+file's size and SHA-256. The views of run 23 were written and read back by
+its ``make signoff``.
 
-.. list-table:: Views of run 17f
+.. list-table:: Views of run 23 (``doc/views_manifest.rst``)
    :header-rows: 1
 
    * - File
@@ -1100,11 +1183,11 @@ Open items and checks not run
   itself. Sign-off's ``gatesim``, ``equiv`` and ``rtl`` ran on the flow's
   final netlist, which holds the physical-only cells as well.
 - SIGNOFF PASS holds for the standard-cell Liberty revision 0.1.3. Against
-  the kit's revision 0.1.4, run 17f misses setup by 0.23 ns over 11
+  the kit's revision 0.1.4, run 23 misses setup by 0.23 ns over 11
   endpoints (TNS -1.22 ns) at the slow corner.
 - DRC and LVS treat the memories, pads, corners, pad fillers and bond pads
   as black boxes. The 814 DRC markers where a bond pad meets its I/O cell
-  lie inside them and are not counted (run 17f).
+  lie inside them and are not counted (run 23).
 - The antenna check does not cover the inputs of ``bondpad_70x70`` and
   ``sg13g2_IOPadOut30mA``, for want of ``ANTENNAGATEAREA`` in their LEF.
 - The slew at the 18 output pad pins that face the board is not judged.

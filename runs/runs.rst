@@ -314,3 +314,25 @@ stages ran at several commits or whose times were not kept.
      - --
      - global route 2,575 s (run 20: 5,631 s); detailed route 5,379 s at 8 threads; first round 3,750 s, drv round 2,550 s
      - ``close_22.rst``, ``reports/mouths_run22.txt``, ``reports/grt_capacity_run21.txt``, ``images/5_1_grt_congestion_run22.png``, ``reports/msub_mapping_conj.txt``, ``reports/route_compare_run22.txt``, ``reports/eco_paths_run22.txt``
+   * - 23
+     - a99ed13 (sign-off run), 7f7e331 (the steps after it); ``make signoff`` on run 20's folder, every flow stage kept by its content hash; ``signoff run --release`` at 4108a30 on the same database
+     - release run of release 1.0: SIGNOFF PASS with the kit's extra DRC rules (30 checks, ``record`` 21 of 21); ``--release`` SIGNOFF PASS; scan, four-state, ``make ir-bist``, BIST with a stuck bit, EM at 1.25 times the MMSE power, reports, views read back, Liberty probe and pinout pass
+     - +0.016 (sign-off ``slack``); -0.23 with the kit's Liberty revision 0.1.4
+     - 0 (sign-off)
+     - +0.115, every mode and corner (sign-off ``slack``)
+     - as run 17
+     - sign-off drc (extra rules included), lvs and antenna pass
+     - 1,675,810 (sign-off)
+     - 8,985 s: sign-off run 7,200 s at ``-j 4``, steps 1,779 s, flow 0 (kept)
+     - ``release_1_0.rst``, ``reports/make_signoff_run23.txt``, ``reports/signoff_release_run23.txt``, ``reports/signoff_run23_paths.txt``, ``reports/scan_run23.txt``, ``reports/ir_bist_run23.txt``, ``reports/bist_run23.txt``, ``reports/em_mmse_run23.txt``, ``reports/6_final_checks_run23.txt``, ``reports/liberty_revision_run23.txt``, ``images/ir_mmse_vdd_run23.png``, ``images/ir_bist_vdd_run23.png``
+   * - 24
+     - branch ``r24``: run 22's flow with the global-route stage's setup repair buffering again (not part of the flow); run 22's folder from ``4_1_shift_hold`` on, kept by content hashes
+     - global route; the detailed route ran when release 1.0 was tagged (fourth attempt at the kit's Liberty)
+     - +0.10 at the end of the global-route stage, kit Liberty (run 22: +0.15; run 20: -0.76); -1.31 after the setup repair's legalization and reroute, +0.078 on the repair's Steiner estimates
+     - 0.00 at the end of the global-route stage
+     - -0.05 at the end of the global-route stage
+     - 19 gcells after repair (run 22: 10)
+     - --
+     - --
+     - global route 2,634 s at 8 threads
+     - ``close_22.rst`` (Post-route rounds)

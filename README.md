@@ -9,61 +9,66 @@ decisions a constant 40,000 core cycles after each block's last sample. The
 core runs at 115 MHz with 12 SRAMs of 512 x 64 bits, 57 pads and about
 89,000 standard cells, with full scan and memory BIST.
 
-The design is signed off at commit ba62da0. One `make signoff` of that
-commit from an empty flow folder (run 20) ends with SIGNOFF PASS: 30
-checks pass in `func`, `shift` and `bist` at every corner, `record`
-among them, and the pending list is empty. The scan simulation, the four-state check, `make ir-bist`,
-the routed reports and the hand-off views pass on the same final database
-(`runs/run_20.rst`, `runs/reports/make_signoff_run20.txt`). Setup holds
-+0.016 ns at the slow corner and hold +0.115 ns at the fast corner with
-sign-off's standard-cell Liberty (revision 0.1.3). Against the kit's own
-revision 0.1.4 setup misses by 0.23 ns (Open). Commits after ba62da0
-change the bench and its cases, the model's checks, the documents,
-`runs/` and the reports' scripts, not the flow stages; no `make signoff`
-of a later commit has run.
+Release 1.0 is tagged `v1.0`. Its release run, run 23, is `make signoff`
+at commit a99ed13 on the flow stages that run 20 built from an empty
+folder at commit ba62da0; every stage's content hash is unchanged, so none
+ran again. Run 23's sign-off run ends with SIGNOFF PASS: 30 checks pass in
+`func`, `shift` and `bist` at every corner, the kit's extra DRC rules and
+`record` among them, and the pending list is empty. `signoff run
+--release` on the same database passes too. The scan simulation, the
+four-state check, `make ir-bist`, memory BIST with a stuck bit, supply EM at
+1.25 times the MMSE power, the routed reports, the hand-off views read back
+and the pinout pass on the same final database (`runs/release_1_0.rst`).
+Setup holds +0.016 ns at the slow corner and hold +0.115 ns at the fast
+corner with sign-off's standard-cell Liberty (revision 0.1.3). Against the
+kit's own revision 0.1.4 setup misses by 0.23 ns (Open).
 
 ![fde_chip: run 20's GDS with seal ring, pads, the two columns of six SRAM strips, the power grid and fill](runs/images/6_final_gds_run20.png)
 
 ## Targets and results
 
-Figures come from run 20 at commit ba62da0 unless the last column names
-another run (`runs/runs.rst`). Run 20's final DEF and netlist are those of
-run 17f (same checksums), so figures of the same database measured on
-run 17f stand for it where named. "Open" means the target is not yet
-met.
+Figures come from run 23 (sign-off run at commit a99ed13, the steps after
+it at 7f7e331) unless the last column names another run (`runs/runs.rst`).
+Run 23's final DEF and netlist are those of runs 20 and 17f (same
+checksums), and every figure of its sign-off report equals run 20's except
+the control-logic mutants and the simulation time. "Open" means the target
+is not yet met.
 
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
-| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: +0.016 ns at worst (`func` and `bist` slow, the solver multiplier's carry chain), standard cells from the platform's Liberty revision 0.1.3; -0.23 ns over 11 endpoints with the kit's revision 0.1.4 | met at sign-off; open against revision 0.1.4 | `runs/reports/make_signoff_run20.txt`, `runs/reports/liberty_revision_run20.txt`; paths: run 17f, `runs/reports/signoff_run17f_paths.txt` |
-| Setup of the final database, every late step in, with the kit's Liberty revision 0.1.4 (the plan's budget as restated at closure) | -0.23 ns over 11 endpoints (TNS -1.22 ns) on sign-off's SPEF; +0.016 ns with sign-off's revision 0.1.3 | open | `runs/reports/liberty_revision_run20.txt` |
-| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: passes in every mode and corner, +0.115 ns at worst (`core_clk`, fast corner) | met | `runs/reports/make_signoff_run20.txt` |
-| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.654 ns at the slow corner (mean arrivals 3.529 and 2.875 ns), routed, extracted SPEF | met | `runs/reports/6_final_checks_run20.txt` |
-| Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 21 of 21 items, port skew included | met | `runs/reports/make_signoff_run20.txt` |
+| Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: +0.016 ns at worst (`func` and `bist` slow, the solver multiplier's carry chain), standard cells from the platform's Liberty revision 0.1.3; -0.23 ns over 11 endpoints with the kit's revision 0.1.4 | met at sign-off; open against revision 0.1.4 | `runs/reports/make_signoff_run23.txt`, `runs/reports/liberty_revision_run23.txt`, `runs/reports/signoff_run23_paths.txt` |
+| Setup of the final database, every late step in, with the kit's Liberty revision 0.1.4 (the plan's budget as restated at closure) | -0.23 ns over 11 endpoints (TNS -1.22 ns) on sign-off's SPEF; +0.016 ns with sign-off's revision 0.1.3; three attempts missed (runs 19, 21, 22), a fourth (run 24) is at its detailed route | open | `runs/reports/liberty_revision_run23.txt`, `runs/close_22.rst` |
+| Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: passes in every mode and corner, +0.115 ns at worst (`core_clk`, fast corner) | met | `runs/reports/make_signoff_run23.txt` |
+| Memory clock 0.5 to 1.0 ns ahead of the registers | 0.654 ns at the slow corner (mean arrivals 3.529 and 2.875 ns), routed, extracted SPEF | met | `runs/reports/6_final_checks_run23.txt` |
+| Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 21 of 21 items, port skew included | met | `runs/reports/make_signoff_run23.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
-| About 31,000 standard cells, corrected to about 89,000 at LANES = 2 (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`); 83,039 without buffers and ties, by unit in `doc/specification.rst` (Size) | met against the corrected plan and the ceiling | `runs/reports/make_signoff_run20.txt` |
-| Utilization 52% at RTL freeze | 51.86% routed: 1,623,727 um2 of cells without fill and decap, 1,801,229 um2 of macros, core 6,604,489 um2; 52.65% on the signed-off database, after repair | met at freeze | run 13; run 20, `runs/reports/6_final_checks_run20.txt` |
-| Die area at most 10,699,441 um2 (3,271 um square) | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | met (sign-off `goals`) | `runs/reports/make_signoff_run20.txt` |
-| Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; test time 97.3 ms for 1,000 patterns, L = V x (N + 1) + N (Survey of Partial Scan Methodologies, slide 4); flush and capture simulation pass on the final netlist; `shift` timing passes at sign-off | met | `runs/reports/scan_run20.txt`, `runs/reports/make_signoff_run20.txt` |
-| Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles; the bench's `bist` run on the final netlist ends with `bist_done` after 5,129 cycles and `bist_fail` low | met on RTL and on the final netlist | bench `+test=bist`; `runs/reports/ir_bist_run20.txt` |
-| Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.327% (3.92 mV) at the MMSE window's 66.78 mW, fed at the supply pads; a static drop scales with the current, so 0.409% at 1.25 times | met in `func` | `runs/reports/make_signoff_run20.txt` |
-| Static IR drop in `bist` mode, reported beside it | `make ir-bist` on the final database: 0.577% on VDD (6.92 mV), 0.431% on VSS at the BIST window's 136.23 mW, 94.28 mW of it in the 12 SRAMs; 0.721% at 1.25 times | met | `runs/reports/ir_bist_run20.txt` |
-| Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` on the final database at the BIST window's activity: straps 11.92% at most (Metal4), vias 3.92% at most (TopVia1); the worst Metal1 rail segment into a cell pin 68.15% | met | `runs/reports/ir_bist_run20.txt` |
-| Spare cells within 150 um of every cell | 115.2 um at worst over 106,592 cells (2,563 spare cells) | met | `runs/reports/6_final_checks_run20.txt` |
-| LVS | sign-off `lvs` on the routed GDS: 24 of 24 items | met | `runs/reports/make_signoff_run20.txt` |
-| Antenna, decap, filler, DRC, density | sign-off `antenna` passes; sign-off `drc` on the routed GDS with seal ring and fill: every rule passes, density and extra rules included; no empty site after filler (`flow/checks/decap_gaps.py`, one site) | met | `runs/reports/make_signoff_run20.txt`, `runs/reports/6_final_checks_run20.txt` |
-| Slew, capacitance and fanout limits | sign-off `electrical`: 28 of 28 items | met | `runs/reports/make_signoff_run20.txt` |
+| About 31,000 standard cells, corrected to about 89,000 at LANES = 2 (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`); 83,039 without buffers and ties, by unit in `doc/specification.rst` (Size) | met against the corrected plan and the ceiling | `runs/reports/make_signoff_run23.txt` |
+| Utilization 52% at RTL freeze | 51.86% routed: 1,623,727 um2 of cells without fill and decap, 1,801,229 um2 of macros, core 6,604,489 um2; 52.65% on the signed-off database, after repair | met at freeze | run 13; run 23, `runs/reports/6_final_checks_run23.txt` |
+| Die area at most 10,699,441 um2 (3,271 um square) | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | met (sign-off `goals`) | `runs/reports/make_signoff_run23.txt` |
+| Full scan, four balanced chains at 25 MHz | 9,713 scan flops, chains of 2,428 to 2,429, one lockup latch; test time 97.3 ms for 1,000 patterns, L = V x (N + 1) + N (Survey of Partial Scan Methodologies, slide 4); flush and capture simulation pass on the final netlist; `shift` timing passes at sign-off | met | `runs/reports/scan_run23.txt`, `runs/reports/make_signoff_run23.txt` |
+| Memory BIST at 115 MHz | March C- on all 12 SRAMs, 5,129 cycles; the bench's `bist` run on the final netlist ends with `bist_done` after 5,129 cycles and `bist_fail` low | met on RTL and on the final netlist | bench `+test=bist`; `runs/reports/ir_bist_run23.txt` |
+| Static IR drop under 2% at 1.25 times MMSE power | sign-off `ir`: 0.327% (3.92 mV) at the MMSE window's 66.78 mW, fed at the supply pads; a static drop scales with the current, so 0.409% at 1.25 times | met in `func` | `runs/reports/make_signoff_run23.txt` |
+| Static IR drop in `bist` mode, reported beside it | `make ir-bist` on the final database: 0.577% on VDD (6.92 mV), 0.431% on VSS at the BIST window's 136.23 mW, 94.28 mW of it in the 12 SRAMs; 0.721% at 1.25 times | met | `runs/reports/ir_bist_run23.txt` |
+| Supply EM under 70% of the LEF DC limit | `make ir-bist` with `flow/checks/supply_em.py` on the final database at the BIST window's activity: straps 11.92% at most (Metal4), vias 3.92% at most (TopVia1); the worst Metal1 rail segment into a cell pin 68.15% | met | `runs/reports/ir_bist_run23.txt` |
+| Supply EM at 1.25 times the MMSE power | `make em-mmse`: sign-off's `ir` currents of the MMSE window times 1.25; the worst Metal1 rail segment 49.18%, straps 6.55% at most, vias 2.22% at most | met | `runs/reports/em_mmse_run23.txt` |
+| Memory BIST finds a fault | `tests/bist/run.sh` on the final netlist: one bit cell stuck at 1 in `u_core.u_sram_ch3.u_macro` gives `bist_fail` high at `bist_done` after 5,129 cycles, and the run names the macro | met | `runs/reports/bist_run23.txt` |
+| Hand-off views | 12 files: GDS with seal ring and fill, abstract LEF, netlist, SDC per mode, Liberty and SPEF per corner; each read back by OpenROAD, OpenSTA or KLayout (`flow/views_check.sh`), sizes and SHA-256 in `doc/views_manifest.rst` | met | `runs/reports/make_signoff_run23.txt` |
+| Spare cells within 150 um of every cell | 115.2 um at worst over 106,592 cells (2,563 spare cells) | met | `runs/reports/6_final_checks_run23.txt` |
+| LVS | sign-off `lvs` on the routed GDS: 24 of 24 items | met | `runs/reports/make_signoff_run23.txt` |
+| Antenna, decap, filler, DRC, density | sign-off `antenna` passes; sign-off `drc` on the routed GDS with seal ring and fill: every rule passes, density and extra rules included; no empty site after filler (`flow/checks/decap_gaps.py`, one site) | met | `runs/reports/make_signoff_run23.txt`, `runs/reports/6_final_checks_run23.txt` |
+| Slew, capacitance and fanout limits | sign-off `electrical`: 28 of 28 items | met | `runs/reports/make_signoff_run23.txt` |
 
 | Verification figure | Value | Run |
 |---|---|---|
-| Bench runs passing on RTL | 12 of 12 (16 items) | sign-off `bench`, run 20 |
-| Gate-level runs, synthesized and final netlists, three random starts and all ones | 24 of 24 items | sign-off `gatesim`, run 20 |
-| Final netlist against synthesized netlist | equiv passes | sign-off `equiv`, run 20 |
-| Final netlist against the RTL | rtl passes; 594 of 32,962 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, run 20 |
-| Crossings, listed schemes | 10 of 10 | sign-off `crossings`, run 20 |
-| Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage`, run 20 |
-| Mutants caught, all modules; control logic | 26 of 30 (bar 85%); 16 of 20 (bar 70%) on run 20's bench (commit ba62da0). With the zero-fill check of `backtoback` (bench of commit a84beb8, CI's function step): 26 of 30 and 20 of 20. The four survivors left change no output (`doc/verification.rst`) | sign-off `mutants`, default seed: run 20; CI at commit a84beb8 |
-| Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh`, run 20 |
+| Bench runs passing on RTL | 12 of 12 (16 items) | sign-off `bench`, run 23 |
+| Gate-level runs, synthesized and final netlists, three random starts and all ones | 24 of 24 items | sign-off `gatesim`, run 23 |
+| Final netlist against synthesized netlist | equiv passes | sign-off `equiv`, run 23 |
+| Final netlist against the RTL | rtl passes; 597 of 32,962 compare points rest on 20,000 random cycles, not a proof | sign-off `rtl`, run 23 |
+| Crossings, listed schemes | 10 of 10 | sign-off `crossings`, run 23 |
+| Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage`, run 23 |
+| Mutants caught, all modules; control logic | 26 of 30 (bar 85%); 20 of 20 (bar 70%). The four survivors change no output, or show only in a scan capture check (`doc/verification.rst`) | sign-off `mutants`, default seed, run 23 |
+| Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh`, run 23 |
 
 ## Commands
 
@@ -80,7 +85,14 @@ met.
 | `make pinout` | `doc/pinout.rst` from the database |
 | `make ir-bist` | Static IR drop of memory BIST: the bench's `bist` run on the database's netlist for the activity, the drop of VDD and VSS fed at the supply pads (`IR_BIST_INPUT`, default `6_final.odb`); then supply electromigration of every rail, strap and via against 70% of the LEF DC limit |
 | `signoff run signoff/fde_chip.toml` | The whole sign-off run; `-D flow=build/NAME` runs it on another flow folder |
-| `make signoff` | The flow from a clean checkout to the GDS, the whole sign-off run on it, then the scan simulation, the four-state check, `make ir-bist`, `make reports` and `make views` on the same final database |
+| `make em-mmse` | Supply electromigration at 1.25 times the MMSE window's power: sign-off's `ir` currents of that window on the supply geometry of `make ir-bist` |
+| `make bist-netlist` | Memory BIST on the final netlist: March C- on the kit's memory model, then with one stuck bit in a named macro (`tests/bist/run.sh`) |
+| `make ir-maps` | Pictures of the VDD drop in the MMSE and BIST windows |
+| `make views-check` | The views read back by OpenROAD, OpenSTA and KLayout, and their manifest with sizes and SHA-256 |
+| `make liberty-probe` | Setup at the slow corner on sign-off's SPEF with the kit's and the platform's standard-cell Liberty |
+| `make checklist` | `doc/checklist.rst` from one run's outputs (`RUN_NAME`, `RUN_COMMIT`, `SIGNOFF_COMMIT`) |
+| `STAGE_CHECK=1 make gds` | Reports for each flow stage whether it would run, and runs none |
+| `make signoff` | The flow from a clean checkout to the GDS, the whole sign-off run on it, then on the same final database: the scan simulation, the four-state check, `make ir-bist`, `make bist-netlist`, `make em-mmse`, `make ir-maps`, `make reports`, `make views`, `make views-check`, `make liberty-probe` and `make pinout` |
 
 `signoff` (version 1.6d) is the project's sign-off tool and must be on the
 path, with OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus 13,
@@ -104,8 +116,9 @@ off.
 | `doc/scan.rst` | Scan chains and test time |
 | `doc/integration.rst` | Pads, supplies, board loads, clocks and port timing, reset, host rules, scan and BIST procedures, power, IR drop and hand-off views, for the board and the tester |
 | `doc/design_review.rst` | Review findings and their tests |
-| `doc/checklist.rst` | Sign-off checklist of run 20: each target's bar, figure and state, generated by `flow/checklist.py` |
-| `runs/` | Run table, run records, pictures and report excerpts |
+| `doc/checklist.rst` | Sign-off checklist of run 23: each target's bar, figure and state, generated by `flow/checklist.py` (138 met, 1 not met) |
+| `doc/views_manifest.rst` | The hand-off views of run 23 with sizes and SHA-256, generated by `flow/views_check.sh` |
+| `runs/` | Run table, run records (the release: `runs/release_1_0.rst`), pictures and report excerpts |
 
 ## RTL freeze
 
@@ -117,11 +130,17 @@ test, named in its commit message.
 
 Closed:
 
+- Release 1.0 (`runs/release_1_0.rst`): run 23's `make signoff` gives
+  SIGNOFF PASS with the kit's extra DRC rules, and `signoff run
+  --release` passes on the same database. Every project script of
+  `make signoff` passes on that database: scan flush and capture through
+  the four chains with the lockup latch, the four-state check, IR drop
+  and supply EM in the BIST window, memory BIST with a stuck bit that
+  names its macro, supply EM at 1.25 times the MMSE power, the routed
+  reports, the views read back, the Liberty probe and the pinout.
 - One `make signoff` of commit ba62da0 from an empty flow folder gives
-  SIGNOFF PASS (run 20, `runs/run_20.rst`): flow, sign-off run, scan
-  flush and capture, four-state check, `make ir-bist`, routed reports and
-  hand-off views on one final database. Its figures lie within the
-  record (`runs/signoff.csv`, sign-off `record` 21 of 21).
+  SIGNOFF PASS (run 20, `runs/run_20.rst`). Run 23 keeps its flow stages
+  by their content hashes.
 - Specification, model, full RTL at LANES = 2, bench, constraints for
   `func`, `shift` and `bist`; RTL frozen since commit b7a514a.
 - Flow under make with content hashes, from synthesis to the GDS: column
@@ -131,14 +150,12 @@ Closed:
   extracted parasitics, filler, seal ring and fill. Each stage and each
   step of `make signoff` leaves its commit and wall time in the run
   folder's `stages.log`.
-- Hand-off views with supply pins, read back by the tools that use them;
-  integration notes (`doc/integration.rst`); the checklist record
-  (`doc/checklist.rst`, generated by `flow/checklist.py`).
-- Mutants: the zero-fill check of `backtoback` catches the four framer
-  survivors of the default draw; sign-off's `mutants` check on the bench
-  of commit a84beb8 (CI's function step) catches 26 of 30 and 20 of 20
-  in the control logic. The other four survivors change no output
-  (`doc/verification.rst`).
+- Hand-off: integration notes (`doc/integration.rst`), the checklist
+  record (`doc/checklist.rst`, 138 met, 1 not met, 0 not measured), the
+  views' manifest (`doc/views_manifest.rst`) and the pinout
+  (`doc/pinout.rst`), each from run 23.
+- Mutants: 26 of 30 and 20 of 20 in the control logic (run 23). The four
+  survivors are explained in `doc/verification.rst`.
 - Three users: the model's check gives the training blocks after which
   the estimates settle (27 to 28 at U = 3) and the host rule of 24, 28
   and 32 blocks for one, two and three users (`doc/specification.rst`,
@@ -148,29 +165,29 @@ Closed:
 
 Open:
 
-- Setup against the kit's standard-cell Liberty, revision 0.1.4: run 20
-  reads -0.23 ns over 11 endpoints (TNS -1.22 ns) on sign-off's SPEF, all
-  in the solver multiplier's stages 3 and 4
-  (`runs/reports/liberty_revision_run20.txt`). Sign-off reads the flow
-  platform's revision 0.1.3 and passes with +0.016 ns. Three attempts:
-  a logic eco on the routed database (run 19, -0.48 ns on placement
-  estimates), the delay mapping of stages 3 and 4 in synthesis (run 21,
-  stopped at the route stage on 122 gcells of overflow), and that mapping
-  with 220 um pin channels and no rebuffering at global route (run 22,
-  `runs/close_22.rst`). Run 22's global route leaves 10 gcells of
-  overflow, and on its routed database, before any post-route round,
-  every register of the multiplier's stages 2 to 4 holds +0.51 ns or
-  more with the kit's Liberty, where run 20's reads -1.17 ns; its TNS
-  is -122.01 ns against run 20's -40.50 ns, on long nets elsewhere
-  (`runs/reports/route_compare_run22.txt`). Run 22 has had no
-  post-route round and no sign-off run. Its flow
-  (`runs/run22_flow.patch`) is not part of this commit's flow.
+- Setup against the kit's standard-cell Liberty, revision 0.1.4: run 23
+  reads -0.23 ns over 11 endpoints (TNS -1.22 ns) on sign-off's SPEF:
+  five in the solver multiplier's stages 3 and 4, five of the solver's
+  input registers and one memory address register
+  (`runs/reports/liberty_revision_run23.txt`). Sign-off reads the flow
+  platform's revision 0.1.3 and passes with +0.016 ns. Three attempts
+  missed: a logic eco on the routed database (run 19, -0.48 ns on
+  placement estimates); the delay mapping of stages 3 and 4 in synthesis
+  (run 21, stopped at the route stage on 122 gcells of overflow); that
+  mapping with 220 um pin channels and no buffering in the global-route
+  stage's setup repair (run 22). Run 22 met its aims in the multiplier
+  (+0.50 ns or more) and at the channels' mouths (10 gcells of
+  overflow), but without those buffers its long nets round the memory
+  columns stayed unbuffered: -1.76 ns, TNS -117.73 ns after the drv round
+  (`runs/close_22.rst`). Run 24 (branch `r24`) restores those buffers
+  and is at its detailed route; its flow is not part of this commit's
+  flow.
 - `make signoff` from an empty folder took 8.81 hours on run 20 (flow
   6.56 hours, sign-off run 1.61 hours, the project's scripts 0.64
   hours), beside other runs, against an aim of about 6 hours. The
   global-route stage (94 minutes) and the four post-route rounds (3.5
-  hours) take 57% of it; run 22's global-route stage took 43 minutes
-  without rebuffering.
+  hours) take 57% of it. Run 23's sign-off run took 2.0 hours at `-j 4`,
+  its steps after it 0.49 hours.
 - The worst Metal1 rail segment into a cell pin carries 68.15% of its DC
   limit in the BIST window, 1.85 points under 70%.
 - The conjugation of the solver multiplier's b operand stays in stage 3.
@@ -184,7 +201,10 @@ Open:
   bounds; the scan shift simulation does not check that every gated flop
   captures in `scan_mode`, so mutant 16 shows only there
   (`doc/verification.rst`).
+- The views' timing models cover `func` only and are not compared with
+  the flat timing; no simulation or equivalence check runs on the views'
+  netlist itself (`doc/integration.rst`, Open items).
 - Cell count 89,188 against the plan's original 31,000; the corrected
   plan is about 89,000.
-- The sign-off `rtl` check rests 594 of 32,962 compare points on 20,000
+- The sign-off `rtl` check rests 597 of 32,962 compare points on 20,000
   random cycles, not a proof.
