@@ -138,7 +138,7 @@ west column with a 4.61 ns transition. Without the rebuffer move the
 setup repair leaves such long nets to the post-route rounds.
 
 Result after detailed route
---------------------------
+---------------------------
 
 The route stage ran at 8 threads (run 20: 10), beside run 20's sign-off
 run. Two earlier attempts were stopped to keep the sign-off run's memory

@@ -74,7 +74,7 @@ is not yet met.
 
 | Command | Result |
 |---|---|
-| `make ci` | The CI checks (`tests/ci.sh`): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; the flow through scan stitching with its checks; the scan shift and capture simulation of the stitched netlist, with its bad input; the flow's own checks with their bad inputs; `signoff --early` on the placed database |
+| `make ci` | The CI checks (`tests/ci.sh`, which `.ci/run` calls after installing what it uses; on a clean clone of the release commit 446aef7 with an empty HOME: 7 passed, 0 failed, 20 minutes): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; the flow through scan stitching with its checks; the scan shift and capture simulation of the stitched netlist, with its bad input; the flow's own checks with their bad inputs; `signoff --early` on the placed database |
 | `make place` | Synthesis, floorplan, column anchors, global placement, scan stitching and detailed placement |
 | `make cts`, `make shift-hold`, `make grt`, `make route` | Clock trees and repair, hold repair with the `shift` constraints, global route with band buffers and repair on the global routes, antenna repair and decap, detailed route with antenna repair |
 | `make eco`, `make eco-shift`, `make eco-drv`, `make eco-drv-setup` | Post-route repair on extracted parasitics with incremental routing, a hold round with the `shift` constraints, then the drv round: rebuffer chains that buffer no distance removed, slew and capacitance misses mended at their drivers on extracted wires, setup by sizing and hold; then the drv_setup round: the same, after buffer removal on the paths within 0.1 ns of setup, and with a stronger driver or a buffer at each stage of those paths over 0.5 ns of transition; `make eco2` runs a second `func` round instead |
