@@ -251,8 +251,8 @@ buffer removal on paths within 0.1 ns of setup cannot recover a TNS of
 
 Run 24 takes run 22's folder from the ``4_1_shift_hold`` stage on, kept
 by content hashes, with the global-route stage's setup repair buffering
-again (branch ``r24``). Its flow is not part of the flow of this
-repository's commits.
+again (branch ``r24``; ``run24_flow.patch`` against commit ba62da0). Its
+flow is not part of the flow of this repository's commits.
 
 The conjugation select
 ----------------------

@@ -335,4 +335,4 @@ stages ran at several commits or whose times were not kept.
      - 0 router violations; 1 antenna net left to the post-route round
      - --
      - global route 2,634 s, detailed route 4,638 s, at 8 threads
-     - ``close_22.rst`` (Post-route rounds), ``reports/route_compare_run24.txt``
+     - ``close_22.rst`` (Post-route rounds), ``reports/route_compare_run24.txt``, ``run24_flow.patch`` (against ba62da0)
