@@ -327,12 +327,12 @@ stages ran at several commits or whose times were not kept.
      - ``release_1_0.rst``, ``reports/make_signoff_run23.txt``, ``reports/signoff_release_run23.txt``, ``reports/signoff_run23_paths.txt``, ``reports/scan_run23.txt``, ``reports/ir_bist_run23.txt``, ``reports/bist_run23.txt``, ``reports/em_mmse_run23.txt``, ``reports/6_final_checks_run23.txt``, ``reports/liberty_revision_run23.txt``, ``images/ir_mmse_vdd_run23.png``, ``images/ir_bist_vdd_run23.png``
    * - 24
      - branch ``r24``: run 22's flow with the global-route stage's setup repair buffering again (not part of the flow); run 22's folder from ``4_1_shift_hold`` on, kept by content hashes
-     - detailed route; its first post-route round ran at the stop (fourth attempt at the kit's Liberty)
+     - first post-route round (fourth attempt at the kit's Liberty); the drv round ran at the stop
      - +0.10 at the end of the global-route stage, kit Liberty (run 22: +0.15; run 20: -0.76); -1.31 after the setup repair's legalization and reroute, +0.078 on the repair's Steiner estimates; routed, extracted, kit Liberty: -2.32 (run 22: -2.12; run 20: -2.15), the multiplier's stages 2 to 4 +0.52 ns and more
-     - 0.00 at the end of the global-route stage; -66.56 routed, extracted (run 22: -122.01; run 20: -40.50)
+     - 0.00 at the end of the global-route stage; -66.56 routed, extracted (run 22: -122.01; run 20: -40.50); after the first post-route round -48.05 at a worst of -1.97 (run 20: -7.56 at -0.52; run 22: -126.96 at -2.21), flow's extraction, paths not yet read
      - -0.05 at the end of the global-route stage
      - 19 gcells after repair (run 22: 10)
      - 0 router violations; 1 antenna net left to the post-route round
      - --
-     - global route 2,634 s, detailed route 4,638 s, at 8 threads
+     - global route 2,634 s, detailed route 4,638 s, first round about 3,800 s, at 8 threads
      - ``close_22.rst`` (Post-route rounds), ``reports/route_compare_run24.txt``, ``run24_flow.patch`` (against ba62da0)

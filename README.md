@@ -37,7 +37,7 @@ is not yet met.
 | Target (the requirements) | Measured | State | Run |
 |---|---|---|---|
 | Core clock 115 MHz, slow corner, OCV, 0.26 ns setup uncertainty | sign-off `slack`, routed: +0.016 ns at worst (`func` and `bist` slow, the solver multiplier's carry chain), standard cells from the platform's Liberty revision 0.1.3; -0.23 ns over 11 endpoints with the kit's revision 0.1.4 | met at sign-off; open against revision 0.1.4 | `runs/reports/make_signoff_run23.txt`, `runs/reports/liberty_revision_run23.txt`, `runs/reports/signoff_run23_paths.txt` |
-| Setup of the final database, every late step in, with the kit's Liberty revision 0.1.4 (the plan's budget as restated at closure) | -0.23 ns over 11 endpoints (TNS -1.22 ns) on sign-off's SPEF; +0.016 ns with sign-off's revision 0.1.3; three attempts missed (runs 19, 21, 22); a fourth (run 24) is routed, its post-route rounds not ended | open | `runs/reports/liberty_revision_run23.txt`, `runs/close_22.rst` |
+| Setup of the final database, every late step in, with the kit's Liberty revision 0.1.4 (the plan's budget as restated at closure) | -0.23 ns over 11 endpoints (TNS -1.22 ns) on sign-off's SPEF; +0.016 ns with sign-off's revision 0.1.3; three attempts missed (runs 19, 21, 22); a fourth (run 24) reads -1.97 ns after its first post-route round | open | `runs/reports/liberty_revision_run23.txt`, `runs/close_22.rst` |
 | Hold at slow and fast corners, 50 ps uncertainty | sign-off `slack`, routed: passes in every mode and corner, +0.115 ns at worst (`core_clk`, fast corner) | met | `runs/reports/make_signoff_run23.txt` |
 | Memory clock 0.5 to 1.0 ns ahead of the registers | 0.654 ns at the slow corner (mean arrivals 3.529 and 2.875 ns), routed, extracted SPEF | met | `runs/reports/6_final_checks_run23.txt` |
 | Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 21 of 21 items, port skew included | met | `runs/reports/make_signoff_run23.txt` |
@@ -183,9 +183,11 @@ Open:
   Routed, before any post-route round, it reads -2.32 ns and TNS
   -66.56 ns with the kit's Liberty (run 20: -2.15 ns, -40.50 ns; run 22:
   -2.12 ns, -122.01 ns), with the multiplier's stages at +0.52 ns or
-  more (`runs/reports/route_compare_run24.txt`). Its post-route rounds
-  had not ended at the time of this commit; its flow is not part of this
-  commit's flow.
+  more (`runs/reports/route_compare_run24.txt`). After its first
+  post-route round it reads -1.97 ns and TNS -48.05 ns on the flow's
+  extraction (run 20: -0.52 ns, -7.56 ns); its later rounds had not run
+  at the time of this commit, and its flow is not part of this commit's
+  flow.
 - `make signoff` from an empty folder took 8.81 hours on run 20 (flow
   6.56 hours, sign-off run 1.61 hours, the project's scripts 0.64
   hours), beside other runs, against an aim of about 6 hours. The
