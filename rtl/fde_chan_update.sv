@@ -3,6 +3,7 @@ module fde_chan_update #(
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       inhibit,
   input  logic                                       scan_mode,
   input  logic                                       start,
   output logic                                       done,
@@ -134,7 +135,12 @@ module fde_chan_update #(
       done <= 1'b0;
     end else begin
       done <= finish;
-      if (start) begin
+      if (inhibit) begin
+        // BIST stops the channel update
+        running <= 1'b0;
+        period <= '0;
+        slot <= '0;
+      end else if (start) begin
         running <= 1'b1;
         period <= '0;
         slot <= '0;

@@ -220,6 +220,7 @@ module fde_core
   ) u_xform (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .inhibit(bist_mode_sync),
     .scan_mode(scan_mode),
     .start(xform_start),
     .done(xform_done),
@@ -240,6 +241,7 @@ module fde_core
   ) u_solver (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .inhibit(bist_mode_sync),
     .scan_mode(scan_mode),
     .start(solver_start),
     .done(solver_done),
@@ -258,6 +260,7 @@ module fde_core
   ) u_decide (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .inhibit(bist_mode_sync),
     .scan_mode(scan_mode),
     .start_slice(decide_start_slice),
     .done_slice(decide_done_slice),
@@ -303,6 +306,7 @@ module fde_core
   fde_sym_tx u_sym_tx (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .inhibit(bist_mode_sync),
     .frame_req(frame_req),
     .frame_buf(frame_buf),
     .frame_users(frame_users),

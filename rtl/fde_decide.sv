@@ -3,6 +3,7 @@ module fde_decide #(
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       inhibit,
   input  logic                                       scan_mode,
   input  logic                                       start_slice,
   output logic                                       done_slice,
@@ -35,6 +36,7 @@ module fde_decide #(
   fde_slice_pass u_slice (
     .clk         (clk),
     .rst_n       (rst_n),
+    .inhibit     (inhibit),
     .scan_mode   (scan_mode),
     .start       (start_slice),
     .done        (done_slice),
@@ -55,6 +57,7 @@ module fde_decide #(
   fde_chan_update #(.LANES(LANES)) u_update (
     .clk          (clk),
     .rst_n        (rst_n),
+    .inhibit      (inhibit),
     .scan_mode    (scan_mode),
     .start        (start_update),
     .done         (done_update),

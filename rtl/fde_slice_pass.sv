@@ -1,6 +1,7 @@
 module fde_slice_pass (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                inhibit,
   input  logic                scan_mode,
   input  logic                start,
   output logic                done,
@@ -56,7 +57,11 @@ module fde_slice_pass (
     end else begin
       done <= finish;
       slot <= slot_next;
-      if (start) begin
+      if (inhibit) begin
+        // BIST stops the slicer pass
+        running <= 1'b0;
+        index <= '0;
+      end else if (start) begin
         running <= 1'b1;
         index <= '0;
       end else if (finish) begin

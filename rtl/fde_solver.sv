@@ -3,6 +3,7 @@ module fde_solver #(
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       inhibit,
   input  logic                                       scan_mode,
   input  logic                                       start,
   output logic                                       done,
@@ -73,7 +74,13 @@ module fde_solver #(
       done <= 1'b0;
     end else begin
       done <= finish;
-      if (start) begin
+      if (inhibit) begin
+        // BIST stops the solver; every capture and load is decoded from these
+        running <= 1'b0;
+        slot <= '0;
+        slot_hot <= '0;
+        period <= '0;
+      end else if (start) begin
         running <= 1'b1;
         slot <= 5'(READ_SLOT);
         slot_hot <= BIN_CYCLES'(1) << READ_SLOT;

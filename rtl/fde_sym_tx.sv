@@ -3,6 +3,7 @@ module fde_sym_tx
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      inhibit,
   input  logic                      frame_req,
   input  logic                      frame_buf,
   input  logic [1:0]                frame_users,
@@ -33,6 +34,7 @@ module fde_sym_tx
   logic       sym_fall;
   logic       sym_rise;
   logic       launch;
+  logic       sending;
 
   // words
   logic [8:0] words_left;
@@ -64,6 +66,10 @@ module fde_sym_tx
       held_users <= '0;
       held_err <= 1'b0;
       held_zero <= 1'b0;
+    end else if (inhibit) begin
+      // a frame in its lead is dropped when BIST starts
+      lead_active <= 1'b0;
+      countdown <= '0;
     end else if (frame_req) begin
       lead_active <= 1'b1;
       countdown <= 5'(FRAME_LEAD - 1);
@@ -79,7 +85,7 @@ module fde_sym_tx
     end
   end
 
-  assign launch = lead_active && (countdown == 5'd1);
+  assign launch = lead_active && (countdown == 5'd1) && !inhibit;
 
   // divide by 4
   //
@@ -108,6 +114,9 @@ module fde_sym_tx
       frame_active <= 1'b0;
       words_left <= '0;
       byte_index <= '0;
+    end else if (inhibit) begin
+      // a frame on the wire stops when BIST starts, since March C- rewrites its buffer
+      frame_active <= 1'b0;
     end else if (launch) begin
       frame_active <= 1'b1;
       words_left <= {held_users, 7'd0} - 9'd1;
@@ -121,8 +130,11 @@ module fde_sym_tx
     end
   end
 
-  // output registers, loaded only at the edge where sym_clk falls
+  // output registers, loaded only at the edge where sym_clk falls; under
+  // inhibit they fall at the next such edge, which keeps finding B2 true in BIST
   logic [7:0] next_data;
+
+  assign sending = (launch || frame_active) && !inhibit;
 
   assign element_start = launch || (byte_index == 2'd0);
 
@@ -144,7 +156,7 @@ module fde_sym_tx
       sym_data <= '0;
       shifter <= '0;
     end else if (sym_fall) begin
-      if (launch || frame_active) begin
+      if (sending) begin
         sym_valid <= 1'b1;
         sym_start <= launch;
         sym_err <= held_err;
@@ -167,7 +179,7 @@ module fde_sym_tx
   //
   // Two elements are buffered ahead of the shifter, so a read may wait
   // 27 cycles for the memory before a word would miss its edge.
-  assign element_pop = sym_fall && (launch || frame_active) && !held_zero && element_start;
+  assign element_pop = sym_fall && sending && !held_zero && element_start;
   assign read_taken = read_pending && mem_gnt[MEM_WK1];
   assign read_arrives = read_flight[MEM_LATENCY-1];
 
@@ -184,6 +196,9 @@ module fde_sym_tx
     if (!rst_n) begin
       reads_left <= '0;
       read_index <= '0;
+      read_pending <= 1'b0;
+    end else if (inhibit) begin
+      reads_left <= '0;
       read_pending <= 1'b0;
     end else if (frame_req) begin
       reads_left <= frame_zero ? 7'd0 : {frame_users, 5'd0};

@@ -3,6 +3,7 @@ module fde_xform #(
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       inhibit,
   input  logic                                       scan_mode,
   input  logic                                       start,
   output logic                                       done,
@@ -75,6 +76,11 @@ module fde_xform #(
       bank_q <= 1'b0;
       active_0 <= '0;
       active_1 <= '0;
+      pass <= '0;
+      count <= '0;
+    end else if (inhibit) begin
+      // BIST stops the transform
+      running <= 1'b0;
       pass <= '0;
       count <= '0;
     end else if (start) begin

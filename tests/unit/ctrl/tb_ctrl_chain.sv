@@ -127,6 +127,7 @@ module tb_ctrl_chain;
   fde_sym_tx u_sym_tx (
     .clk        (clk),
     .rst_n      (rst_n),
+    .inhibit    (1'b0),
     .frame_req  (frame_req),
     .frame_buf  (frame_buf),
     .frame_users(frame_users),

@@ -25,6 +25,7 @@ module tb_sym_tx;
   fde_sym_tx dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .inhibit    (1'b0),
     .frame_req  (frame_req),
     .frame_buf  (frame_buf),
     .frame_users(frame_users),

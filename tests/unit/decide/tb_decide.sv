@@ -42,6 +42,7 @@ module tb_decide #(
   fde_decide #(.LANES(LANES)) dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .inhibit      (1'b0),
     .scan_mode    (1'b0),
     .start_slice  (start_slice),
     .done_slice   (done_slice),

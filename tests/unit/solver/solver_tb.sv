@@ -51,6 +51,7 @@ module solver_tb;
   fde_solver #(.LANES(LANES)) u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .inhibit(1'b0),
     .scan_mode(scan_mode),
     .start(start),
     .done(done),

@@ -25,6 +25,7 @@ module tb_xform;
   fde_xform #(.LANES(LANES)) u_xform (
     .clk       (clk),
     .rst_n     (rst_n),
+    .inhibit   (1'b0),
     .scan_mode (1'b0),
     .start     (start),
     .done      (done),
