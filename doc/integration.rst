@@ -329,7 +329,7 @@ Clocks
      - ``smp_clk`` in
      - 50 MHz (20 ns), asynchronous to ``core_clk``
      - not used: the sample domain runs on ``core_clk``
-     - 50 MHz (20 ns)
+     - free during the test; 50 MHz (20 ns) for the reset that ends it
    * - ``sym_clk``
      - ``sym_clk`` out
      - ``core_clk`` divided by 4, 28.75 MHz (34.78 ns)
@@ -350,7 +350,7 @@ the board captures them at the next rising edge of ``sym_clk``, 17.39 ns
 later. Before a frame, in the idle gap, ``sym_clk`` can stay low for 1 to 3
 extra cycles, so that its falling edge lands on the release cycle. It never
 has a high or low phase shorter than 2 cycles. It is held low in reset and
-starts to toggle within 4 cycles after reset ends. The interface chapter
+first rises within 5 cycles after ``rst_n`` rises. The interface chapter
 does not fix ``sym_clk`` while ``bist_mode`` is high.
 
 Clock trees
@@ -448,15 +448,17 @@ low for at least 200 ns with both clocks running. That is 23 cycles of
    * - ``smp_clk`` (sample FIFO write side)
      - No byte is accepted, and the FIFO is empty.
      - The first byte that can be accepted is one whose ``smp_clk`` edge
-       comes at least 3 ``smp_clk`` cycles after ``rst_n`` rises.
+       comes at least 4 ``smp_clk`` cycles after ``rst_n`` rises (3 in a
+       zero-delay simulation).
    * - ``core_clk`` (all other logic)
      - ``sym_clk``, ``sym_valid``, ``sym_start``, ``sym_err``,
        ``sym_data``, ``bist_done``, ``bist_fail`` and ``scan_out`` are
        low.
      - Every configuration field holds its reset value, both release timers
        are idle and no block is in flight. The six channel memories are
-       cleared in the first 512 cycles. ``sym_clk`` toggles within 4
-       cycles.
+       cleared in the first 512 cycles. ``sym_clk`` first rises within 5
+       cycles after ``rst_n`` rises (at the fourth rising edge of
+       ``core_clk`` in a zero-delay simulation).
 
 A reset drops every block in flight and every frame not yet sent. A packet
 whose first bytes were lost to reset has no start-of-packet byte, so its
@@ -621,7 +623,8 @@ can add one cycle when the edges come close, so K is 3 or 4.
      - Measured
    * - Spacing of block ends (the requirements, Targets)
      - at least 36,000 ``core_clk`` cycles; 15,651 ``smp_clk`` cycles are
-       exactly 36,000 ``core_clk`` cycles
+       36,000 ``core_clk`` cycles at the nominal frequencies; the host adds
+       its clocks' tolerance
      - --
    * - Discard threshold
      - a block whose event comes less than 35,999 cycles after the event of
@@ -675,8 +678,8 @@ Error marks
      - None
      - Counts frames against the sample packets sent and restores the
        spacing of 36,000 cycles.
-   * - Unknown tag, configuration packet of the wrong length or with a
-       field above 5, bytes after a complete packet before the next idle
+   * - Unknown tag, configuration packet of the wrong length (a payload
+       other than 3 bytes) or with a field above 5, bytes after a complete packet before the next idle
        cycle, a byte lost in the FIFO outside a sample packet (dropped)
      - Ignored. A dropped configuration packet writes no field.
      - None of its own
@@ -844,7 +847,8 @@ The test runs in these steps:
    ``bist_mode`` stays high.
 5. ``bist_fail`` high with ``bist_done`` means that a memory returned a
    wrong word. Low means that every word matched.
-6. ``rst_n`` ends the test. The memory contents are lost.
+6. ``bist_mode`` low, then ``rst_n`` for at least 200 ns. A reset that ends
+   with ``bist_mode`` high starts a new test. The memory contents are lost.
 
 .. list-table::
    :header-rows: 1
@@ -871,7 +875,7 @@ The test runs in these steps:
        (``runs/reports/bist_run23.txt``)
 
 In the first 4 cycles after ``bist_mode`` rises, ``bist_done`` and
-``bist_fail`` still show their earlier state. While ``bist_mode`` is high
+``bist_fail`` are free. While ``bist_mode`` is high
 the sample port accepts no byte, no block is processed, and the symbol
 outputs stay low. A second rising edge of ``bist_mode`` without ``rst_n``
 restarts the test, but the fail flags keep their earlier state, so a repeat

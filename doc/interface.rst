@@ -120,10 +120,11 @@ While reset is active:
 After reset every configuration field holds its reset value, both release
 timers are idle, and no block is in flight. The six channel memories are
 cleared to zero in the first 512 cycles after reset. The first byte that can be
-accepted is one whose ``smp_clk`` edge comes at least 3 ``smp_clk`` cycles
-after ``rst_n`` rises. A packet whose first bytes were lost to reset has no
+accepted is one whose ``smp_clk`` edge comes at least 4 ``smp_clk`` cycles
+after ``rst_n`` rises (3 in a zero-delay simulation). A packet whose first bytes were lost to reset has no
 start-of-packet byte, so its remaining bytes are dropped without a mark.
-``sym_clk`` starts to toggle within 4 cycles after reset ends.
+``sym_clk`` first rises within 5 cycles after ``rst_n`` rises (at the fourth
+rising edge of ``core_clk`` in a zero-delay simulation).
 
 Leaving scan or BIST needs ``rst_n``.
 
@@ -212,6 +213,9 @@ T_last + 2 and the framer's input register at T_last + 3. On silicon the
 synchronizer can add one cycle when the edges come close, so K is 3 or 4
 there. In a zero-delay simulation it is always 3.
 
+The FIFO holds 8 entries, end-of-packet entries included. A byte that arrives
+while it is full, as when ``core_clk`` stops, is lost.
+
 A block's event is the acceptance of its last byte. For a sample packet that
 ends early (a short packet), the end is seen at the idle cycle after it, but
 the event time is still the acceptance of the last byte that arrived.
@@ -227,9 +231,11 @@ Block rules
 - Blocks are counted from acceptance. A block whose event comes less than
   35,999 cycles after the event of the last processed block is discarded: it
   is not processed and has no frame. The next processed block then has
-  ``sym_err`` high on its frame, and its data is valid.
-- A packet with an unknown tag, a configuration packet of the wrong length, and
-  bytes after a complete packet before the next idle cycle are dropped. They
+  ``sym_err`` high on its frame, and its data is valid. After reset no block
+  counts as the last processed one, so the first block is never discarded.
+- A packet with an unknown tag, a configuration packet of the wrong length (a
+  payload other than 3 bytes), and bytes after a complete packet before the
+  next idle cycle are dropped. They
   mark the next processed block as a discarded block does.
 - A byte lost in the FIFO outside a sample packet marks the next processed
   block in the same way.
@@ -303,7 +309,10 @@ Status outputs
 With ``bist_mode`` low, ``bist_done`` is high from the cycle after a block's
 acceptance until its processing ends, and ``bist_fail`` is high while its MMSE
 phase runs. Both are registered, so each edge comes one cycle after the
-internal event.
+internal event. A discarded block raises neither output. For a short packet
+``bist_done`` rises exactly 5 cycles after the first ``core_clk`` edge that
+follows the ``smp_clk`` edge sampling the idle cycle after it, 7 or 8 cycles
+after its last byte's T_last.
 
 Memory BIST
 -----------
@@ -314,7 +323,9 @@ test takes at most 5,300 cycles. ``bist_done`` then rises and stays
 high while ``bist_mode`` stays high. ``bist_fail`` is high with it if any
 memory returned a wrong word, and stays low otherwise. While ``bist_mode`` is
 high the sample port accepts no byte, no block is processed, and the symbol
-outputs stay low. The memory contents are lost. Leaving BIST needs ``rst_n``.
+outputs stay low. The memory contents are lost. Leaving BIST needs
+``bist_mode`` low, then ``rst_n``; a reset that ends with ``bist_mode`` high
+starts a new test.
 
 Scan
 ----

@@ -138,8 +138,9 @@ T_last is the first ``core_clk`` rising edge after a byte's sampling edge, and
 the acceptance is T_last + 3. The spacing rule compares acceptances of block
 events. The model's frames carry their release time, T_last + 40,000.
 
-The FIFO loss model is simple: while ``core_clk`` is stopped, the first seven
-bytes are kept and the rest are lost. The exact count does not change any
+The FIFO loss model is simple: the FIFO holds 8 entries, end-of-packet
+entries included, and a byte that arrives while it is full, as when
+``core_clk`` stops, is lost. The exact count does not change any
 frame, since a sample packet with a loss gets an all-zero frame, and the cases
 keep the spacing around a clock stop far from the threshold. A reset drops
 every byte sampled from its start to 3 ``smp_clk`` cycles after its end, every

@@ -91,7 +91,8 @@ Modes
      - Scan shift and capture; ``scan_en`` free
    * - ``bist``
      - ``scan_mode`` = 0, ``bist_mode`` = 1
-     - ``core_clk`` 115 MHz
+     - ``core_clk`` 115 MHz; ``smp_clk`` free during the test, running for
+       the reset that ends it
      - March C- on all 12 memories
 
 Schedule

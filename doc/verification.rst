@@ -204,8 +204,8 @@ Each check runs in every run. The outputs are sampled at every falling edge of
    * - Memory BIST
      - After ``bist_mode`` rises, ``bist_done`` rises within 5,304 core
        cycles and stays high. It rises no sooner than 5,120 cycles, the
-       operations of March C-. In the first 4 cycles the pins still show the
-       earlier test, and ``bist_done`` is not judged there. ``bist_fail``
+       operations of March C-. In the first 4 cycles the pins are free, and
+       ``bist_done`` is not judged there. ``bist_fail``
        stays low. ``sym_valid``, ``sym_start``, ``sym_err`` and ``sym_data``
        stay low until the next reset.
    * - Reset access
