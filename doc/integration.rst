@@ -876,8 +876,10 @@ The test runs in these steps:
 
 In the first 4 cycles after ``bist_mode`` rises, ``bist_done`` and
 ``bist_fail`` are free. While ``bist_mode`` is high
-the sample port accepts no byte, no block is processed, and the symbol
-outputs stay low. A second rising edge of ``bist_mode`` without ``rst_n``
+the sample port accepts no byte and no block is processed. A block in flight
+and a frame on the wire stop. The symbol outputs are low from the sixth rising
+edge of ``core_clk`` after ``bist_mode`` rises at its pad (the seventh where
+the synchronizer takes its extra cycle on silicon), and stay low. A second rising edge of ``bist_mode`` without ``rst_n``
 restarts the test, but the fail flags keep their earlier state, so a repeat
 test starts with a reset.
 

@@ -322,8 +322,12 @@ Memory BIST
 test takes at most 5,300 cycles. ``bist_done`` then rises and stays
 high while ``bist_mode`` stays high. ``bist_fail`` is high with it if any
 memory returned a wrong word, and stays low otherwise. While ``bist_mode`` is
-high the sample port accepts no byte, no block is processed, and the symbol
-outputs stay low. The memory contents are lost. Leaving BIST needs
+high the sample port accepts no byte and no block is processed. A block in
+flight and a frame on the wire stop. The symbol outputs are low from the sixth
+rising edge of ``core_clk`` after ``bist_mode`` rises at its pad, the seventh
+where the synchronizer takes its extra cycle on silicon, and stay low. They
+still change only at the edge where ``sym_clk`` falls. The memory contents are
+lost. Leaving BIST needs
 ``bist_mode`` low, then ``rst_n``; a reset that ends with ``bist_mode`` high
 starts a new test.
 

@@ -429,14 +429,27 @@ last bin adds its latency once. The update takes 24 products a bin.
    * - Margin to 35,990
      - 2,858
      - 5,930
+   * - Measured MMSE phase, RTL (``tests/schedule/run.sh``)
+     - 9,275
+     - 9,275
+   * - Measured block with a clear, RTL (``tests/schedule/run.sh``)
+     - 33,134
+     - 31,077
 
 At two lanes the block takes 33,132 cycles against 33,300 planned and the
-34,500 at which the plan moves to radix-2 cubed. At three lanes the MMSE phase
-is bound by the solver's multiplier (16 cycles a bin), and the transforms use
-two lanes, so the block takes 30,060 cycles rather than the 24,000 of the
-requirements. The bench's ``workload`` run on the RTL at two lanes reports
-``block_cycles`` 32,620, the count above without the clear, and an MMSE phase
-of 9,274 cycles.
+34,500 at which the plan moves to radix-2 cubed. At three lanes the count
+binds the MMSE phase to the solver's multiplier (16 cycles a bin), and the
+transforms use two lanes, so the block takes 30,060 cycles rather than the
+24,000 of the requirements.
+
+The design does not reach the three-lane column. Its solver runs 18 cycles a
+bin at every lane count and feeds two lanes, so a third lane shortens only the
+channel update. Measured at the status pins of the RTL (``tests/schedule/run.sh``,
+zero delay), the MMSE phase takes 9,275 cycles at two and at three lanes, and
+a block with a clear 33,134 cycles at two lanes and 31,077 at three. Both
+miss the model's 8,266 and 30,060 cycles at three lanes, and the
+requirements' about 24,000. A block without a clear takes 32,622 cycles at
+two lanes and 30,565 at three. The delivered design has two lanes.
 
 Checks
 ------

@@ -214,8 +214,12 @@ corner's Liberty.
 
 The decision unit, the solver and the two lanes hold 76% of the cells. A
 third lane adds about 11,900 cells (94,463 cells at LANES = 3, commit
-34493df) and shortens only the channel update, since the transform is
-bound by memory and the solver by its own multiplier.
+34493df) and shortens only the channel update. The transform is bound by
+memory, and the solver runs 18 cycles a bin on two lanes at every lane
+count. A block with a clear then takes 31,077 cycles against 33,134 at two
+lanes, and the MMSE phase 9,275 cycles at both (``tests/schedule/run.sh``).
+The model chapter's 8,266 and 30,060 cycles at three lanes and the
+requirements' about 24,000 are not met.
 
 Die area
 --------

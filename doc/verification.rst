@@ -633,6 +633,63 @@ tiny channel estimate and a tiny noise variance would show, a stuck low bit
 of an update error sum, and a stuck bit of the phase error's normalization
 shift. They are open.
 
+Benches beside the bench
+------------------------
+
+Two benches of their own simulate ``fde_chip`` with Verilator at LANES = 2
+and LANES = 3. They share the pins, clocks, reset and packet drivers of
+``tests/common/fde_chip_stream.svh``, with random sample data from a fixed
+seed, and the rule that the symbol outputs change only where ``sym_clk``
+falls.
+
+``tests/bist_entry/run.sh`` raises ``bist_mode`` while a block is processed
+or a frame goes out (the interface chapter, Memory BIST). The ``frame`` case
+raises it at 16 points while the first block's 384-word frame goes out. The
+``phases`` case raises it at 41 points from 2 to 35,962 cycles after the
+second block's acceptance, so that every phase is entered. A run fails on
+an RTL assertion, on a symbol output that is not low from the sixth rising
+edge of ``core_clk`` after the pad's rise to the end of BIST, on a change of
+the symbol outputs where ``sym_clk`` does not fall, on ``bist_done`` later
+than 5,300 cycles, and on ``bist_fail`` high at its end. The script fails
+unless all 114 runs pass and the sweep enters every phase.
+
+.. list-table:: BIST entry, ``tests/bist_entry/run.sh`` (``runs/reports/bist_entry_before_after.txt``)
+   :header-rows: 1
+
+   * - RTL
+     - Runs passed
+     - Edge from which the symbol outputs are low, frame on the wire
+   * - Commit d091fd2, before the formatter and the engines stopped at BIST entry
+     - 58 of 114
+     - 347 to 1,535; the solver's capture assertion fails at every entry in the MMSE phase
+   * - Commit 800bfab and later
+     - 114 of 114
+     - 3 to 6
+
+``tests/schedule/run.sh`` measures at the status pins a block at U = 2, a
+block at U = 3 with a clear and a block at U = 3 without one, 36,000 cycles
+apart. It checks each frame's length and latency, and fails when a figure
+differs from its own table.
+
+.. list-table:: Schedule at the status pins, ``tests/schedule/run.sh``, RTL of commit 800bfab
+   :header-rows: 1
+
+   * - LANES
+     - MMSE phase (cycles)
+     - Block without a clear (cycles)
+     - Block with a clear (cycles)
+   * - 2
+     - 9,275
+     - 32,622
+     - 33,134
+   * - 3
+     - 9,275
+     - 30,565
+     - 31,077
+
+The three-lane figures miss the model chapter's 8,266 and 30,060 cycles
+(the model chapter, Schedule).
+
 What the bench does not check
 -----------------------------
 

@@ -34,6 +34,11 @@ step function signoff run signoff/fde_chip.toml --only lock,design,bench,coverag
 # four-state simulation of the chip from an unknown start
 step xcheck tests/xcheck/run.sh
 
+# BIST entry while a block is processed or a frame goes out, at two and
+# three lanes, and the schedule at the status pins against its table
+step bist_entry tests/bist_entry/run.sh
+step schedule tests/schedule/run.sh
+
 # flow through global placement, held to the floorplan targets and the constraints
 step flow make flow-ci
 
