@@ -522,19 +522,19 @@ below. The sign-off mutant check has not been run with the zero fill check.
        also in six full blocks in ``scan_mode``
      - all 12 runs pass
    * - 24 (all)
-     - ``fde_decide.sv:76``: bit 21 of ``u_sram_wk0``'s write data set
+     - ``fde_decide.sv:79``: bit 21 of ``u_sram_wk0``'s write data set
        while the slice pass drives no ``wk0`` request
      - none
      - as for 16
      - all 12 runs pass
    * - 27 (all)
-     - ``fde_chan_update.sv:741``: the write address's condition cut to
+     - ``fde_chan_update.sv:747``: the write address's condition cut to
        its hydrophone compare
      - none
      - all 12 runs pass; every output equal in every cycle
      - all 12 runs pass
    * - 28 (all)
-     - ``fde_xform.sv:598``: memory 1's lane 1 valid in every issued slot
+     - ``fde_xform.sv:604``: memory 1's lane 1 valid in every issued slot
      - none
      - all 12 runs pass; every output equal in every cycle
      - all 12 runs pass
@@ -593,10 +593,10 @@ equal with and without each of the two mutants.
   layout flow inserts, observe these flops, and the shift simulation of the
   stitched netlist (scan chapter, Shift simulation) does not yet check that
   each gated flop captures.
-- 24: ``fde_decide.sv:73`` to 80, the multiplexer that gives ``u_sram_wk0``
+- 24: ``fde_decide.sv:76`` to 83, the multiplexer that gives ``u_sram_wk0``
   the slice pass's request while the slice pass drives one, and the channel
   update's otherwise. The channel update only reads ``wk0``, so its request
-  carries zero write data (``fde_chan_update.sv:793``). With ``scan_mode``
+  carries zero write data (``fde_chan_update.sv:799``). With ``scan_mode``
   low, write data reach only the data-in register, which loads with an
   enabled request alone (``u_input_gate``) and feeds only the macro's write
   port. The write request that follows reloads it in the same edge as the
@@ -606,15 +606,15 @@ equal with and without each of the two mutants.
 
 Mutants 27 and 28 are equivalent by construction:
 
-- 27: ``fde_chan_update.sv:741`` to 744, the choice of the lane whose bin
+- 27: ``fde_chan_update.sv:747`` to 750, the choice of the lane whose bin
   addresses each channel memory's write. Products 2k and 2k + 1 share user
-  and bin and run in one cycle on lanes 0 and 1 (``fde_chan_update.sv:25``),
+  and bin and run in one cycle on lanes 0 and 1 (``fde_chan_update.sv:26``),
   so both lanes always write a channel memory together: lane 0 the even
   hydrophone, lane 1 the odd one. In every cycle that writes a memory both
   lanes carry the same bin, and the request carries the write address only
-  in write cycles (``fde_chan_update.sv:791``). The narrower change, only
+  in write cycles (``fde_chan_update.sv:797``). The narrower change, only
   ``written_valid`` stuck at 1, gave the same result in the same 12 runs.
-- 28: ``fde_xform.sv:598``, the valid bits of memory 1's operands. The
+- 28: ``fde_xform.sv:604``, the valid bits of memory 1's operands. The
   mutant sets lane 1 valid in memory 1's slots while its element 1 is
   inactive, which holds the decision half of ``wk1`` in the pair transforms.
   The extra result lands only in lane halves of inactive elements, which the

@@ -23,6 +23,13 @@ Setup holds +0.016 ns at the slow corner and hold +0.115 ns at the fast
 corner with sign-off's standard-cell Liberty (revision 0.1.3). Against the
 kit's own revision 0.1.4 setup misses by 0.23 ns (Open).
 
+The RTL changed after release 1.0, at commit 800bfab: the synchronized
+`bist_mode` now stops the transform, the solver, the slicer pass, the
+channel update and the formatter, so that the symbol outputs go low within
+6 cycles of BIST entry. Release 1.0's database is of the RTL before that
+change. The layout of the current RTL is run 25 (`runs/runs.rst`); it is
+not yet signed off (State, Open).
+
 ![fde_chip: run 20's GDS with seal ring, pads, the two columns of six SRAM strips, the power grid and fill](runs/images/6_final_gds_run20.png)
 
 ## Targets and results
@@ -43,6 +50,7 @@ is not yet met.
 | Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 21 of 21 items, port skew included | met | `runs/reports/make_signoff_run23.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
 | Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
+| Three lanes take about 24,000 cycles a block (the model chapter gives 30,060 with a clear and an MMSE phase of 8,266) | LANES = 3, RTL: 31,077 cycles with a clear, 30,565 without, MMSE phase 9,275 (as at two lanes); the delivered design has two lanes | open: not met | `tests/schedule/run.sh`, `runs/reports/schedule_lanes.txt` |
 | About 31,000 standard cells, corrected to about 89,000 at LANES = 2 (ceiling 1.5 x 62,000) | 89,188 synthesized cells (sign-off `size`); 83,039 without buffers and ties, by unit in `doc/specification.rst` (Size) | met against the corrected plan and the ceiling | `runs/reports/make_signoff_run23.txt` |
 | Utilization 52% at RTL freeze | 51.86% routed: 1,623,727 um2 of cells without fill and decap, 1,801,229 um2 of macros, core 6,604,489 um2; 52.65% on the signed-off database, after repair | met at freeze | run 13; run 23, `runs/reports/6_final_checks_run23.txt` |
 | Die area at most 10,699,441 um2 (3,271 um square) | 3,271 x 3,271 um (10.70 mm2), core 2,569.44 x 2,570.40 um | met (sign-off `goals`) | `runs/reports/make_signoff_run23.txt` |
@@ -69,6 +77,7 @@ is not yet met.
 | Line and branch coverage | 99.2%, 98.5% (bar 90%) | sign-off `coverage`, run 23 |
 | Mutants caught, all modules; control logic | 26 of 30 (bar 85%); 20 of 20 (bar 70%). The four survivors change no output, or show only in a scan capture check (`doc/verification.rst`) | sign-off `mutants`, default seed, run 23 |
 | Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh`, run 23 |
+| BIST entry during a frame and in every phase, LANES = 2 and 3 | 114 of 114 runs; symbol outputs low from edge 3 to 6 after the pad's rise; 58 of 114 on the RTL before commit 800bfab | `tests/bist_entry/run.sh`, `runs/reports/bist_entry_before_after.txt` |
 
 ## Commands
 
@@ -122,9 +131,11 @@ off.
 
 ## RTL freeze
 
-The RTL is frozen. The RTL files are unchanged since commit b7a514a. A
-later RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+The RTL is frozen. The RTL files are unchanged since commit 800bfab,
+which stops the phase engines and the formatter at BIST entry; the
+failing test is `tests/bist_entry/run.sh`. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
 
 ## State
 
@@ -142,7 +153,11 @@ Closed:
   SIGNOFF PASS (run 20, `runs/run_20.rst`). Run 23 keeps its flow stages
   by their content hashes.
 - Specification, model, full RTL at LANES = 2, bench, constraints for
-  `func`, `shift` and `bist`; RTL frozen since commit b7a514a.
+  `func`, `shift` and `bist`; RTL frozen since commit 800bfab.
+- BIST entry at any time: the phase engines and the formatter stop, and
+  the symbol outputs are low from the sixth rising edge of `core_clk`
+  after the pad's rise (`tests/bist_entry/run.sh`, 114 of 114 on the
+  RTL; the interface chapter, Memory BIST).
 - Flow under make with content hashes, from synthesis to the GDS: column
   anchors, scan stitching, spare groups, clock trees with the memories'
   early branch, repair on the global routes, antenna repair, decap,
