@@ -56,9 +56,24 @@ set route_args [list \
   -or_seed 42 \
   -verbose 1]
 detailed_route {*}$route_args
+# the detailed route is most of the stage's time, so its result is kept
+# apart for a rerun of the steps after it
+write_db $out/5_2_route_detailed.odb
 
 # Step 2: antennas on the routed wires. Each repair reroutes the nets it
-# touched; two rounds at most.
+# touched; two rounds at most. Where the global-route stage left its
+# antenna repair to this stage, hundreds of diodes need room that the decap
+# of every gap takes: run 25 left 117 of 736 diodes unplaced (DPL-0036). The
+# decap comes out first; the post-route round puts it back into every gap
+# after its own legalization.
+set decap_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $decap_cells} {
+    odb::dbInst_destroy $inst
+    incr decap_removed
+  }
+}
+puts "route: $decap_removed decap cells taken out for the antenna diodes"
 set round 0
 while {[check_antennas] > 0 && $round < 2} {
   repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
