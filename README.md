@@ -197,6 +197,29 @@ Closed:
 
 Open:
 
+- Sign-off of the current RTL (commit 800bfab). Release 1.0's SIGNOFF
+  PASS, the checklist, the integration notes' figures, the views'
+  manifest and the pinout are of the RTL before it. Run 25 lays out the
+  current RTL from an empty folder at the pinned thread counts
+  (`runs/runs.rst`). Its global-route stage took 7,893 s and left 150
+  gcells in overflow after its setup repair, 132 of them at the inner
+  edge of the east memory column (`runs/reports/grt_run25.txt`,
+  `runs/images/5_1_grt_congestion_run25.png`); the route stage of
+  commit 800bfab stopped there on the first route's stale report (190
+  gcells against 100). The route stage of commit 7fef45c judges the last
+  route, against a limit of 200 gcells. Its detailed route ended with 2
+  Metal5 shorts of one net, `net26002`, against the VDD and VSS straps at
+  x 2,189.4 um, y 1,523 to 1,535 um; the antenna rounds and post-route
+  rounds route again after it.
+  At this commit run 25's route stage (commit 15343f5) has its detailed
+  route (3,026 s of router time at 10 threads, kept as `5_2_route_detailed.odb`) and is
+  in its antenna rounds; the post-route rounds, filler, GDS, sign-off and
+  the project's scripts have not run on it.
+- Three lanes: a block with a clear takes 31,077 cycles at LANES = 3 and
+  the MMSE phase 9,275 cycles, against the model chapter's 30,060 and
+  8,266 and the requirements' about 24,000 (`tests/schedule/run.sh`).
+  The solver runs 18 cycles a bin on two lanes at every lane count. The
+  delivered design has two lanes.
 - Setup against the kit's standard-cell Liberty, revision 0.1.4: run 23
   reads -0.23 ns over 11 endpoints (TNS -1.22 ns) on sign-off's SPEF:
   five in the solver multiplier's stages 3 and 4, five of the solver's
