@@ -207,14 +207,16 @@ Open:
   `runs/images/5_1_grt_congestion_run25.png`); the route stage of
   commit 800bfab stopped there on the first route's stale report (190
   gcells against 100). The route stage of commit 7fef45c judges the last
-  route, against a limit of 200 gcells. Its detailed route ended with 2
-  Metal5 shorts of one net, `net26002`, against the VDD and VSS straps at
-  x 2,189.4 um, y 1,523 to 1,535 um; the antenna rounds and post-route
-  rounds route again after it.
-  At this commit run 25's route stage (commit 15343f5) has its detailed
-  route (3,026 s of router time at 10 threads, kept as `5_2_route_detailed.odb`) and is
-  in its antenna rounds; the post-route rounds, filler, GDS, sign-off and
-  the project's scripts have not run on it.
+  route, against a limit of 200 gcells, and stopped when 117 of 736
+  antenna diodes found no room among the decap (DPL-0036). The route
+  stage of commit 15343f5 takes the decap out before its antenna rounds.
+  Its detailed route (3,026 s of router time at 10 threads, kept as
+  `5_2_route_detailed.odb`) ended with 2 Metal5 shorts of one net,
+  `net26002`, against the VDD and VSS straps at x 2,189.4 um, y 1,523 to
+  1,535 um; the antenna rounds and the post-route rounds route again
+  after it. At this commit the route stage is in its antenna rounds; the
+  post-route rounds, filler, GDS, sign-off and the project's scripts
+  have not run on run 25.
 - Three lanes: a block with a clear takes 31,077 cycles at LANES = 3 and
   the MMSE phase 9,275 cycles, against the model chapter's 30,060 and
   8,266 and the requirements' about 24,000 (`tests/schedule/run.sh`).
