@@ -338,12 +338,12 @@ stages ran at several commits or whose times were not kept.
      - ``close_22.rst`` (Post-route rounds), ``reports/route_compare_run24.txt``, ``run24_flow.patch`` (against ba62da0)
    * - 25
      - 800bfab (RTL: BIST entry stops the engines and the formatter) from an empty folder to the global-route stage; the route stage at 15343f5 (judges the last global route, limit 200 gcells; decap out before the antenna rounds)
-     - detailed route with 2 Metal5 shorts of ``net26002``; antenna rounds running at the time of its last commit
+     - detailed route (route stage 4,740 s, 0 antenna nets)
      - -0.16 after the tree; -0.29 at the end of the global-route stage (kit Liberty, placement parasitics after decap), -1.91 at the end of its setup repair on global-route parasitics
      - -0.39 at the end of the global-route stage
      - -0.12 at the end of the global-route stage
      - 190 gcells on the first route, 150 after the setup repair, 132 of them at the inner edge of the east column (x 2,100 to 2,200 um)
-     - 2 Metal5 shorts (``net26002`` against VDD and VSS straps at x 2,189.4 um, y 1,523 to 1,535 um) after 64 router iterations; 736 antenna nets left to the route stage's rounds
+     - 4 router violations, all Metal5 shorts of ``net26002`` against VDD and VSS straps at x 2,189.4 and 2,218.9 um, y 1,523 to 1,535 um; 736 antenna nets repaired in the route stage's two rounds, 0 left
      - --
      - synthesis 161 s, to the tree 960 s, global route 7,893 s at 8 threads; detailed router 3,026 s at 10 threads
-     - ``reports/grt_run25.txt``, ``images/5_1_grt_congestion_run25.png``
+     - ``reports/grt_run25.txt``, ``images/5_1_grt_congestion_run25.png``, ``reports/5_2_route_drc_run25.txt``

@@ -213,10 +213,13 @@ Open:
   Its detailed route (3,026 s of router time at 10 threads, kept as
   `5_2_route_detailed.odb`) ended with 2 Metal5 shorts of one net,
   `net26002`, against the VDD and VSS straps at x 2,189.4 um, y 1,523 to
-  1,535 um; the antenna rounds and the post-route rounds route again
-  after it. At this commit the route stage is in its antenna rounds; the
-  post-route rounds, filler, GDS, sign-off and the project's scripts
-  have not run on run 25.
+  1,535 um. The stage ended after 4,740 s with 0 antenna nets and 4
+  router violations, all Metal5 shorts of `net26002` against the straps
+  at x 2,189.4 and 2,218.9 um (`runs/reports/5_2_route_drc_run25.txt`):
+  its global route climbs on Metal4 inside the east column's strips,
+  which block Metal1 to Metal4, and the detailed router crosses the
+  Metal5 straps instead. The post-route rounds, filler, GDS, sign-off
+  and the project's scripts have not run on run 25.
 - Three lanes: a block with a clear takes 31,077 cycles at LANES = 3 and
   the MMSE phase 9,275 cycles, against the model chapter's 30,060 and
   8,266 and the requirements' about 24,000 (`tests/schedule/run.sh`).
