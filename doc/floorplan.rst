@@ -91,10 +91,14 @@ Memory columns
 
 Each column holds three pairs of strips. The upper strip of a pair has its
 pins on its south edge and the lower strip on its north edge, so the two face
-a shared pin channel of 180 um, where the slices' registers sit. At 100 um
-the global router left overflow at the pairs' mouths and over the strips
-(run 10): each channel carries its two slices' registers and every net
-between them and the centre column. The east
+a shared pin channel of 220 um, where the slices' registers sit. Each
+channel carries its two slices' registers and every net between them and
+the centre column. At 100 um the global router left overflow at the pairs'
+mouths and over the strips (run 10). At 180 um the first global route of
+run 25 left 148 gcells in overflow, 107 of them at the east column's inner
+edge, and 499 nets with guides over twice their pins' span and over 800 um.
+At 220 um the same netlist left 2 gcells and 152 such nets, with 7% less
+wire (10.69 against 11.54 m); at 240 um, 1 gcell and 187 such nets. The east
 column is the mirror image of the west one.
 
 .. list-table::
@@ -110,9 +114,9 @@ column is the mirror image of the west one.
      - ``ch0``, ``ch1`` / ``wk0``, ``wk1`` / ``ch2``, ``ch3``
      - MY (pins south), R180 (pins north)
 
-The height left over by the three pairs (3 x 482.68 um) is shared by four
+The height left over by the three pairs (3 x 522.68 um) is shared by four
 equal spaces: above the first pair, between the pairs, and below the last,
-each 219.24 um in the run above. The space between the first and
+each 189.00 um. The space between the first and
 second west pair carries the sample port into the core and holds the
 sample-domain registers and the FIFO's storage. The other seven spaces have
 no pins, so each carries a soft placement blockage over the column's width,

@@ -36,8 +36,12 @@ set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 # Each pin channel carries its two slices' registers and every net between
 # them and the centre column, on Metal3 and Metal5 (Metal5 over the strips
 # too, between their straps). At 100 um the global router left overflow at
-# the pairs' mouths and over the strips after 50 rounds (run 10).
-set pin_channel_um 180.0
+# the pairs' mouths and over the strips after 50 rounds (run 10). At 180 um
+# the first global route of run 25 left 148 gcells in overflow, 107 at the
+# east column's inner edge, and 499 nets over twice their pins' span; at
+# 220 um the same netlist left 2 gcells and 152 such nets
+# (runs/grt_first_route.tcl).
+set pin_channel_um 220.0
 set macro_halo_um 10.0
 set pad_depth_um 180.0
 set bondpad_um 70.0
