@@ -338,12 +338,23 @@ stages ran at several commits or whose times were not kept.
      - ``close_22.rst`` (Post-route rounds), ``reports/route_compare_run24.txt``, ``run24_flow.patch`` (against ba62da0)
    * - 25
      - 800bfab (RTL: BIST entry stops the engines and the formatter) from an empty folder to the global-route stage; the route stage at 15343f5 (judges the last global route, limit 200 gcells; decap out before the antenna rounds)
-     - detailed route (route stage 4,740 s, 0 antenna nets)
-     - -0.16 after the tree; -0.29 at the end of the global-route stage (kit Liberty, placement parasitics after decap), -1.91 at the end of its setup repair on global-route parasitics
-     - -0.39 at the end of the global-route stage
-     - -0.12 at the end of the global-route stage
+     - first post-route round (5,021 s at commit 13c8ef9); stopped in the shift round as not converging
+     - -0.16 after the tree; -0.29 at the end of the global-route stage (kit Liberty, placement parasitics after decap), -1.91 at the end of its setup repair on global-route parasitics; routed, extracted -3.07 (run 20: -2.15); after the first post-route round -2.48 (run 20: -0.52)
+     - -0.39 at the end of the global-route stage; routed, extracted -104.84 (run 20: -40.50); after the first post-route round -111.00 (run 20: -7.56)
+     - -0.12 at the end of the global-route stage; +0.05 after the first post-route round
      - 190 gcells on the first route, 150 after the setup repair, 132 of them at the inner edge of the east column (x 2,100 to 2,200 um)
-     - 4 router violations, all Metal5 shorts of ``net26002`` against VDD and VSS straps at x 2,189.4 and 2,218.9 um, y 1,523 to 1,535 um; 736 antenna nets repaired in the route stage's two rounds, 0 left
+     - route stage: 4 router violations, all Metal5 shorts of ``net26002`` against VDD and VSS straps at x 2,189.4 and 2,218.9 um, y 1,523 to 1,535 um; 736 antenna nets repaired in the route stage's two rounds, 0 left. First post-route round: 0 router violations, 0 antenna nets
      - --
-     - synthesis 161 s, to the tree 960 s, global route 7,893 s at 8 threads; detailed router 3,026 s at 10 threads
-     - ``reports/grt_run25.txt``, ``images/5_1_grt_congestion_run25.png``, ``reports/5_2_route_drc_run25.txt``
+     - synthesis 161 s, to the tree 960 s, global route 7,893 s at 8 threads; detailed router 3,026 s at 10 threads; first post-route round 5,021 s at 10 threads
+     - ``reports/grt_run25.txt``, ``images/5_1_grt_congestion_run25.png``, ``reports/5_2_route_drc_run25.txt``, ``reports/eco_run25.txt``, ``reports/grt_channels_run26.txt``
+   * - 26
+     - d865ade (pin channels 220 um), from an empty folder
+     - in progress
+     - --
+     - --
+     - --
+     - first global route of the same netlist by ``runs/grt_first_route.tcl``: 2 gcells (run 25's netlist at 180 um: 148)
+     - --
+     - --
+     - --
+     - ``reports/grt_channels_run26.txt``

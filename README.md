@@ -27,8 +27,8 @@ The RTL changed after release 1.0, at commit 800bfab: the synchronized
 `bist_mode` now stops the transform, the solver, the slicer pass, the
 channel update and the formatter, so that the symbol outputs go low within
 6 cycles of BIST entry. Release 1.0's database is of the RTL before that
-change. The layout of the current RTL is run 25 (`runs/runs.rst`); it is
-not yet signed off (State, Open).
+change. The layout of the current RTL is run 26, with 220 um pin
+channels (`runs/runs.rst`); it is not yet signed off (State, Open).
 
 ![fde_chip: run 20's GDS with seal ring, pads, the two columns of six SRAM strips, the power grid and fill](runs/images/6_final_gds_run20.png)
 
@@ -145,6 +145,8 @@ RTL needs none of them. Each runs at the commit that the table gives.
 | `runs/grt_capacity_probe.tcl`, `runs/mouth_crossings.py` | Global-route capacity and the nets at the pin channels' mouths (runs 21, 22) | 5cffb0d |
 | `runs/route_groups.tcl` | Setup of a routed database by register group on its SPEF (runs 22, 24) | 7f7e331 |
 | `runs/congestion_summary.py`, `runs/liberty_compare.py` | Overflow by column; cell delays of two Liberty revisions | dcbd64e, 43732ad |
+| `runs/grt_first_route.tcl` | The global-route stage's first route alone on a shift-hold database, with the detoured nets by guide length (run 26's channel height) | d865ade |
+| `runs/routed_detours.py` | Routed nets over twice their pins' span, by region (run 25) | the commit that adds it, and later |
 
 ## RTL freeze
 
@@ -199,27 +201,25 @@ Open:
 
 - Sign-off of the current RTL (commit 800bfab). Release 1.0's SIGNOFF
   PASS, the checklist, the integration notes' figures, the views'
-  manifest and the pinout are of the RTL before it. Run 25 lays out the
-  current RTL from an empty folder at the pinned thread counts
-  (`runs/runs.rst`). Its global-route stage took 7,893 s and left 150
-  gcells in overflow after its setup repair, 132 of them at the inner
-  edge of the east memory column (`runs/reports/grt_run25.txt`,
-  `runs/images/5_1_grt_congestion_run25.png`); the route stage of
-  commit 800bfab stopped there on the first route's stale report (190
-  gcells against 100). The route stage of commit 7fef45c judges the last
-  route, against a limit of 200 gcells, and stopped when 117 of 736
-  antenna diodes found no room among the decap (DPL-0036). The route
-  stage of commit 15343f5 takes the decap out before its antenna rounds.
-  Its detailed route (3,026 s of router time at 10 threads, kept as
-  `5_2_route_detailed.odb`) ended with 2 Metal5 shorts of one net,
-  `net26002`, against the VDD and VSS straps at x 2,189.4 um, y 1,523 to
-  1,535 um. The stage ended after 4,740 s with 0 antenna nets and 4
-  router violations, all Metal5 shorts of `net26002` against the straps
-  at x 2,189.4 and 2,218.9 um (`runs/reports/5_2_route_drc_run25.txt`):
-  its global route climbs on Metal4 inside the east column's strips,
-  which block Metal1 to Metal4, and the detailed router crosses the
-  Metal5 straps instead. The post-route rounds, filler, GDS, sign-off
-  and the project's scripts have not run on run 25.
+  manifest and the pinout are of the RTL before it. Run 25 laid out the
+  current RTL with 180 um pin channels (`runs/runs.rst`). Its global
+  route left 150 gcells in overflow after its setup repair, 132 of them
+  at the east column's inner edge (`runs/reports/grt_run25.txt`), and
+  276 routed nets run over twice their pins' span, 126 of them at that
+  edge (`runs/routed_detours.py`). Its first post-route round cleared
+  the route stage's four Metal5 shorts of `net26002` and left 0 router
+  violations and 0 antenna nets, but setup read -2.48 ns and TNS
+  -111.00 ns on extracted wires, against -0.52 ns and -7.56 ns in run
+  20; each worst path carries a detoured net of 0.4 to 0.5 pF on a small
+  gate (`runs/reports/eco_run25.txt`). The rounds re-route each repaired
+  net through the same congestion, so run 25 was stopped in its second
+  round. On the same netlist the first global route leaves 2 gcells in
+  overflow and 152 detoured nets with 220 um pin channels, against 148
+  and 499 at 180 um (`runs/reports/grt_channels_run26.txt`). Run 26
+  lays out the current RTL with 220 um channels from an empty folder,
+  at commit d865ade; it had not finished at the time of this commit.
+  The post-route rounds, filler, GDS, sign-off and the project's
+  scripts have not run on the current RTL.
 - Three lanes: a block with a clear takes 31,077 cycles at LANES = 3 and
   the MMSE phase 9,275 cycles, against the model chapter's 30,060 and
   8,266 and the requirements' about 24,000 (`tests/schedule/run.sh`).
