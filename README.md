@@ -146,7 +146,7 @@ RTL needs none of them. Each runs at the commit that the table gives.
 | `runs/route_groups.tcl` | Setup of a routed database by register group on its SPEF (runs 22, 24) | 7f7e331 |
 | `runs/congestion_summary.py`, `runs/liberty_compare.py` | Overflow by column; cell delays of two Liberty revisions | dcbd64e, 43732ad |
 | `runs/grt_first_route.tcl` | The global-route stage's first route alone on a shift-hold database, with the detoured nets by guide length (run 26's channel height) | d865ade |
-| `runs/routed_detours.py` | Routed nets over twice their pins' span, by region (run 25) | the commit that adds it, and later |
+| `runs/routed_detours.py` | Routed nets over twice their pins' span, by region (run 25) | 6728018 |
 
 ## RTL freeze
 
