@@ -348,13 +348,13 @@ stages ran at several commits or whose times were not kept.
      - synthesis 161 s, to the tree 960 s, global route 7,893 s at 8 threads; detailed router 3,026 s at 10 threads; first post-route round 5,021 s at 10 threads
      - ``reports/grt_run25.txt``, ``images/5_1_grt_congestion_run25.png``, ``reports/5_2_route_drc_run25.txt``, ``reports/eco_run25.txt``, ``reports/grt_channels_run26.txt``
    * - 26
-     - d865ade (pin channels 220 um), from an empty folder
-     - in progress
+     - d865ade (pin channels 220 um), from an empty folder; synthesis netlist identical to run 25's
+     - global route (5,299 s); the route stage ran at the time of this record
+     - -3.00 on the first global route (run 25: -5.30); -0.71 after the stage's setup repair on global-route parasitics (run 25: -3.15); +0.05 at the end of the stage (placement parasitics after decap; run 25: -0.29)
+     - -171.25 on the first global route (run 25: -408.95); -12.79 after the setup repair (run 25: -51.00); 0.00 at the end of the stage
+     - +0.01 at the end of the global-route stage
+     - 1 gcell on the first route (run 25: 190), 16 after the setup repair (run 25: 150), 10 of them at the east column's inner edge; the stage's antenna repair ran (1,205 diodes, 1 net left)
      - --
      - --
-     - --
-     - first global route of the same netlist by ``runs/grt_first_route.tcl``: 2 gcells (run 25's netlist at 180 um: 148)
-     - --
-     - --
-     - --
-     - ``reports/grt_channels_run26.txt``
+     - synthesis 177 s, to the tree 1,009 s, global route 5,299 s at 8 threads
+     - ``reports/grt_channels_run26.txt``, ``reports/grt_run26.txt``, ``images/5_1_grt_congestion_run26.png``

@@ -217,7 +217,14 @@ Open:
   overflow and 152 detoured nets with 220 um pin channels, against 148
   and 499 at 180 um (`runs/reports/grt_channels_run26.txt`). Run 26
   lays out the current RTL with 220 um channels from an empty folder,
-  at commit d865ade; it had not finished at the time of this commit.
+  at commit d865ade. Its global-route stage took 5,299 s against run
+  25's 7,893 s and left 1 gcell in overflow on the first route and 16
+  after its setup repair (run 25: 190 and 150); the setup repair ended at
+  -0.71 ns, TNS -12.79 ns on global-route parasitics (run 25: -3.15 ns,
+  -51.00 ns), and the stage's antenna repair ran
+  (`runs/reports/grt_run26.txt`,
+  `runs/images/5_1_grt_congestion_run26.png`). Its route stage ran at the
+  time of this commit.
   The post-route rounds, filler, GDS, sign-off and the project's
   scripts have not run on the current RTL.
 - Three lanes: a block with a clear takes 31,077 cycles at LANES = 3 and
