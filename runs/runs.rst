@@ -349,12 +349,12 @@ stages ran at several commits or whose times were not kept.
      - ``reports/grt_run25.txt``, ``images/5_1_grt_congestion_run25.png``, ``reports/5_2_route_drc_run25.txt``, ``reports/eco_run25.txt``, ``reports/grt_channels_run26.txt``
    * - 26
      - d865ade (pin channels 220 um), from an empty folder; synthesis netlist identical to run 25's
-     - global route (5,299 s); the route stage ran at the time of this record
-     - -3.00 on the first global route (run 25: -5.30); -0.71 after the stage's setup repair on global-route parasitics (run 25: -3.15); +0.05 at the end of the stage (placement parasitics after decap; run 25: -0.29)
-     - -171.25 on the first global route (run 25: -408.95); -12.79 after the setup repair (run 25: -51.00); 0.00 at the end of the stage
-     - +0.01 at the end of the global-route stage
+     - detailed route (route stage 4,175 s, 0 antenna nets); the first post-route round ran at the time of this record
+     - -3.00 on the first global route (run 25: -5.30); -0.71 after the global-route stage's setup repair on global-route parasitics (run 25: -3.15); +0.05 at the end of that stage (placement parasitics after decap; run 25: -0.29); routed, extracted, before the first post-route round -3.12 (run 25: -4.85), +0.11 after its setup repair on estimates (run 25: -1.48)
+     - -171.25 on the first global route (run 25: -408.95); -12.79 after the setup repair (run 25: -51.00); routed, extracted -83.83 (run 25: -131.96)
+     - +0.01 at the end of the global-route stage; -0.05 routed, extracted
      - 1 gcell on the first route (run 25: 190), 16 after the setup repair (run 25: 150), 10 of them at the east column's inner edge; the stage's antenna repair ran (1,205 diodes, 1 net left)
+     - 0 router violations; 197 antenna diodes in the route stage's two rounds, 0 antenna nets left; 130 routed nets over twice their pins' span (run 25: 276)
      - --
-     - --
-     - synthesis 177 s, to the tree 1,009 s, global route 5,299 s at 8 threads
-     - ``reports/grt_channels_run26.txt``, ``reports/grt_run26.txt``, ``images/5_1_grt_congestion_run26.png``
+     - synthesis 177 s, to the tree 1,009 s, global route 5,299 s at 8 threads; route stage 4,175 s at 10 threads (first detailed route 3,329 s)
+     - ``reports/grt_channels_run26.txt``, ``reports/grt_run26.txt``, ``images/5_1_grt_congestion_run26.png``, ``reports/route_run26.txt``

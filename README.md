@@ -217,14 +217,22 @@ Open:
   overflow and 152 detoured nets with 220 um pin channels, against 148
   and 499 at 180 um (`runs/reports/grt_channels_run26.txt`). Run 26
   lays out the current RTL with 220 um channels from an empty folder,
-  at commit d865ade. Its global-route stage took 5,299 s against run
+  at commit d865ade; every stage up to the route stage ran at that
+  commit. Its global-route stage took 5,299 s against run
   25's 7,893 s and left 1 gcell in overflow on the first route and 16
   after its setup repair (run 25: 190 and 150); the setup repair ended at
   -0.71 ns, TNS -12.79 ns on global-route parasitics (run 25: -3.15 ns,
   -51.00 ns), and the stage's antenna repair ran
   (`runs/reports/grt_run26.txt`,
-  `runs/images/5_1_grt_congestion_run26.png`). Its route stage ran at the
-  time of this commit.
+  `runs/images/5_1_grt_congestion_run26.png`). Its route stage took
+  4,175 s and left 0 router violations and 0 antenna nets; 130 routed
+  nets run over twice their pins' span (run 25: 276). Extracted, before
+  the first post-route round, setup reads -3.12 ns and TNS -83.83 ns
+  (run 25: -4.85 ns, -131.96 ns), and +0.11 ns after that round's setup
+  repair on its estimates (run 25: -1.48 ns)
+  (`runs/reports/route_run26.txt`). The first post-route round ran at the
+  time of this commit; the later rounds, filler, GDS, sign-off and the
+  project's scripts have not run on run 26.
   The post-route rounds, filler, GDS, sign-off and the project's
   scripts have not run on the current RTL.
 - Three lanes: a block with a clear takes 31,077 cycles at LANES = 3 and
