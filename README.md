@@ -233,8 +233,12 @@ Open:
   (`runs/reports/route_run26.txt`). The first post-route round ran at the
   time of this commit; the later rounds, filler, GDS, sign-off and the
   project's scripts have not run on run 26.
-  The post-route rounds, filler, GDS, sign-off and the project's
-  scripts have not run on the current RTL.
+- A full layout of the current RTL takes longer than one working
+  session: run 26's flow reached the end of its route stage in 3.0 hours
+  from an empty folder, and each post-route round runs three detailed
+  routes (run 25's first round: 5,021 s). The stages are kept by content
+  hash, so `make signoff` resumes at the first stage whose inputs
+  changed.
 - Three lanes: a block with a clear takes 31,077 cycles at LANES = 3 and
   the MMSE phase 9,275 cycles, against the model chapter's 30,060 and
   8,266 and the requirements' about 24,000 (`tests/schedule/run.sh`).
