@@ -234,7 +234,7 @@ Open:
   time of this commit; the later rounds, filler, GDS, sign-off and the
   project's scripts have not run on run 26.
 - A full layout of the current RTL takes longer than one working
-  session: run 26's flow reached the end of its route stage in 3.0 hours
+  session: run 26's flow reached the end of its route stage in 2.9 hours
   from an empty folder, and each post-route round runs three detailed
   routes (run 25's first round: 5,021 s). The stages are kept by content
   hash, so `make signoff` resumes at the first stage whose inputs
