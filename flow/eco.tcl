@@ -138,6 +138,16 @@ if {$eco_scope eq "shift_hold" && [worst_slack -min] >= 0.0} {
   exit 0
 }
 
+# Step 1': every instance's cell before any step changes one, so that only
+# new and resized cells move in legalization (Step 5). The buffer removal
+# of Step 1a' also resizes drivers; noted after it, those cells stayed
+# locked at their old width and overlapped their neighbours (DPL-0033 in
+# run 26's drv_setup round).
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # Step 1a (drv): rebuffer chains that buffer no distance come out before
 # the fresh global route, so that the router plans the merged nets whole:
 # a removal under the incremental global router stopped on its first net
@@ -201,12 +211,8 @@ proc eco_step {label script} {
   return 1
 }
 
-# Step 2: what the repair may change. Every instance's cell is noted, so
-# that only new and resized cells move in legalization.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# Step 2: the nets' pins before the repair, so that Step 7 routes again
+# only the nets that it changes
 set before [net_signatures $block]
 
 # Step 3: decap out of the rows, so that new and larger cells find room;
