@@ -148,6 +148,22 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Step 1'' (drv_setup): the slow stages of the paths that miss setup or
+# come within the margin, on the extracted wires and in func mode as
+# sign-off times it. They are read before any step changes a net: every
+# repair step runs on Steiner estimates (with_steiner_estimates), and the
+# timer keeps those estimates for every net afterwards. Read after the
+# buffer removal, run 26's drv_setup round found 1 stage where the
+# extracted wires carried 2.66 ns on a 1,668 um net.
+set drv_setup_found [dict create]
+if {$eco_scope eq "drv_setup"} {
+  source flow/drv_fix.tcl
+  set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
+  set drv_setup_found [drv_setup_stages $eco_setup_margin_ns $drv_setup_slew_ns $drv_setup_paths]
+  read_sdc constraints/fde_chip.sdc
+  puts "eco: drv_setup: [dict size $drv_setup_found] stages over [format %.2f $drv_setup_slew_ns] ns of transition on the extracted wires"
+}
+
 # Step 1a (drv): rebuffer chains that buffer no distance come out before
 # the fresh global route, so that the router plans the merged nets whole:
 # a removal under the incremental global router stopped on its first net
@@ -263,13 +279,20 @@ if {$eco_scope in {drv drv_setup}} {
   puts "eco: drv: $buffered buffers inserted at drivers"
   read_sdc constraints/fde_chip.sdc
 
-  # Step 4a (drv_setup): the slow stages of the paths that miss setup or
-  # come within the margin, on the extracted wires and in func mode as
-  # sign-off times it, get a stronger driver or a buffer at the driver
+  # Step 4a (drv_setup): the stages of Step 1'' get a stronger driver or a
+  # buffer at the driver; a stage whose driver the buffer removal of Step
+  # 1a' took out has no pin left, and the removal has rebuilt that path
   if {$eco_scope eq "drv_setup"} {
-    set_false_path -setup -to [get_ports {sym_data[*] sym_valid sym_start sym_err}]
-    set stages [drv_setup_stages $eco_setup_margin_ns $drv_setup_slew_ns $drv_setup_paths]
-    puts "eco: drv_setup: [dict size $stages] stages over [format %.2f $drv_setup_slew_ns] ns of transition"
+    set stages [dict create]
+    set gone 0
+    dict for {pin entry} $drv_setup_found {
+      if {[drv_find_iterm $block $pin] eq "NULL"} {
+        incr gone
+        continue
+      }
+      dict set stages $pin $entry
+    }
+    puts "eco: drv_setup: [dict size $stages] stages driven, $gone whose driver the buffer removal took out"
     lassign [drv_setup_drive $db $block $stages $drv_setup_slew_target_ns $dont_use $drv_keep_masters \
       $drv_setup_buffer_cells $drv_setup_cap_bound_ff] resized buffered
     puts "eco: drv_setup: $resized drivers resized, $buffered buffers inserted"
