@@ -16,10 +16,14 @@ def source_commit():
     return head.stdout.strip() + ("-dirty" if dirty.stdout.strip() else "")
 
 
-def append_record(out, name, state, seconds):
-    """One line per stage and make call, so that a run that spans stops shows where each stage ran."""
-    commit_path = os.path.join(out, f"{name}.commit")
-    commit = open(commit_path).read().strip() if os.path.exists(commit_path) else "unrecorded"
+def append_record(out, name, state, seconds, commit=None):
+    """One line per stage and make call, so that a run that spans stops shows where each stage ran.
+
+    A kept stage names the commit that built it; a stage that runs or fails
+    names the commit that runs it, since the file of an earlier run is stale."""
+    if commit is None:
+        commit_path = os.path.join(out, f"{name}.commit")
+        commit = open(commit_path).read().strip() if os.path.exists(commit_path) else "unrecorded"
     when = time.strftime("%Y-%m-%dT%H:%M:%SZ", time.gmtime())
     with open(os.path.join(out, "stages.log"), "a") as handle:
         handle.write(f"{when} {name} {state} commit={commit} seconds={seconds}\n")
@@ -81,6 +85,7 @@ if os.path.exists(stamp_path):
     os.remove(stamp_path)
 print(f"STAGE {arguments.name}: {' '.join(command)} > {log_path}", flush=True)
 start = time.time()
+running_commit = source_commit()
 with open(log_path, "w") as log:
     result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
 seconds = time.time() - start
@@ -91,7 +96,7 @@ if result.returncode != 0 or missing:
         tail = handle.readlines()[-25:]
     sys.stdout.write("".join(tail))
     print(f"STAGE {arguments.name}: FAILED (exit {result.returncode}, missing {missing}) after {seconds:.0f} s")
-    append_record(out, arguments.name, "failed", f"{seconds:.1f}")
+    append_record(out, arguments.name, "failed", f"{seconds:.1f}", running_commit)
     sys.exit(1)
 
 with open(stamp_path, "w") as handle:
@@ -99,6 +104,6 @@ with open(stamp_path, "w") as handle:
 with open(os.path.join(out, f"{arguments.name}.seconds"), "w") as handle:
     handle.write(f"{seconds:.1f}\n")
 with open(os.path.join(out, f"{arguments.name}.commit"), "w") as handle:
-    handle.write(source_commit() + "\n")
-append_record(out, arguments.name, "ran", f"{seconds:.1f}")
+    handle.write(running_commit + "\n")
+append_record(out, arguments.name, "ran", f"{seconds:.1f}", running_commit)
 print(f"STAGE {arguments.name}: done in {seconds:.0f} s")
