@@ -151,10 +151,11 @@ foreach inst [$block getInsts] {
 # Step 1'' (drv_setup): the slow stages of the paths that miss setup or
 # come within the margin, on the extracted wires and in func mode as
 # sign-off times it. They are read before any step changes a net: every
-# repair step runs on Steiner estimates (with_steiner_estimates), and the
-# timer keeps those estimates for every net afterwards. Read after the
-# buffer removal, run 26's drv_setup round found 1 stage where the
-# extracted wires carried 2.66 ns on a 1,668 um net.
+# repair step runs on Steiner estimates (with_steiner_estimates), and each
+# net that a step resizes or swaps pins on is estimated from then on. After
+# the buffer removal on run 26's drv round output, u_sram_wk1's 1,668 um
+# read-data net read 0.10 pF against the SPEF's 0.42 pF, and the search
+# found 1 stage against 25 on the SPEF.
 set drv_setup_found [dict create]
 if {$eco_scope eq "drv_setup"} {
   source flow/drv_fix.tcl
