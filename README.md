@@ -147,6 +147,7 @@ RTL needs none of them. Each runs at the commit that the table gives.
 | `runs/congestion_summary.py`, `runs/liberty_compare.py` | Overflow by column; cell delays of two Liberty revisions | dcbd64e, 43732ad |
 | `runs/grt_first_route.tcl` | The global-route stage's first route alone on a shift-hold database, with the detoured nets by guide length (run 26's channel height) | d865ade |
 | `runs/routed_detours.py` | Routed nets over twice their pins' span, by region (run 25) | 6728018 |
+| `runs/estimate_probe.tcl` | The nets that a repair step on Steiner estimates takes off the SPEF (run 26's drv round output) | e0d2f93 |
 
 ## RTL freeze
 
@@ -230,9 +231,18 @@ Open:
   the first post-route round, setup reads -3.12 ns and TNS -83.83 ns
   (run 25: -4.85 ns, -131.96 ns), and +0.11 ns after that round's setup
   repair on its estimates (run 25: -1.48 ns)
-  (`runs/reports/route_run26.txt`). The first post-route round ran at the
-  time of this commit; the later rounds, filler, GDS, sign-off and the
-  project's scripts have not run on run 26.
+  (`runs/reports/route_run26.txt`). The post-route rounds of commit
+  8fb8841 read, one corner a session, -1.43 ns and TNS -11.96 ns after
+  the first round (run 25: -2.48 ns, -111.00 ns) and -1.25 ns and TNS
+  -2.18 ns after the drv round; the worst path there is `u_sram_wk1`'s
+  read data through a 1,668 um net of 0.42 pF on a `mux2_1`. The
+  drv_setup round stopped in its placement check: its buffer removal
+  resized two cells that then stayed locked at their old width, and it
+  read its slow stages on Steiner estimates, where it found 1 of the 25
+  that the SPEF shows (`runs/reports/eco_run26.txt`). Commits 22a20a4
+  and 4471243 mend both in `flow/eco.tcl`, so the rounds run again from
+  the first. They ran at the time of this commit; filler, GDS, sign-off
+  and the project's scripts have not run on run 26.
 - A full layout of the current RTL takes longer than one working
   session: run 26's flow reached the end of its route stage in 2.9 hours
   from an empty folder, and each post-route round runs three detailed
@@ -273,6 +283,20 @@ Open:
   global-route stage (94 minutes) and the four post-route rounds (3.5
   hours) take 57% of it. Run 23's sign-off run took 2.0 hours at `-j 4`,
   its steps after it 0.49 hours.
+- Each post-route round's summary lines load the slow and fast corners in
+  one session, and there the forwarded `sym_clk` takes fast-corner
+  delays against slow-corner data: -3.13 ns on `sym_data[6]` where one
+  corner a session meets setup (`runs/reports/eco_run26.txt`). The rounds
+  false-path the symbol port before each repair, so only those lines
+  carry the figure; the run records take their setup figures from
+  `flow/timing_report.tcl`, one corner a session.
+- Every repair step of a post-route round runs on Steiner estimates, and
+  each net that a step resizes or swaps pins on is estimated from then
+  on: `u_sram_wk1`'s 1,668 um read-data net reads 0.10 pF there against
+  the SPEF's 0.42 pF (`runs/estimate_probe.tcl`). The figures that a
+  round prints after a repair step are therefore not those of its wires
+  (run 26's first round: +0.11 ns after its setup repair, -1.43 ns
+  extracted after the round).
 - The worst Metal1 rail segment into a cell pin carries 68.15% of its DC
   limit in the BIST window, 1.85 points under 70%.
 - The conjugation of the solver multiplier's b operand stays in stage 3.
