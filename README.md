@@ -241,8 +241,21 @@ Open:
   read its slow stages on Steiner estimates, where it found 1 of the 25
   that the SPEF shows (`runs/reports/eco_run26.txt`). Commits 22a20a4
   and 4471243 mend both in `flow/eco.tcl`, so the rounds run again from
-  the first. They ran at the time of this commit; filler, GDS, sign-off
-  and the project's scripts have not run on run 26.
+  the first at commit e0d2f93. The first round gives the same figures as
+  before (-1.43 ns, TNS -11.96 ns, 1,116 nets changed), and the shift
+  round finds no hold miss; the drv round's database has the same MD5
+  checksum as the first pass's. A probe folder ran the mended drv_setup
+  round on that database: 25 slow stages found on the SPEF, 7 drivers resized and
+  18 buffers inserted, and after the round +0.09 ns setup and +0.08 ns
+  hold on the flow's extraction with the kit's Liberty. A sign-off run on
+  that probe's GDS, without `--record`, passed every check that reported
+  before this commit, `slack` among them: +0.170 ns setup at the slow
+  corner in `func` and `bist` (`u_sram_ch5`'s read data) and +0.116 ns
+  hold at the fast corner; `lvs`, `ir`, `routing`, `gatesim`,
+  `mutants`, `drc`, `goals` and `record` had not reported, so it has no
+  verdict (`runs/reports/signoff_probe_r26x.txt`). Run 26's own
+  drv_setup round ran at the time of this commit; its filler, GDS,
+  sign-off run and the project's scripts have not run.
 - A full layout of the current RTL takes longer than one working
   session: run 26's flow reached the end of its route stage in 2.9 hours
   from an empty folder, and each post-route round runs three detailed
