@@ -40,7 +40,9 @@ First round
      - serious
      - Spacing is measured from acceptance with a threshold of 35,999;
        processing ends within 35,990.
-     - ``+test=spacing`` at several ``smp_clk`` phases
+     - ``+test=spacing`` at several ``smp_clk`` phases;
+       ``tests/spacing_edge/run.sh``: a block 35,999 cycles after the last
+       processed one is processed, one 35,998 cycles after it is discarded
      - passes
    * - O4
      - The first word left 40,004 to 40,009 cycles after the last sample.

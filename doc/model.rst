@@ -129,8 +129,9 @@ Block-level model
 ``run_stream`` reads the stimulus ops of the case format and returns the
 frames: the sample packet's index, U, the error mark and the words. It
 follows the bench's timeline: an op starts at a falling edge of ``smp_clk``
-and a byte is sampled at the next rising edge, the first rising edge at
-10,000 ps and ``core_clk``'s at 1,001 ps. Ops 0x03 (reset), 0x04 (clock stop)
+and a byte is sampled at the next rising edge. The stream's first byte is
+sampled at 310,000 ps, 70 ns after reset ends, and ``core_clk``'s first
+rising edge is at 1,001 ps. Ops 0x03 (reset), 0x04 (clock stop)
 and 0x05 (BIST) take no stream time: the bytes go on while ``rst_n`` is low or
 ``core_clk`` is stopped. A clock stop lengthens the low phase that follows it.
 
@@ -142,7 +143,9 @@ The FIFO loss model is simple: the FIFO holds 8 entries, end-of-packet
 entries included, and a byte that arrives while it is full, as when
 ``core_clk`` stops, is lost. The exact count does not change any
 frame, since a sample packet with a loss gets an all-zero frame, and the cases
-keep the spacing around a clock stop far from the threshold. A reset drops
+keep the spacing around a clock stop within a packet far from the threshold.
+The clock stops of ``spacing_edge`` fall in idle cycles, where the FIFO is
+empty. A reset drops
 every byte sampled from its start to 3 ``smp_clk`` cycles after its end, every
 further byte up to the next idle cycle, every packet in flight, and every
 frame whose release comes after the reset's start.
@@ -168,8 +171,11 @@ Cases
 
 Every case has at most four processed blocks. Blocks are 15,700 ``smp_clk``
 cycles apart (36,112 core cycles) unless the table says otherwise. 15,651
-``smp_clk`` cycles are exactly 36,000 core cycles. The first frame after a
-channel clear is all zero, because the channel estimates are zero.
+``smp_clk`` cycles are exactly 36,000 core cycles, and 15,650 are
+35,997.7. A spacing of whole ``smp_clk`` cycles therefore comes to the core
+as 36,000 cycles or more, or as 35,998 or less, and only a stop of ``core_clk``
+gives 35,999, the discard threshold. The first frame after a channel clear
+is all zero, because the channel estimates are zero.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +199,13 @@ channel clear is all zero, because the channel estimates are zero.
      - U = 2, four blocks whose last bytes are exactly 36,000 cycles apart;
        the bench moves their phase
      - 0 to 3: no mark
+   * - ``spacing_edge``
+     - U = 2, four blocks; the last bytes of packets 1 and 2 are exactly
+       15,651 ``smp_clk`` cycles after the one before, and ``core_clk``
+       stops for 8 ns and 17 ns between them, so that packet 1 comes
+       35,999 core cycles after packet 0 and packet 2 35,998 after packet 1;
+       packet 3 is 15,700 ``smp_clk`` cycles after packet 2
+     - 0, 1: no mark; 2: discarded; 3: mark, valid data
    * - ``framing``
      - good block; short packet (3,000 bytes); unknown tag; configuration
        packet of 5 bytes; block with ``core_clk`` stopped for 2 us mid-payload;

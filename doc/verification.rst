@@ -15,6 +15,14 @@ each entry of the bench list in ``design.json``, from the repository root, with
 Every failed check prints a line that starts with ``BENCH FAIL``, and the run
 then ends within 500 ns with a summary line.
 
+The bench list holds twelve runs, the most that the sign-off tool's design
+check allows. A thirteenth run of the same bench, ``spacing_edge``, is an
+extra bench of the sign-off configuration (``[[extra_bench]]``). The
+sign-off coverage and mutant checks run it; the bench and gate-level checks
+do not, and at a release neither coverage nor mutants counts it.
+``tests/spacing_edge/run.sh`` builds the bench on the RTL as the bench check
+does and runs it in CI.
+
 Clocks, reset and timeline
 --------------------------
 
@@ -278,6 +286,15 @@ Runs
      - Four blocks exactly 36,000 cycles apart, each at another
        ``smp_clk`` phase. Every block is processed without ``sym_err``.
      - O3, O4, contract item 3
+   * - ``spacing_edge``
+     - Beside the bench list. Four blocks at U = 2. ``core_clk`` stops for
+       8 ns and 17 ns in idle cycles, so that the second block's last byte
+       comes 35,999 core cycles after the first's and the third's 35,998
+       after the second's. The second block is processed without
+       ``sym_err``, the third is discarded with no frame, and the fourth
+       carries ``sym_err`` with valid data. A discard threshold one cycle
+       higher or lower changes the frames.
+     - O3, L2, contract item 3
    * - ``framing``
      - A short packet at legal spacing, an unknown tag, a configuration packet
        of five bytes, and a FIFO overflow forced by a 2 us pause of
@@ -459,7 +476,12 @@ cycles before the end, the restarted test raised ``bist_done`` after 516
 cycles. The zero fill check failed in the ``backtoback`` run on the four
 framer mutants of the Mutants section, on a ``backtoback`` stimulus with no
 short block after a discarded packet, and in a copy of the bench that never
-measures the MMSE phase of such a block.
+measures the MMSE phase of such a block. ``tests/spacing_edge/run.sh`` failed on an
+RTL folder without the package file, and on the ``spacing`` case pair put
+in place of the ``spacing_edge`` pair: the bench passed with frames for
+packets 0 to 3, none marked, and the script's frame check failed. The
+model's spacing check in ``model/gen_cases.py`` failed with pauses of
+12 ns and 18 ns, which put packet 2 35,997 cycles after packet 1.
 
 Mutants
 -------
@@ -633,6 +655,47 @@ tiny channel estimate and a tiny noise variance would show, a stuck low bit
 of an update error sum, and a stuck bit of the phase error's normalization
 shift. They are open.
 
+The discard threshold
+~~~~~~~~~~~~~~~~~~~~~
+
+The discard threshold is ``MIN_SPACING`` in ``rtl/fde_pkg.sv``, 35,999
+cycles from one acceptance to the next. With the bench's periods of 20 ns
+and 8.695 ns, a spacing of whole ``smp_clk`` cycles comes to the core as
+36,000 cycles or more, or as 35,998 or less (the model chapter, Cases). No
+run of the bench list has a block at 35,999 cycles, so a threshold of
+36,000 or 35,998 changes no output in any of the twelve runs. The
+``spacing_edge`` run stops ``core_clk`` in idle cycles to put one block at
+35,999 cycles and the next at 35,998.
+
+Both faults are planted by the sign-off ``faults`` check
+(``[[fault]]`` in the sign-off configuration, patches in
+``tests/cases/faults``), which runs ``tests/spacing_edge/run.sh`` on a clean
+copy of the project and on a copy with each patch. The twelve runs of the
+bench list were run by hand on each faulty RTL, outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Fault
+     - Twelve runs of the bench list
+     - ``spacing_edge`` on the fault
+     - ``spacing_edge`` on the RTL
+   * - ``MIN_SPACING`` 36,000
+     - all 12 pass
+     - fails: frame 1 for sample packet 1 is missing
+     - passes: packets 0, 1 and 3 give frames, 3 with ``sym_err``
+   * - ``MIN_SPACING`` 35,998
+     - all 12 pass
+     - fails: a frame one latency after sample packet 2, which the model
+       discards
+     - passes
+
+The default draw of the sign-off mutant check holds no mutant of the
+threshold. A mutant that moves the threshold by one cycle is caught only by
+the ``spacing_edge`` run, which the mutant check runs as an extra bench and
+which does not count at a release.
+
 Benches beside the bench
 ------------------------
 
@@ -665,6 +728,14 @@ unless all 114 runs pass and the sweep enters every phase.
    * - Commit 800bfab and later
      - 114 of 114
      - 3 to 6
+
+``tests/spacing_edge/run.sh`` builds the bench ``fde_tb`` on the RTL with
+Verilator at LANES = 2, with the files and the ``core_clk`` period that
+``design.json`` gives, and runs ``+test=spacing_edge``. It fails unless the
+bench ends with ``BENCH PASS`` and exit code 0, with no ``BENCH FAIL`` and
+no simulator error, and unless the frames are those of packets 0, 1 and 3,
+with ``sym_err`` on packet 3's alone and a latency of 40,000 cycles each.
+An RTL folder as its argument runs it on another copy of the RTL.
 
 ``tests/schedule/run.sh`` measures at the status pins a block at U = 2, a
 block at U = 3 with a clear and a block at U = 3 without one, 36,000 cycles
@@ -715,3 +786,9 @@ What the bench does not check
   longer than the RTL's, or a zero fill of any other bank, is not checked.
 - A reset in each cycle of a byte's transfer between the clocks is not yet a
   run.
+- The ``spacing_edge`` run is not in the bench list, so the gate-level check
+  does not run it on the netlists, and a release's coverage and mutant
+  checks leave it out.
+- The synchronizer's one cycle of spread, for which the threshold is
+  35,999 and not 36,000, does not arise in a zero-delay simulation. The
+  ``spacing_edge`` run reaches 35,999 only through a stop of ``core_clk``.

@@ -567,8 +567,15 @@ class CoreClock:
         return edge
 
 
-def run_stream(words, smp_start_ps=10000, core_start_ps=1001, verbose=False):
-    """the chip at block level; returns frames as dicts (packet, users, err, words, t_first)"""
+# the bench samples the stream's first byte at 310,000 ps: reset ends at 240 ns and the
+# stream starts 3 smp_clk cycles later; core_clk's first rising edge is at 1,001 ps
+STREAM_START_PS = 310000
+CORE_START_PS = 1001
+
+
+def run_stream(words, smp_start_ps=STREAM_START_PS, core_start_ps=CORE_START_PS, verbose=False, events=None):
+    """the chip at block level; returns frames as dicts (packet, users, err, words, t_first);
+    events, when a list, gets (packet, event cycle, processed) for every sample packet judged"""
     smp_edge = lambda cycle: smp_start_ps + cycle * SMP_PERIOD_PS
     clock = CoreClock(core_start_ps)
 
@@ -701,7 +708,10 @@ def run_stream(words, smp_start_ps=10000, core_start_ps=1001, verbose=False):
             block_cfg = dict(cfg)
             block_cfg["users"] = max(1, cfg["users"])
             block_cfg["noise_var"] = max(1, cfg["noise_var"])
-            if last_event is not None and event - last_event < MIN_SPACING:
+            processed = last_event is None or event - last_event >= MIN_SPACING
+            if events is not None:
+                events.append((packet["index"], event, processed))
+            if not processed:
                 if verbose:
                     print("packet %d discarded at %d (spacing %d)" % (packet["index"], event, event - last_event))
                 mark_next = True

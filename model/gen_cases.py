@@ -77,6 +77,38 @@ def case_spacing():
     return stream, {"frames": [(0, 0), (1, 0), (2, 0), (3, 0)]}
 
 
+# core_clk pauses that take whole core cycles out of a 36,000-cycle pin spacing.
+# With 20 ns and 8.695 ns periods, a spacing of whole smp_clk cycles seen in core
+# cycles is 36,000 or at most 35,998, so only a core_clk pause can show the
+# threshold's own value. Block 0's last byte is sampled 4.991 ns before its
+# T_last edge. An 8 ns pause makes 35,999 (any pause of 3.7 to 12.3 ns does)
+# and leaves block 1's last byte 4.296 ns before its edge; a further 17 ns
+# pause makes 35,998 (13.1 to 21.7 ns do).
+THRESHOLD_PAUSE_NS = 8
+BELOW_PAUSE_NS = 17
+
+
+def case_spacing_edge():
+    users = channel.Users(2, seed=43, snr_db=30, taps=1)
+    stream = new_stream()
+    configure(stream, users=2, noise_var=users.noise_var(), update_shift=2, train_blocks=4)
+    end = stream.sample_packet(users.block(users.symbols(True), 0))[1]
+
+    # last bytes 35,999 core cycles apart: processed
+    stream.idle(1000)
+    stream.pause(THRESHOLD_PAUSE_NS)
+    end = stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=end + EXACT_SPACING)[1]
+
+    # 35,998 core cycles: discarded, no frame
+    stream.idle(1000)
+    stream.pause(BELOW_PAUSE_NS)
+    end = stream.sample_packet(users.block(users.symbols(True), 0), end_cycle=end + EXACT_SPACING)[1]
+
+    # legal after block 1, and marked for the discard
+    stream.sample_packet(users.block(users.symbols(False), 0), end_cycle=end + SPACING)
+    return stream, {"frames": [(0, 0), (1, 0), (3, 1)], "spacing": [(0, 1, 35999), (1, 2, 35998)]}
+
+
 def case_framing():
     users = channel.Users(2, seed=51, snr_db=30, taps=1)
     stream = new_stream()
@@ -223,6 +255,7 @@ CASES = {
     "ucp": case_ucp,
     "cp_edges": case_cp_edges,
     "spacing": case_spacing,
+    "spacing_edge": case_spacing_edge,
     "framing": case_framing,
     "backtoback": case_backtoback,
     "reset": case_reset,
@@ -232,7 +265,7 @@ CASES = {
 }
 
 
-def check(name, frames, intent):
+def check(name, frames, intent, events):
     got = [(frame["packet"], frame["err"]) for frame in frames]
     assert got == intent["frames"], "%s: frames %s, intended %s" % (name, got, intent["frames"])
     if "users" in intent:
@@ -240,6 +273,13 @@ def check(name, frames, intent):
     for frame in frames:
         if frame["packet"] in intent.get("zero", []):
             assert not any(frame["words"]), "%s: frame %d is not zero" % (name, frame["packet"])
+    # spacings in core cycles between the events of two sample packets
+    event_of = {packet: event for packet, event, _ in events}
+    for first, second, cycles in intent.get("spacing", []):
+        assert first in event_of and second in event_of, "%s: packets %d and %d have no event" % (name, first, second)
+        seen = event_of[second] - event_of[first]
+        assert seen == cycles, "%s: packet %d comes %d cycles after packet %d, intended %d" % (
+            name, second, seen, first, cycles)
 
 
 def main(argv):
@@ -248,8 +288,9 @@ def main(argv):
     for name in names:
         stream, intent = CASES[name]()
         words = stream.end()
-        frames = fde_model.run_stream(words)
-        check(name, frames, intent)
+        events = []
+        frames = fde_model.run_stream(words, events=events)
+        check(name, frames, intent, events)
         channel.write_memh(os.path.join(folder, name + ".stim.memh"), words)
         channel.write_memh(os.path.join(folder, name + ".exp.memh"), fde_model.expected_words(frames))
         print("%-10s %8d smp cycles  frames %s" % (

@@ -75,3 +75,27 @@ reason = "the four scan chains are stitched on the placed database; the RTL has 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where chain 3 leaves the smp_clk branch of the test clock, so that the next flop captures the old bit whatever the skew between the branches"
+
+# The discard threshold at the pins. The bench list of design.json holds its
+# twelve runs, the most that the design check allows; this run of the same
+# bench covers a block 35,999 cycles after the last processed one and a block
+# 35,998 cycles after it. tests/spacing_edge/run.sh runs it in CI.
+[[extra_bench]]
+top = "fde_tb"
+files = ["tb/fde_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=spacing_edge"]
+
+# The threshold one cycle above and one cycle below 35,999 in a copy of the
+# project: the spacing_edge run fails on each.
+[[fault]]
+name = "min_spacing_36000"
+patch = "tests/cases/faults/min_spacing_36000.patch"
+command = "tests/spacing_edge/run.sh"
+says = "frame 1 for sample packet 1 is missing"
+
+[[fault]]
+name = "min_spacing_35998"
+patch = "tests/cases/faults/min_spacing_35998.patch"
+command = "tests/spacing_edge/run.sh"
+says = "frame where none is expected, launched one latency after sample packet 2"

@@ -39,6 +39,11 @@ step xcheck tests/xcheck/run.sh
 step bist_entry tests/bist_entry/run.sh
 step schedule tests/schedule/run.sh
 
+# the discard threshold at the pins, a run of the bench beside its list of
+# twelve; then sign-off's planted faults, each of which that run must fail
+step spacing_edge tests/spacing_edge/run.sh
+step faults signoff run signoff/fde_chip.toml --only faults -j 8 --out build/ci/faults
+
 # flow through global placement, held to the floorplan targets and the constraints
 step flow make flow-ci
 

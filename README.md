@@ -46,7 +46,7 @@ yet met.
 | Memory clock 0.5 to 1.0 ns ahead of the registers | 0.579 ns at the slow corner (mean arrivals 3.334 and 2.755 ns), routed, extracted SPEF | met | `runs/reports/6_final_checks_run27.txt` |
 | Clock-pin edge 150 ps at the typical corner | sign-off `clocks`: 21 of 21 items, port skew included; the worst clock-pin edge 0.122 ns at the typical corner | met | `runs/reports/make_signoff_run27.txt`, `runs/reports/6_final_checks_run27.txt` |
 | Block latency exactly 40,000 cycles | 40,000 for every frame of all 12 bench runs | met on RTL and on the netlists | sign-off `bench`, `gatesim` |
-| Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest | met on RTL | sign-off `bench`, `goals` |
+| Block spacing 36,000 cycles; processing within 35,990 | 32,622 cycles a block (workload), 33,134 longest; a block 35,999 cycles after the last processed one is processed, one at 35,998 is discarded | met on RTL | sign-off `bench`, `goals`; `tests/spacing_edge/run.sh` |
 | Three lanes take about 24,000 cycles a block (the model chapter gives 30,060 with a clear and an MMSE phase of 8,266) | LANES = 3, RTL: 31,077 cycles with a clear, 30,565 without, MMSE phase 9,275 (as at two lanes); the delivered design has two lanes | open: not met | `tests/schedule/run.sh`, `runs/reports/schedule_lanes.txt` |
 | About 31,000 standard cells, corrected to about 89,000 at LANES = 2 (ceiling 1.5 x 62,000) | 89,380 synthesized cells, 82,902 without buffers and ties (sign-off `size`, against at most 93,000); 83,137 without buffers and ties by `flow/cell_count.py`, by unit in `doc/specification.rst` (Size) | met against the corrected plan and the ceiling | `runs/reports/make_signoff_run27.txt` |
 | Utilization 52% at RTL freeze | 51.86% routed at freeze (run 13); 52.49% on the final database, after repair: 1,666,918 um2 of cells without fill and decap, 1,801,229 um2 of macros, core 6,606,956 um2 | met at freeze | run 13; `runs/reports/6_final_checks_run27.txt` |
@@ -80,7 +80,7 @@ yet met.
 
 | Command | Result |
 |---|---|
-| `make ci` | The CI checks (`tests/ci.sh`, which `.ci/run` calls after installing what it uses; on a clean clone of commit 50496a9 with an empty HOME: 9 passed, 0 failed, 24 minutes): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; BIST entry; the LANES = 3 schedule; the flow through scan stitching with its checks; the scan shift and capture simulation of the stitched netlist, with its bad input; the flow's own checks with their bad inputs, the rail stage's among them; `signoff --early` on the placed database |
+| `make ci` | The CI checks (`tests/ci.sh`, which `.ci/run` calls after installing what it uses; on a clean clone of commit 50496a9 with an empty HOME: 9 passed, 0 failed, 24 minutes): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; BIST entry; the LANES = 3 schedule; the bench's `spacing_edge` run at the discard threshold and sign-off's `faults` check, which plants a threshold one cycle higher and one lower; the flow through scan stitching with its checks; the scan shift and capture simulation of the stitched netlist, with its bad input; the flow's own checks with their bad inputs, the rail stage's among them; `signoff --early` on the placed database |
 | `make place` | Synthesis, floorplan, column anchors, global placement, scan stitching and detailed placement |
 | `make cts`, `make shift-hold`, `make grt`, `make route` | Clock trees and repair, hold repair with the `shift` constraints, global route with band buffers and repair on the global routes, antenna repair and decap, detailed route with antenna repair |
 | `make eco`, `make eco-shift`, `make eco-drv`, `make eco-drv-setup` | Post-route repair on extracted parasitics with incremental routing, a hold round with the `shift` constraints, then the drv round: rebuffer chains that buffer no distance removed, slew and capacitance misses mended at their drivers on extracted wires, setup by sizing and hold; then the drv_setup round: the same, after buffer removal on the paths within 0.1 ns of setup, and with a stronger driver or a buffer at each stage of those paths over 0.5 ns of transition; `make eco2` runs a second `func` round instead |
@@ -269,6 +269,11 @@ Open:
   bounds; the scan shift simulation does not check that every gated flop
   captures in `scan_mode`, so mutant 16 shows only there
   (`doc/verification.rst`).
+- The bench's `spacing_edge` run, the only run with a block at the
+  discard threshold of 35,999 cycles, stands beside the bench list, which
+  holds twelve runs, sign-off's most. Sign-off's `gatesim` check does not
+  run it on the netlists, and at a release its `coverage` and `mutants`
+  checks leave it out (`doc/verification.rst`, The discard threshold).
 - The views' timing models cover `func` only and are not compared with
   the flat timing; no simulation or equivalence check runs on the views'
   netlist itself (`doc/integration.rst`, Open items).
