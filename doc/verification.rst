@@ -447,6 +447,11 @@ cover the whole MMSE phase. In the ``scan`` run ``bist_done`` rose 7 cycles
 after the last byte of the packet sent after reset. The same check measured
 99.2% of lines and 98.5% of branches covered.
 
+``tests/spacing_edge/run.sh`` in CI on a clean clone of commit 6c0a46a
+passed the ``spacing_edge`` run: 3 frames, ``block_cycles`` 32,622,
+171,017 core cycles, 4.45 s of processor time. The sign-off ``faults``
+check in the same CI run passed 2 of 2.
+
 The spacing run placed its four packets' last bytes 5.0, 0.3, 4.3 and
 8.3 ns before their T_last edges. In the ``backtoback`` run the MMSE phase
 of the short block after the discarded packet rose 5,735 cycles after that

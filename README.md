@@ -74,13 +74,14 @@ yet met.
 | Line and branch coverage | 99.2%, 98.6% (bar 90%) | sign-off `coverage`, run 27 |
 | Mutants caught, all modules; control logic | 26 of 30 (bar 85%); 20 of 20 (bar 70%). The four survivors change no output, or show only in a scan capture check (`doc/verification.rst`) | sign-off `mutants`, default seed, run 27 |
 | Four-state check, no output unknown after reset | 62 passed | `tests/xcheck/run.sh`, run 27 |
+| Discard threshold at the pins: a block 35,999 cycles after the last processed one, then one 35,998 cycles after it | the first processed without `sym_err`, the second discarded, the next marked; fails with the threshold at 36,000 and at 35,998 (sign-off `faults`, 2 of 2) | `tests/spacing_edge/run.sh`, CI on a clean clone of 6c0a46a |
 | BIST entry during a frame and in every phase, LANES = 2 and 3 | 114 of 114 runs; symbol outputs low from edge 3 to 6 after the pad's rise; 58 of 114 on the RTL before commit 800bfab | `tests/bist_entry/run.sh`, `runs/reports/bist_entry_before_after.txt` |
 
 ## Commands
 
 | Command | Result |
 |---|---|
-| `make ci` | The CI checks (`tests/ci.sh`, which `.ci/run` calls after installing what it uses; on a clean clone of commit 50496a9 with an empty HOME: 9 passed, 0 failed, 24 minutes): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; BIST entry; the LANES = 3 schedule; the bench's `spacing_edge` run at the discard threshold and sign-off's `faults` check, which plants a threshold one cycle higher and one lower; the flow through scan stitching with its checks; the scan shift and capture simulation of the stitched netlist, with its bad input; the flow's own checks with their bad inputs, the rail stage's among them; `signoff --early` on the placed database |
+| `make ci` | The CI checks (`tests/ci.sh`, which `.ci/run` calls after installing what it uses; on a clean clone of commit 6c0a46a with an empty HOME: 11 passed, 0 failed, 37 minutes): sign-off groups lock, design, bench, coverage and mutants; the model's checks; the four-state check; BIST entry; the LANES = 3 schedule; the bench's `spacing_edge` run at the discard threshold and sign-off's `faults` check, which plants a threshold one cycle higher and one lower; the flow through scan stitching with its checks; the scan shift and capture simulation of the stitched netlist, with its bad input; the flow's own checks with their bad inputs, the rail stage's among them; `signoff --early` on the placed database |
 | `make place` | Synthesis, floorplan, column anchors, global placement, scan stitching and detailed placement |
 | `make cts`, `make shift-hold`, `make grt`, `make route` | Clock trees and repair, hold repair with the `shift` constraints, global route with band buffers and repair on the global routes, antenna repair and decap, detailed route with antenna repair |
 | `make eco`, `make eco-shift`, `make eco-drv`, `make eco-drv-setup` | Post-route repair on extracted parasitics with incremental routing, a hold round with the `shift` constraints, then the drv round: rebuffer chains that buffer no distance removed, slew and capacitance misses mended at their drivers on extracted wires, setup by sizing and hold; then the drv_setup round: the same, after buffer removal on the paths within 0.1 ns of setup, and with a stronger driver or a buffer at each stage of those paths over 0.5 ns of transition; `make eco2` runs a second `func` round instead |
